@@ -1,0 +1,482 @@
+.. ============================================================================
+.. interface.rst  Ports, registers and behaviour of Ostracod-ARB
+.. ============================================================================
+
+==================================
+Ostracod-ARB interface specification
+==================================
+
+1 Design
+========
+
+Ostracod-ARB is the quadrant arbiter and ring switch of a memory cube's logic die.
+Four host links send 128-bit request flits into the top level, which maps each
+address to one of sixteen vaults and passes the request to one of the two ring
+stops of the link's quadrant. Eight ring stops form a bidirectional ring. Stop
+``s`` serves vaults ``2s`` and ``2s+1`` and sits at ring position ``s``.
+Responses return from the vaults over the ring to the stops of the link's
+quadrant and leave by the link's response port.
+
+The design has two levels.
+
+======================  ================  =========================================
+Level                   Module            Instances
+======================  ================  =========================================
+Partition               ``ring_stop``     ``u_stop0`` to ``u_stop7``
+Top                     ``ostracod_arb``  1
+======================  ================  =========================================
+
+The parameter ``BUFFER_DEPTH`` of ``ring_stop`` sets the entries of each ring
+input buffer per virtual channel. It may be set from 2 to 8 and is given in
+doc/plan.rst with the synthesis counts that chose it.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. No clock is asynchronous to another.
+
+==========  ==============================  =============  ==============
+Clock       Source                          Base period    ECO period
+==========  ==============================  =============  ==============
+``clk``     port ``clk``                    869.5 ps       833 ps
+``cfg_clk`` ``clk`` divided by 2 at the top 1739 ps        1667 ps
+==========  ==============================  =============  ==============
+
+In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the ``cfg_clk`` domain is
+clocked by ``clk`` through the test clock mux, and every register shifts at
+10 ns.
+
+The divide-by-2 register toggles on every rising edge of ``clk``. ``cfg_clk``
+rises on the edge where that register goes from 0 to 1. The output
+``div_phase`` is a ``clk``-domain register that is 1 in the ``clk`` cycle that
+ends on a rising edge of ``cfg_clk``. An AXI4-Lite master on a copy of
+``cfg_clk`` derives its clock from ``clk`` and ``div_phase``.
+
+2.2 Resets
+----------
+
+Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
+domain and ``cfg_rst_n`` resets the ``cfg_clk`` domain. Every register resets
+synchronously, because the scan flops of the kit have no asynchronous reset.
+
+``rst_n`` is registered twice before it acts. The first stage is at the top.
+The second stage is in each stop and, for the top's own logic, at the top. The
+``clk`` domain is *in reset* in every cycle in which the second stage holds
+reset. Its registers take their reset values at the end of each such cycle, in
+every stop and at the top in the same cycle. If ``rst_n`` is low at rising edge
+``n`` of ``clk``, the domain is in reset in the cycle that starts at edge
+``n+2``.
+
+``cfg_rst_n`` is registered on ``clk`` and extended at the top (section 2.3),
+then registered on ``cfg_clk``. The ``cfg_clk`` domain is in reset in every
+``cfg_clk`` cycle in which that last register holds reset.
+
+The minimum reset widths are one ``clk`` cycle for ``rst_n`` and two ``clk``
+cycles for ``cfg_rst_n``. A shorter ``cfg_rst_n`` pulse may be missed.
+
+2.3 Divider reset and warm reset
+--------------------------------
+
+The divide-by-2 register is reset only while both resets are low at the first
+stage, so either reset alone leaves ``cfg_clk`` running. While both are low,
+``cfg_clk`` stays low. A ``clk``-domain counter holds the ``cfg_clk`` domain's
+reset request for four ``clk`` cycles after the divider restarts, so the
+``cfg_clk`` domain sees at least two rising edges in reset after a warm reset
+that pulls and releases both resets together. The two resets may be released
+in either order at power-up.
+
+2.4 One reset alone in mid-traffic
+----------------------------------
+
+The outcome of each reset taken alone is fixed below.
+
+===================  =========================================================
+Reset                Outcome
+===================  =========================================================
+``rst_n`` alone      Every link and vault port holds ready and valid low while
+                     the ``clk`` domain is in reset. Every flit inside the
+                     block is dropped, including those accepted by a port in
+                     the two cycles between the pin and the second stage.
+                     Credits return to ``BUFFER_DEPTH``. All settings and
+                     counters return to their defaults. The AXI4-Lite slave
+                     holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
+                     low while the ``clk`` domain is in reset. An access that it
+                     accepted earlier stays pending and completes after the
+                     reset ends, so a write accepted before the reset is applied
+                     after it, and a read returns the value after the reset.
+                     ``cfg_clk`` keeps running.
+``cfg_rst_n`` alone  The AXI4-Lite port holds every ready and valid low while
+                     the ``cfg_clk`` domain is in reset. A transaction in
+                     progress is dropped without a response. A write whose
+                     data the slave has already passed to the ``clk`` domain is
+                     applied. Settings, counters and traffic are not affected.
+===================  =========================================================
+
+In the first cycle after a reset ends, every ready of that domain's ports is
+1, and a transfer offered in that cycle is accepted.
+
+3 Flits and fields
+==================
+
+Every flit is 128 bits. The block reads and writes only the fields below. Every
+other bit passes unchanged from the port where it enters to the port where it
+leaves.
+
+==============  ==========  ====================================================
+Field           Bits        Use
+==============  ==========  ====================================================
+address         [63:0]      request only, read by the link ingress
+link            [127:126]   written with the link number on every request;
+                            the vault copies it into its response; read on
+                            every response to route it
+==============  ==========  ====================================================
+
+3.1 Address to vault
+--------------------
+
+The ingress of link ``L`` computes the table index
+``index = (address >> shift) & 63``, where ``shift`` is the active interleave
+shift (0 to 63, address bits above bit 63 read as 0), and takes the vault
+``V = table[index]`` from the active interleave table of 64 entries of 4 bits.
+
+3.2 Stop choice
+---------------
+
+Quadrant ``L`` holds stops ``2L`` and ``2L+1``. The ring distance between stops
+``a`` and ``b`` is ``min((b-a) mod 8, (a-b) mod 8)``. A request of link ``L`` to
+vault ``V`` goes to whichever stop of quadrant ``L`` is nearer to stop
+``V >> 1``. A response of vault ``V`` to link ``L`` returns to that same stop.
+The two stops of a quadrant are adjacent, so their distances always differ by
+one, and no route is longer than three hops.
+
+3.3 Ring fields
+---------------
+
+A flit on the ring carries the 2-bit virtual channel and a 9-bit route field
+beside its 128 bits.
+
+==========  ==========  =======================================================
+Field       Bits        Use
+==========  ==========  =======================================================
+vc          [1]         class: 0 request, 1 response
+vc          [0]         dateline: 0 before crossing, 1 after
+route       [3:0]       destination: vault ``V`` for a request, stop number
+                        (bit 3 = 0) for a response
+route       [8:4]       source: ``16 + L`` for a request of link ``L``, ``V``
+                        for a response of vault ``V``
+==========  ==========  =======================================================
+
+A request takes the shorter direction from the stop where it enters the ring;
+``(dest - s) mod 8`` of 1 to 3 is clockwise and 5 to 7 is counter-clockwise.
+A response takes the shorter direction the same way. A flit never changes
+direction. The dateline lies on the hop from stop 7 to stop 0 (clockwise) and
+from stop 0 to stop 7 (counter-clockwise). A flit leaves on virtual channel
+``{class, 1}`` when its hop crosses the dateline and keeps its own dateline bit
+otherwise. Every flit enters the ring on ``{class, 0}``.
+
+4 Ports of the top level
+========================
+
+Every port below is registered inside the block, except ``clk``, the resets and
+the scan ports. The budgets are those of the locked limits, counted from the
+mean clock arrival at the port registers.
+
+=================================  =====  ========  ==================================
+Port (``L`` = 0 to 3, ``V`` = 0 to 15) Dir   Width     Use
+=================================  =====  ========  ==================================
+``clk``                            in     1         main clock
+``rst_n``                          in     1         ``clk`` domain reset, active low
+``cfg_rst_n``                      in     1         ``cfg_clk`` domain reset, active low
+``div_phase``                      out    1         ``cfg_clk`` phase, section 2.1
+``linkL_req_valid``                in     1         request handshake
+``linkL_req_ready``                out    1         request handshake
+``linkL_req_flit``                 in     128       request flit
+``linkL_rsp_valid``                out    1         response handshake
+``linkL_rsp_ready``                in     1         response handshake
+``linkL_rsp_flit``                 out    128       response flit
+``vaultV_req_valid``               out    1         request to vault ``V``
+``vaultV_req_ready``               in     1         request handshake
+``vaultV_req_flit``                out    128       request flit
+``vaultV_rsp_valid``               in     1         response from vault ``V``
+``vaultV_rsp_ready``               out    1         response handshake
+``vaultV_rsp_flit``                in     128       response flit
+``cfg_aw*``, ``cfg_w*``, ``cfg_b*``  -    -         AXI4-Lite write channels
+``cfg_ar*``, ``cfg_r*``            -      -         AXI4-Lite read channels
+``test_mode``                      in     1         scan test mode
+``scan_en``                        in     1         scan shift enable
+``scan_in``                        in     16        scan chain inputs
+``scan_out``                       out    16        scan chain outputs
+=================================  =====  ========  ==================================
+
+The AXI4-Lite ports are ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``,
+``cfg_awprot[2:0]``, ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``,
+``cfg_wstrb[3:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``,
+``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[11:0]``, ``cfg_arprot[2:0]``,
+``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]`` and ``cfg_rresp[1:0]``.
+``cfg_awprot`` and ``cfg_arprot`` are ignored.
+
+Every valid/ready port transfers a flit in a cycle where both are 1. A valid
+stays high with its flit unchanged until the transfer. Ready may fall at any
+time. Every link and vault port sustains one flit per cycle.
+
+5 Ports of the ring stop
+========================
+
+The ring stop has the ports below (``P`` = 0 or 1, ``D`` = ``cw`` or ``ccw``).
+
+================================  =====  =====  ===============================================
+Port                              Dir    Width  Use
+================================  =====  =====  ===============================================
+``clk``                           in     1      main clock
+``rst_n``                         in     1      first-stage reset from the top, active low
+``stop_id``                       in     3      ring position, tied at the top
+``ctl_starve_threshold``          in     8      starvation threshold
+``ctl_weight_window``             in     16     flow weight window in cycles
+``ctl_lfsr_seed``                 in     16     lottery seed
+``ctl_seed_load``                 in     1      one-cycle pulse after a seed write
+``ring_D_in_valid``               in     1      flit from the upstream stop
+``ring_D_in_vc``                  in     2      its virtual channel
+``ring_D_in_route``               in     9      its route field
+``ring_D_in_flit``                in     128    the flit
+``ring_D_in_credit``              out    4      one pulse per freed entry, per virtual channel
+``ring_D_out_valid``              out    1      flit to the downstream stop
+``ring_D_out_vc``                 out    2      its virtual channel
+``ring_D_out_route``              out    9      its route field
+``ring_D_out_flit``               out    128    the flit
+``ring_D_out_credit``             in     4      credit pulses from the downstream stop
+``host_req_valid``                in     1      request from the link ingress
+``host_req_ready``                out    1      request handshake
+``host_req_vault``                in     4      destination vault
+``host_req_flit``                 in     128    request flit with its link field set
+``host_rsp_valid``                out    1      response to the link egress
+``host_rsp_ready``                in     1      response handshake
+``host_rsp_weight``               out    4      flow weight of the host response output
+``host_rsp_flit``                 out    128    response flit
+``vaultP_req_valid``              out    1      request to the stop's vault ``2s+P``
+``vaultP_req_ready``              in     1      request handshake
+``vaultP_req_flit``               out    128    request flit
+``vaultP_rsp_valid``              in     1      response from vault ``2s+P``
+``vaultP_rsp_ready``              out    1      response handshake
+``vaultP_rsp_flit``               in     128    response flit
+``test_mode``                     in     1      scan test mode
+``scan_en``                       in     1      scan shift enable
+``scan_in``                       in     4      scan chain inputs
+``scan_out``                      out    4      scan chain outputs
+================================  =====  =====  ===============================================
+
+Clockwise runs from stop ``s`` to stop ``(s+1) mod 8``. At the top,
+``ring_cw_out_*`` of stop ``s`` drives ``ring_cw_in_*`` of stop ``s+1``,
+``ring_ccw_out_*`` of stop ``s`` drives ``ring_ccw_in_*`` of stop ``s-1``, and
+each ``ring_D_in_credit`` drives the ``ring_D_out_credit`` of the stop that
+feeds that input. The ring ports have no ready. A stop sends a flit only on a
+virtual channel for which it holds a credit, and a receiving stop always has a
+free entry for it.
+
+``ring_D_in_credit[k]`` pulses for one cycle in the cycle after an entry of
+virtual channel ``k`` of input ``D`` is freed. The upstream stop adds the credit
+at the end of the cycle in which the pulse arrives. Each output virtual
+channel starts with ``BUFFER_DEPTH`` credits.
+
+6 Ring stop operation
+=====================
+
+6.1 Queues
+----------
+
+The stop holds the queues below. All are first in, first out.
+
+=======================  =====  ====================================================
+Queue                    Count  Content
+=======================  =====  ====================================================
+Ring input buffer        8      ``BUFFER_DEPTH`` flop entries of 139 bits (flit,
+                                route, virtual channel) per direction and virtual
+                                channel
+Host request FIFO        1      4 flop entries of 132 bits (flit and vault)
+Vault request queue      2      SRAM, 128 entries of 128 bits, one per vault
+Vault response queue     2      SRAM, 128 entries of 128 bits, one per vault; these
+                                are the ring injection queues
+=======================  =====  ====================================================
+
+Each SRAM queue is two ``fakeregfile_128x64`` macros side by side behind the
+``sram_2p_128x128`` wrapper. A flop prefetch buffer of two entries holds the
+queue's head. A flit written while the SRAM part is empty and the prefetch
+buffer has room goes straight into the prefetch buffer (bypass).
+
+6.2 Outputs and their inputs
+----------------------------
+
+Each output has one allocator. An allocator input is one queue or one virtual
+channel buffer.
+
+=====================  ==================================================================
+Output                 Inputs, in allocator index order
+=====================  ==================================================================
+ring cw out (0)        cw buffers vc 0, 1, 2, 3; host request FIFO; vault 0 and vault 1
+                       response queues
+ring ccw out (1)       ccw buffers vc 0, 1, 2, 3; host request FIFO; vault 0 and 1
+                       response queues
+vault 0 request (2)    cw request buffers vc 0, 1; ccw request buffers vc 0, 1; host
+                       request FIFO
+vault 1 request (3)    as vault 0
+host response (4)      cw response buffers vc 2, 3; ccw response buffers vc 2, 3;
+                       vault 0 and 1 response queues
+=====================  ==================================================================
+
+The number in parentheses is the allocator's index for its lottery seed. A
+queue head requests exactly one output, given by its route. A flit from a
+ring input buffer goes to a local vault request queue or host response output
+when its destination is this stop, and otherwise to the ring output of its own
+direction. The head of an input is *eligible* in a cycle when it requests the
+output and the output can take it: for a ring output, the target output
+virtual channel has a credit; for a vault request queue, the queue has a free
+entry; for the host response output, its output register is empty or is
+being emptied in this cycle.
+
+6.3 Allocator
+-------------
+
+Every allocator grants at most one eligible input per cycle, from registered
+state only, and the granted flit is written into the output register or queue
+at the end of that cycle. The rules below apply in order.
+
+1. *Uncontested.* If exactly one input is eligible, it is granted. Every other
+   input whose flow weight is not zero earns priority credit equal to its flow
+   weight.
+2. *Starvation.* Otherwise, if an eligible input's starvation counter is above
+   the threshold, the eligible inputs whose counters are above it are served
+   round-robin.
+3. *Round-robin.* Otherwise, if any eligible input is *fresh*, all eligible
+   inputs are served round-robin. An input is fresh when its head flit was
+   written in the previous cycle into an empty queue, so no draw was made for
+   it.
+4. *Priority credit and lottery.* Otherwise the eligible inputs with the most
+   priority credit contend, and the one with the highest lottery score wins.
+   Equal scores go round-robin. The winner's credit falls by its flow weight
+   and stops at zero.
+
+Round-robin takes the first candidate at or after the pointer, in index order,
+and moves the pointer to one past the winner. The pointer moves only on grants
+by rules 2 and 3 and on score ties in rule 4.
+
+The counters and amounts are below.
+
+===================  =======  ==================================================
+Item                 Width    Rule
+===================  =======  ==================================================
+Priority credit      8 bits   per input; adds saturate at 255; never below 0
+Starvation counter   8 bits   per input; +1 in each cycle where the input is
+                              eligible and not granted; 0 when granted;
+                              saturates at 255. A threshold of 255 disables
+                              forced grants.
+Lottery score        8 bits   ``(r + 1) * w``, from the flow weight ``w`` and a
+                              4-bit draw ``r``, registered one cycle ahead
+LFSR                 16 bits  per allocator, x^16 + x^14 + x^13 + x^11 + 1,
+                              steps every cycle
+===================  =======  ==================================================
+
+The draw ``r`` of input ``i`` is bits ``(5i) mod 16`` to ``(5i + 3) mod 16`` of
+the LFSR. The LFSR loads ``seed ^ (stop_id << 13) ^ (index << 9)`` in reset and
+on ``ctl_seed_load``, with ``16'h0001`` in place of a zero result, so it is
+never zero. At the top, the link egress allocators take ``stop_id`` 0 and
+index ``8 + L``.
+
+6.4 Flow weight
+---------------
+
+An input's flow weight at an output is the number of distinct sources among
+the flits that the input sent to that output in the current and the previous
+weight window, saturating at 15. A window is ``ctl_weight_window`` cycles long;
+a value of 0 is taken as 1. An input that sent nothing in that time has weight
+0 and earns no credit; when it contends it takes weight 1. Flits carry their
+source in the route field (section 3.3), so a weight counts the sources merged
+upstream. ``host_rsp_weight`` is the number of distinct sources among all flits
+sent to the host response output in the same two windows, at least 1.
+
+6.5 Latency without contention
+------------------------------
+
+A hop takes two cycles: grant into the output register, then the wire into the
+next stop's buffer. The credit loop is four cycles. A request from a link port
+to a vault of the link's own quadrant takes at most nine cycles from the cycle
+in which the link port accepts it to the cycle in which the vault port
+presents it.
+
+7 Top level operation
+=====================
+
+7.1 Link ingress and egress
+---------------------------
+
+The ingress of link ``L`` registers each accepted request, writes ``L`` into
+its link field, looks up its vault and passes it with the vault number to the
+chosen stop's host request port. The egress of link ``L`` merges the host
+response ports of stops ``2L`` and ``2L+1`` with a two-input allocator of the
+same design, whose flow weights are the stops' ``host_rsp_weight``.
+
+7.2 Ordering
+------------
+
+The route depends only on the link and the vault, and every buffer and queue
+is first in, first out. Requests from one link to one vault therefore reach the
+vault in the order in which the link port accepted them, and responses from
+one vault to one link reach the link in the order in which the vault port
+accepted them. Flits of different links or of different vaults have no order.
+
+Where requests meet, the order is as follows.
+
+============================================  ====================================
+Meeting point                                 Outcome
+============================================  ====================================
+Requests of several links at one vault        order free; each link's own order kept
+Requests and responses on one ring link       independent virtual channels
+Responses of several vaults at one link       order free; each vault's own order kept
+Requests steered before and after a commit    order free between the two groups
+============================================  ====================================
+
+7.3 Interleave commit
+---------------------
+
+Writes to the interleave shift and table go to a shadow copy. A write of 1 to
+bit 0 of ``COMMIT`` copies the whole shadow copy into the active copy in one
+``clk`` cycle, so traffic never sees a partly written table. Requests steered
+before the commit may reach a vault after requests steered after it.
+
+8 Registers
+===========
+
+The AXI4-Lite slave runs on ``cfg_clk`` and holds one access at a time. It
+takes a write when ``cfg_awvalid`` and ``cfg_wvalid`` are both 1, and raises
+``cfg_awready`` and ``cfg_wready`` together. Every register below is a
+``clk``-domain register. Byte strobes apply to every writable field. An
+address outside the map reads 0 and returns ``SLVERR`` (2'b10); every other
+access returns ``OKAY``.
+
+=============  =====================  ======  ========  ===================================
+Address        Name                   Access  Reset     Content
+=============  =====================  ======  ========  ===================================
+0x000          ``INTERLEAVE_SHIFT``   RW      6         [5:0] shadow shift
+0x004          ``COMMIT``             WO      0         [0] 1 copies the shadow copy; reads 0
+0x008          ``STARVE_THRESHOLD``   RW      32        [7:0] starvation threshold
+0x00C          ``WEIGHT_WINDOW``      RW      1024      [15:0] window in cycles
+0x010          ``LFSR_SEED``          RW      0xACE1    [15:0] lottery seed; a write reloads
+                                                        every LFSR
+0x020 + 4L     ``LINK_FLITS[L]``      RO      0         [31:0] requests accepted at link
+                                                        ``L``, wrapping
+0x100 + 4i     ``INTERLEAVE[i]``      RW      ``i`` mod 16  [3:0] shadow table entry ``i``,
+                                                        ``i`` = 0 to 63
+=============  =====================  ======  ========  ===================================
+
+The active shift and table reset to the same values as the shadow copy. A
+read of the table or shift returns the shadow copy.
+
+9 Scan and test
+===============
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. Every register is a scan
+flop. The top's chain ``c`` (0 to 15) runs from ``scan_in[c]`` through a share
+of the top's own flops, then through chains ``2(c mod 2)`` and
+``2(c mod 2) + 1`` of stop ``c >> 1``, to ``scan_out[c]``. Every clock gate has
+its test enable driven by ``scan_en`` or ``test_mode``.
