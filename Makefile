@@ -1,0 +1,105 @@
+# ============================================================================
+# Makefile  Ostracod-ARB from RTL to placed layout and views
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL           := /bin/bash
+.SHELLFLAGS     := -o pipefail -c
+export FLOW_HOME
+
+# Implementation period in ps; sign-off times each mode at its SDC's own period
+FLOW_PERIOD     ?= 833
+
+.DELETE_ON_ERROR:
+.PHONY: all ring_stop synth-ring_stop floorplan-ring_stop place-ring_stop views-ring_stop \
+        early-ring_stop picture-ring_stop FORCE
+all: ring_stop
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage's stamp holds the hash of its inputs and settings. It is rewritten
+# only when that hash changes, so a stage reruns on new content, not on dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(strip $(3))'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ============================================================================
+# Ring stop
+# ============================================================================
+# A buffer depth given on the command line builds apart from the default
+ifdef BUFFER_DEPTH
+STOP            := build/ring_stop/depth$(BUFFER_DEPTH)
+STOP_PARAMETERS := BUFFER_DEPTH=$(BUFFER_DEPTH)
+else
+STOP            := build/ring_stop
+STOP_PARAMETERS :=
+endif
+
+STOP_RTL        := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/stop/*.sv))
+STOP_FUNC_SDC   := constraints/ring_stop_func.sdc
+STOP_SHIFT_SDC  := constraints/ring_stop_shift.sdc
+STOP_SETUP      := flow/ring_stop/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(STOP_FUNC_SDC)
+STOP_ENV         = export LEVEL_BUILD=$(STOP) CLOCK_PERIOD=$(FLOW_PERIOD);
+
+ring_stop: place-ring_stop views-ring_stop
+
+synth-ring_stop: $(STOP)/synth.v
+floorplan-ring_stop: $(STOP)/floorplan.odb
+place-ring_stop: $(STOP)/place.odb
+views-ring_stop: $(STOP)/views/ring_stop.lef
+picture-ring_stop: $(STOP)/place.png
+early-ring_stop: $(STOP)/early/report.json
+
+# Synthesis
+$(STOP)/synth.sum: $(STOP_RTL) $(STOP_FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(STOP_PARAMETERS) $(FLOW_PERIOD))
+
+$(STOP)/synth.v: $(STOP)/synth.sum
+	@mkdir -p $(STOP)/logs
+	SYNTH_TOP=ring_stop SYNTH_SOURCES="$(STOP_RTL)" SYNTH_PARAMETERS="$(STOP_PARAMETERS)" \
+	SYNTH_SDC=$(STOP_FUNC_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(STOP)/synth CLOCK_PERIOD=$(FLOW_PERIOD) \
+	$(call synthesize,$(STOP)/logs/synth.log)
+
+# Floorplan, power grid, pins and scan flops
+$(STOP)/floorplan.sum: $(STOP)/synth.v $(STOP_SETUP) flow/ring_stop/floorplan.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+
+$(STOP)/floorplan.odb: $(STOP)/floorplan.sum
+	@mkdir -p $(STOP)/logs
+	$(STOP_ENV) $(call layout,flow/ring_stop/floorplan.tcl,$(STOP)/logs/floorplan.log)
+
+# Placement and scan chains
+$(STOP)/place.sum: $(STOP)/floorplan.odb $(STOP_SETUP) flow/ring_stop/place.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+
+$(STOP)/place.odb: $(STOP)/place.sum
+	@mkdir -p $(STOP)/logs
+	$(STOP_ENV) $(call layout,flow/ring_stop/place.tcl,$(STOP)/logs/place.log)
+
+$(STOP)/place.def: $(STOP)/place.odb
+
+# Abstract and one timing view per corner, each in a session of its own
+$(STOP)/views.sum: $(STOP)/place.odb $(STOP_SETUP) flow/ring_stop/views.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+
+$(STOP)/views/ring_stop.lef: $(STOP)/views.sum
+	@mkdir -p $(STOP)/views $(STOP)/logs
+	for corner in SS TT FF; do \
+	  $(STOP_ENV) export CORNER=$$corner; $(call layout,flow/ring_stop/views.tcl,$(STOP)/logs/views_$$corner.log); \
+	done
+
+# Picture of the placement
+$(STOP)/place.png: $(STOP)/place.def flow/lib/picture.tcl
+	@mkdir -p $(STOP)/logs
+	PICTURE_DEF=$< PICTURE_IMAGE=$@ $(call picture,flow/lib/picture.tcl,$(STOP)/logs/picture.log)
+
+# Sign-off of constraints and taps on the placed layout
+$(STOP)/early/report.json: $(STOP)/place.def signoff/ring_stop.toml $(STOP_FUNC_SDC) $(STOP_SHIFT_SDC)
+	@mkdir -p $(STOP)/logs
+	$(call early_signoff,signoff/ring_stop.toml,$<,$(STOP)/early,$(STOP)/logs/early.log)
+
+FORCE:
