@@ -1,0 +1,708 @@
+.. ============================================================================
+.. plan.rst  Floorplan, clocking and budgets of Ostracod-ARB
+.. ============================================================================
+
+================================
+Ostracod-ARB implementation plan
+================================
+
+1 Design
+========
+
+Ostracod-ARB is built in ASAP7 as one hardened partition, ``ring_stop``,
+placed eight times inside the top level ``ostracod_arb``. Each stop contains
+its logic and eight ``fakeregfile_128x64`` SRAMs. The top contains the link
+ingress and egress, the configuration registers, the clock divider, the reset
+stages and the repeaters of every bus between the stops and to the pins.
+Partitions route on M1 to M6 and the top on M1 to M7. The ports, registers and
+behaviour are those of the interface specification.
+
+The base revision signs off with ``clk`` at 1.15 GHz. After netlist freeze a
+timing ECO on the routed databases raises ``clk`` to 1.2 GHz (section 12). The
+RTL is pipelined for 1.2 GHz from the start.
+
+2 Size
+======
+
+2.1 Planned size
+----------------
+
+The planned size of each level is below. The whole block comes to about
+323,000 cells and 64 SRAMs as placed.
+
+=========  ================  ==========  =================  ==========
+Level      Module            Placements  Cells each         SRAMs each
+=========  ================  ==========  =================  ==========
+Partition  ``ring_stop``     8           37,000             8
+Top        ``ostracod_arb``  1           27,000 of its own  none
+=========  ================  ==========  =================  ==========
+
+2.2 Buffer depth
+----------------
+
+``BUFFER_DEPTH`` sets the entries of each ring input buffer and moves the
+stop's size most. It is planned at 6 and may be set from 2 to 8. Depth 6 keeps
+every hop at one flit per cycle with two entries to spare over the credit loop
+(section 7.1). Each entry of depth costs 8 x 139 = 1,112 flops in a stop.
+
+The storage that the interface specification names sets a floor on the
+stop's flop count. At depth 6 it is as follows, before output registers and
+control.
+
+===========================  =======  ====  =====
+Storage                      Entries  Bits  Flops
+===========================  =======  ====  =====
+Ring input buffers           8 x 6    139   6,672
+Host request FIFO            4        132   528
+SRAM queue prefetch buffers  4 x 2    128   1,024
+Total                                       8,224
+===========================  =======  ====  =====
+
+The depth is chosen after the first synthesis, as the one that brings the
+stop nearest 37,000 cells. The figures below are to be filled from that
+synthesis.
+
+========================  =============  ============================
+Figure                    ``ring_stop``  ``ostracod_arb`` (own logic)
+========================  =============  ============================
+``BUFFER_DEPTH``          to be filled   not used
+Cells                     to be filled   to be filled
+Standard-cell area (um2)  to be filled   to be filled
+Flops                     to be filled   to be filled
+SLVT cells (%)            to be filled   to be filled
+========================  =============  ============================
+
+3 Outline
+=========
+
+3.1 Die
+-------
+
+The die is a rectangle ``W`` wide and ``1.6W`` tall, with its northeast
+quarter (``W/2`` wide, ``0.8W`` tall) notched out for the cube's test and
+repair controller. Its area is ``1.2 W^2``. The remaining three quadrants hold
+nine slots of one stop's size, three in each (section 4).
+
+3.2 Stop outline
+----------------
+
+The east column below the notch sets the stop's outline. Its height ``0.8W``
+holds three stops and four channels (along the south edge, two between the
+stops, and one under the notch for E2's ring pins). Its width ``W/2`` holds one
+stop and the channel between the columns. With every channel at the 12 um
+limit, a stop is ``w = W/2 - 12`` wide and ``h = (0.8W - 48) / 3`` tall.
+
+The stop holds its standard cells, of area ``A_cells``, and eight SRAMs of
+8.36 x 33.6 um (2,247 um2 together) at 62% utilization. Its outline must
+therefore have the area ``A_stop = (A_cells + 2,247) / 0.62``. Setting
+``w * h = A_stop`` and solving for the die width gives, in um,
+
+``W = 42 + sqrt(324 + 7.5 * A_stop)``
+
+The outline is fixed at RTL freeze from the measured cell area after the scan
+swap. The stop's width is rounded to a multiple of 0.432 um (8 sites and
+9 M5 tracks) and its height to a multiple of 2.16 um (8 rows and 45 M4 tracks),
+so that it spans whole sites, rows and tracks.
+
+3.3 Planning estimate
+---------------------
+
+The planned 37,000 cells and eight SRAMs were estimated at about 7,400 um2, a
+stop of about 12,000 um2. The formula gives ``W`` = 342.5 um for 12,000 um2, which is
+rounded up to 345 um for the estimate below.
+
+==========================  ========================  ===========
+Quantity                    Formula                   Estimate
+==========================  ========================  ===========
+Die width                   ``W``                     345 um
+Die height                  ``1.6W``                  552 um
+Die area                    ``1.2 W^2``               142,830 um2
+Stop width                  ``W/2 - 12``              160.5 um
+Stop height                 ``(0.8W - 48) / 3``       76.0 um
+Stop area                   ``w * h``                 12,198 um2
+Cells and SRAMs at 62%      ``0.62 * w * h``          7,563 um2
+Standard cells at 62%       ``0.62 * w * h - 2,247``  5,316 um2
+Mean area per planned cell  ``5,316 / 37,000``        0.144 um2
+==========================  ========================  ===========
+
+For comparison, a die 320 um wide gives a stop of 148 x 69.3 um, which would
+hold the same 7,400 um2 at 72% utilization.
+
+3.4 SRAM row
+------------
+
+The eight SRAMs stand in one row along the stop's north edge, flush with its
+northeast corner. Two columns of four would be 134.4 um tall, more than the
+stop. Each queue's two macros form a pair, the low half mirrored and the high
+half in base orientation, so that their pins (all on one edge, on M4) face a
+16.2 um gap between them that holds the queue's logic. The four pairs take
+131.7 x 33.6 um.
+
+3.5 Measured outline
+--------------------
+
+The figures below are to be filled from the first synthesis and floorplan.
+
+=================================  =====================================
+Quantity                           Value
+=================================  =====================================
+``A_cells`` after the scan swap    to be filled from the first synthesis
+``A_stop``                         to be filled from the first synthesis
+``W``                              to be filled from the first synthesis
+Stop ``w`` x ``h`` after rounding  to be filled from the first floorplan
+Die area                           to be filled from the first floorplan
+Placed utilization of the stop     to be filled from the first placement
+=================================  =====================================
+
+4 Slots and ring
+================
+
+4.1 Slots
+---------
+
+The west column holds slots W0 (south) to W5 (north). The east column holds
+E0 to E2 below the notch. W2 is the top region, at the inner corner of the
+notch, where the top's own logic sits, so every host bus is at most two slots
+long. The positions below are at the planning estimate, with ``x`` from the
+west edge and ``y`` from the south edge.
+
+====  ===========  =============  ===========  ================  ==========  ======  ==========
+Slot  Instance     Ring position  Orientation  x (um)            y (um)      Vaults  Vault pins
+====  ===========  =============  ===========  ================  ==========  ======  ==========
+W0    ``u_stop0``  0              R0           2.16 to 162.66    12 to 88    0, 1    west edge
+W1    ``u_stop1``  1              MY           2.16 to 162.66    100 to 176  2, 3    east edge
+W2    top region                               2.16 to 162.66    188 to 288
+W3    ``u_stop2``  2              R0           2.16 to 162.66    288 to 364  4, 5    west edge
+W4    ``u_stop3``  3              R0           2.16 to 162.66    376 to 452  6, 7    west edge
+W5    ``u_stop4``  4              R0           2.16 to 162.66    464 to 540  8, 9    west edge
+E2    ``u_stop5``  5              R180         174.66 to 335.16  188 to 264  10, 11  east edge
+E1    ``u_stop6``  6              R180         174.66 to 335.16  100 to 176  12, 13  east edge
+E0    ``u_stop7``  7              R180         174.66 to 335.16  12 to 88    14, 15  east edge
+====  ===========  =============  ===========  ================  ==========  ======  ==========
+
+R0 is the base orientation, MY is mirrored east to west and R180 is rotated by
+180 degrees. Both columns start 2.16 um (40 sites) east of their west boundary.
+Along the die's west edge this strip holds the buffers of the west vault
+ports. The channel between the columns is then 12 um wide, and the channel
+along the notch's west edge and the strip along the east edge are 9.84 um
+each.
+
+4.2 Channels
+------------
+
+The channels at the planning estimate are below.
+
+===========================  ================  ==========  ==========  ==============
+Channel                      x (um)            y (um)      Width (um)  Runs
+===========================  ================  ==========  ==========  ==============
+South edge                   0 to 345          0 to 12     12          east to west
+W0 to W1, below E1           0 to 345          88 to 100   12          east to west
+W1 to W2, above E1           0 to 345          176 to 188  12          east to west
+Under the notch              162.66 to 345     264 to 276  12          east to west
+W3 to W4                     0 to 162.66       364 to 376  12          east to west
+W4 to W5                     0 to 162.66       452 to 464  12          east to west
+North, above W5              0 to 172.5        540 to 552  12          east to west
+Between the columns          162.66 to 174.66  12 to 264   12          north to south
+Along the notch's west edge  162.66 to 172.5   264 to 552  9.84        north to south
+Along the east edge          335.16 to 345     0 to 276    9.84        north to south
+===========================  ================  ==========  ==========  ==============
+
+4.3 Ring order
+--------------
+
+Clockwise runs north along the west column from W0, passes through the top
+region from W1 to W3, turns around the notch from W5 to E2, runs south along the
+east column, and returns west from E0 to W0 along the south channel. The
+dateline is the hop from E0 (stop 7) to W0 (stop 0). The two stops of every
+quadrant are neighbours on the ring: W0 and W1, W3 and W4, W5 and E2, E1 and
+E0. Every hop, the notch hop included, is one register-to-register cycle with
+repeaters in the channels and no retiming register, because a register on the
+credit wire would break the one-cycle credit return.
+
+5 Pins
+======
+
+5.1 Top level
+-------------
+
+The top's pins by edge are below. Pins on the west and east edges are on M4
+and M6, and pins on the south edge on M5 and M7.
+
+=====================  =============================================  =====  ============================================================
+Edge                   Pins                                           Count  Order
+=====================  =============================================  =====  ============================================================
+South, below W0        link 0 to 3, request and response              1,040  link 0 at the west, each in a quarter of W0's width
+West                   vaults 0, 1, 4 to 9                            2,080  each bus faces its stop's vault pins, port 0 south of port 1
+West, beside W2        ``clk``, resets, ``div_phase``, test and scan  38     within the top region's height
+East, below the notch  vaults 15, 14, 2, 13, 12, 3, 11, 10            2,080  from south to north
+Notch, west edge       AXI4-Lite write channels                       59     north from 2 um above the inner corner, on M4
+Notch, south edge      AXI4-Lite read channels                        53     east from 2 um beside the inner corner, on M5
+=====================  =============================================  =====  ============================================================
+
+The pin order along each edge follows the stops' port order under their
+orientations, so no two vault buses cross. The buses of W1 (vaults 2 and 3)
+reach the east edge through the channels below and above E1. Their pins take
+36 um of the edge, centred on those channels, and the strip along the east
+edge spreads the bus to them.
+
+5.2 Stop
+--------
+
+The stop's pins in its base orientation are below. Positions along the north
+and south sides are fractions of the stop's width from its west end.
+
+=====  =========================================================  ====  =====  =============
+Side   Ports                                                      Pins  Layer  Position
+=====  =========================================================  ====  =====  =============
+West   ``vault0_*``                                               260   M4     south half
+West   ``vault1_*``                                               260   M4     north half
+North  ``ring_cw_out_*``, ``ring_cw_out_credit``                  144   M5     0.10 to 0.34
+North  ``ring_ccw_in_*``, ``ring_ccw_in_credit``                  144   M5     0.36 to 0.60
+South  ``ring_cw_in_*``, ``ring_cw_in_credit``                    144   M5     0.10 to 0.34
+South  ``ring_ccw_out_*``, ``ring_ccw_out_credit``                144   M5     0.36 to 0.60
+South  ``host_*``                                                 268   M5     0.63 to 0.93
+South  ``clk``, ``rst_n``, ``stop_id``, ``ctl_*``, test and scan  56    M5     0.94 to 0.995
+=====  =========================================================  ====  =====  =============
+
+Each side carries pins on one layer only. A flipped placement maps a pin at
+offset ``y`` from the stop's origin to ``h - y``, and the placement origin must
+bring that back onto the top's track grid. With the kit's tracks (M4 at
+0.012 + 0.048k um and M6 at 0.016 + 0.064k um) M4 needs the origin plus ``h``
+at 0.024 um modulo 0.048, and M6 needs it at 0.032 um modulo 0.064. Counted in
+steps of 8 nm the first is odd and the second even, so no origin serves both.
+M3 and M5 on the north and south sides fail the same way in steps of 6 nm.
+
+6 Routing tracks and channels
+=============================
+
+6.1 Tracks
+----------
+
+The track counts below follow from the pitches in the kit's technology LEF.
+
+=====  ==========  ==========  ========  ==========  ========================
+Layer  Direction   Pitch (um)  In 12 um  In 9.84 um  Across a stop (160.5 um)
+=====  ==========  ==========  ========  ==========  ========================
+M3     vertical    0.036       333       273
+M4     horizontal  0.048       250       205
+M5     vertical    0.048       250       205
+M6     horizontal  0.064       187       153
+M7     vertical    0.064       187       153         2,507
+=====  ==========  ==========  ========  ==========  ========================
+
+An east-west channel of 12 um holds 437 signal tracks on M4 and M6, and a
+north-south channel 437 on M5 and M7. M1 and M2 carry the rails and cell pins,
+and M3 is left to the pin access of the repeaters. Over a stop the top has only
+M7, so every east-west top-level bus runs in a channel, while north-south buses
+may run over the stops.
+
+The top's grid takes part of these tracks. A strap blocks the tracks within its
+half width plus one spacing and one half wire width of its centre, which is
+6 M6 tracks for a 0.288 um M6 strap, 4 M5 tracks for a 0.12 um M5 strap and
+10 M7 tracks for a 0.544 um M7 strap. With straps every 2.7 um on M5 and M6 and
+every 5.4 um on M7, a 12 um east-west channel keeps about 410 tracks, a 12 um
+north-south channel about 400, the 9.84 um channel along the notch about 325,
+and M7 across a stop about 2,210.
+
+6.2 Buses
+---------
+
+The wire counts of the top-level buses follow from the port widths of the
+interface specification.
+
+==============  =====  ==========================================================================
+Bus             Wires  Content
+==============  =====  ==========================================================================
+Vault bus       260    request and response, each valid, ready and 128 flit bits
+Hop pair        288    both directions, each valid, 2 vc, 9 route, 128 flit bits and 4 credits
+Link bus        260    as a vault bus
+Stop host side  323    host ports 268, ``ctl_*`` 41, ``stop_id`` 3, ``rst_n`` 1, test and scan 10
+AXI4-Lite       112    five channels
+==============  =====  ==========================================================================
+
+6.3 Channel loads
+-----------------
+
+The planned loads are below, against the tracks left after the straps. A vault
+bus or a hop pair fits one channel on its own.
+
+===========================  ===================================  =====  ======  ====
+Channel or area              Buses                                Wires  Tracks  Load
+===========================  ===================================  =====  ======  ====
+South edge                   dateline hop pair                    288    410     70%
+W0 to W1                     hop pair W0 to W1                    288    410     70%
+Below E1                     vault 2 bus                          260    410     63%
+Above E1                     vault 3 bus                          260    410     63%
+North, above W5              notch hop pair                       288    410     70%
+Along the notch's west edge  notch hop pair                       288    325     89%
+Under the notch              notch hop pair                       288    410     70%
+M7 over W0                   link buses, stop 0 host side         1,363  2,210   62%
+M7 over W1                   link buses, stop 0 and 1 host sides  1,686  2,210   76%
+M7 over W3                   stop 3 and 4 host sides              646    2,210   29%
+Below E1, west end           vault 2 bus, stop 7 host side        583    410     142%
+Above E1, west end           vault 3 bus, stop 6 host side        583    410     142%
+Under the notch, west end    notch hop pair, stop 5 host side     611    410     149%
+===========================  ===================================  =====  ======  ====
+
+The last three rows are open. In R180 the host pins of E0, E1 and E2 face the
+channel above each stop, 1 to 60 um east of the channel between the columns.
+The bus from the top region must run east in that channel beside a vault bus
+or the notch hop, and no layer assignment fits 583 or 611 wires in about 410
+tracks. The channel along the notch's west edge is also tight at 89%. Global
+routing of these channels is the check.
+
+6.4 Hop lengths
+---------------
+
+The pin-to-pin lengths below are Manhattan distances along channel centres at
+the planning estimate, with each ring group at the middle of its span in
+section 5.2. Each hop pair crosses the same channels in both directions.
+
+===================  =================================================  ==============  ======================
+Hop                  Route                                              Clockwise (um)  Counter-clockwise (um)
+===================  =================================================  ==============  ======================
+W0 to W1             across W0 to W1, 90 um jog                         102             18
+W1 to W3             through the top region                             202             118
+W3 to W4, W4 to W5   across one channel                                 12              12
+W5 to E2 (notch)     north channel, notch's west edge, under the notch  550             467
+E2 to E1, E1 to E0   across one channel                                 12              12
+E0 to W0 (dateline)  south edge                                         274             191
+===================  =================================================  ==============  ======================
+
+The notch hop is the longest, at about 550 um clockwise. Its wire share of the
+cycle is 45% (section 8.2), 375 ps at 833 ps. At the planning rate of about
+0.6 ps per um with repeaters at the slow corner it needs about 330 ps. The
+routed lengths and delays are to be filled from the first routed top.
+
+7 Ring and path timing
+======================
+
+7.1 Hop and credit loop
+-----------------------
+
+A hop and its credit take the cycles below, counted from the cycle in which
+the upstream allocator grants the flit. Every step ends in a register.
+
+=====  ==================================================================  ==========================================================
+Cycle  Step                                                                Register written at the end of the cycle
+=====  ==================================================================  ==========================================================
+0      upstream allocator grants from registered state, spends one credit  upstream ring output register
+1      flit crosses the hop wire                                           downstream input buffer entry
+2      downstream allocator grants the fresh head and frees the entry      downstream output register or queue, credit pulse register
+3      credit pulse crosses the hop wire                                   upstream credit counter
+4      upstream allocator may spend the returned credit
+=====  ==================================================================  ==========================================================
+
+The loop is four cycles, so four credits keep one flit per cycle flowing when
+each downstream grant comes in the first possible cycle. Six entries keep the
+full rate while a downstream grant is up to two cycles late. The grant and the
+credit return each take one cycle, and neither may gain a register, since
+either would lengthen the loop. A hop takes two cycles without contention
+(cycles 0 and 1), against the bound of five.
+
+7.2 Rate against depth
+----------------------
+
+At depth ``d`` the loop allows ``d/4`` flits per cycle, up to one. The
+throughput target is one flit per cycle at depth 6 or more and ``d/6`` below.
+
+======  ============================  ========================
+Depth   Loop limit (flits per cycle)  Target (flits per cycle)
+======  ============================  ========================
+2       0.50                          0.33
+3       0.75                          0.50
+4       1                             0.67
+5       1                             0.83
+6 to 8  1                             1
+======  ============================  ========================
+
+7.3 Link to local vault
+-----------------------
+
+A request from a link port to a vault of the link's own quadrant passes the
+stages below, counted from the cycle in which the link port accepts it. The
+chosen stop is the one that serves the vault, so no hop is taken.
+
+=====  ================================================  ========================================
+Cycle  Step                                              Register written at the end of the cycle
+=====  ================================================  ========================================
+0      link port accepts the flit                        link port register
+1      link field stamp, interleave lookup, stop choice  host request register at the top
+2      wire to the stop                                  host request FIFO entry
+3      vault request allocator grants the fresh head     SRAM queue write register
+4      bypass past the empty SRAM                        prefetch head
+5      head moves to the port                            vault port output register
+6      vault port presents the flit
+=====  ================================================  ========================================
+
+The flit is presented six cycles after the link port accepts it, three inside
+the bound of nine. The spare cycles can take a register slice on a long vault
+bus if routed timing calls for one. The measured figure is to be filled from
+the latency run.
+
+8 Port budgets
+==============
+
+8.1 Top level
+-------------
+
+The top-level budgets are the specification's limits. Each is the share of the
+period taken outside the block, counted from the mean clock arrival at the port
+registers, with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
+
+=====================================================  ====================  =======  =========  ========
+Ports                                                  Clock                 Outside  Base (ps)  ECO (ps)
+=====================================================  ====================  =======  =========  ========
+``link*``                                              ``clk``               50%      434.8      416.5
+``vault*``                                             ``clk``               40%      347.8      333.2
+AXI4-Lite ``cfg_*``                                    ``cfg_clk``           45%      782.6      750.2
+``rst_n``, ``cfg_rst_n``, ``div_phase``                ``clk``               40%      347.8      333.2
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  ``clk`` in ``shift``  40%      4,000      4,000
+=====================================================  ====================  =======  =========  ========
+
+8.2 Split between stop and top
+------------------------------
+
+The stop's budgets are the project's own. They are set so that every path from
+a stop register to a register of another stop, of the top or outside the block
+fits one period. The wire shares assume about 0.6 ps per um with repeaters at
+the slow corner.
+
+=============================================================================  ================  ===============  ============================================================
+Stop ports                                                                     Outside the stop  Inside the stop  The outside share covers
+=============================================================================  ================  ===============  ============================================================
+``ring_D_out_*``, ``ring_D_in_credit``                                         80%               20%              top wire (45%) and the next stop's input (35%)
+``ring_D_in_*``, ``ring_D_out_credit``                                         65%               35%              the previous stop's output (20%) and the top wire (45%)
+``host_req_valid``, ``host_req_vault``, ``host_req_flit``, ``host_rsp_ready``  40%               60%              the top's register (20%) and up to 250 um of wire
+``host_req_ready``, ``host_rsp_*``                                             70%               30%              up to 250 um of wire and the top's logic before its register
+``vaultP_*``                                                                   55%               45%              the specification's 40% and up to 225 um of wire from W1
+``ctl_*``, ``rst_n``, ``stop_id``                                              40%               60%              the top's register and wire
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``                          40%               60%              the top's scan path
+=============================================================================  ================  ===============  ============================================================
+
+The measured figures are to be filled from the first routed top.
+
+==================  =====================  ===================  ==========================
+Path                Longest top wire (um)  Top wire delay (ps)  Worst slack at 833 ps (ps)
+==================  =====================  ===================  ==========================
+Notch hop           to be filled           to be filled         to be filled
+Host ports          to be filled           to be filled         to be filled
+W1 vault ports      to be filled           to be filled         to be filled
+Settings and reset  to be filled           to be filled         to be filled
+==================  =====================  ===================  ==========================
+
+9 Clocks and modes
+==================
+
+9.1 Clocks
+----------
+
+The clocks are below. No clock is asynchronous to another.
+
+====================  ====================  ===================  ================  ======================================
+Clock                 Source                Base                 ECO               Drives
+====================  ====================  ===================  ================  ======================================
+``clk``               port ``clk``          869.5 ps (1.15 GHz)  833 ps (1.2 GHz)  every register but the AXI4-Lite slave
+``cfg_clk``           ``clk`` divided by 2  1,739 ps             1,667 ps          the AXI4-Lite slave
+``clk`` in ``shift``  port ``clk``          10 ns                10 ns             every register
+====================  ====================  ===================  ================  ======================================
+
+9.2 Modes
+---------
+
+The two modes are below.
+
+=========  =============  ===========  =============================================================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =============================================================================
+``func``   0              0            ``clk`` and ``cfg_clk``
+``shift``  1              1            ``clk`` at 10 ns, also into the ``cfg_clk`` domain through the test clock mux
+=========  =============  ===========  =============================================================================
+
+9.3 Uncertainty and variation
+-----------------------------
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps, in both modes and on both
+clocks. OCV derates are 5% early and late on cells and nets. The SRAM macro has
+a Liberty view at the typical corner only, so it takes 10% instead, and every
+SRAM timing, power and IR figure in the project is an estimate.
+
+9.4 Divider and phase
+---------------------
+
+The clock divider wrapper holds the divide-by-2 register, the buffer that
+drives ``cfg_clk``, the test clock mux behind that buffer, and the
+``div_phase`` register. ``cfg_clk`` is defined as a clock generated from
+``clk`` on the buffer's output, because the tree builder does not accept a
+clock defined on the register's own output. Its rising edges fall on every
+second rising edge of ``clk``. A path from ``clk`` to ``cfg_clk`` or back
+therefore has one ``clk`` period for setup and none for hold, and every such
+path, the settings written and read by the AXI4-Lite slave included, is timed
+as a single-cycle path with no exception.
+
+``div_phase`` comes from its own ``clk``-domain register and is timed against
+``clk`` at 40% of its period. The divider is held only while both resets are
+low, and ``div_phase`` is then 0.
+
+9.5 Clock tree
+--------------
+
+Each stop builds its own tree from its ``clk`` pin, once, for all eight
+placements. The top's tree drives the eight stop clock pins, the top's
+registers and the divider, and balances the stop pins against the top's port
+registers with the insertion delay in the stop's timing view. The figures
+below are to be filled from the routed base.
+
+===========================================================  ============  ============
+Figure                                                       Base          ECO
+===========================================================  ============  ============
+Insertion from ``clk`` to the top's port registers (ps)      to be filled  to be filled
+Insertion from the stop's ``clk`` pin to its registers (ps)  to be filled  to be filled
+Insertion to the ``cfg_clk`` registers (ps)                  to be filled  to be filled
+Skew at the top's port registers (ps)                        to be filled  to be filled
+===========================================================  ============  ============
+
+10 Power grid and IR drop
+=========================
+
+10.1 Grids
+----------
+
+The stop's grid has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps
+0.288 um wide, with VDD and VSS alternating every 2.7 um on M5 and every
+2.16 um on M6. The M6 straps are the stop's supply pins. The SRAMs' supply pins
+run on M4 and take vias to the M5 straps that cross them.
+
+The top's grid has M7 straps 0.544 um wide over the whole die, VDD and VSS
+alternating every 5.4 um. In the top region and the channels it adds M1 and M2
+rails and M5 and M6 straps every 2.7 um for the top's cells and repeaters. Each
+stop's M6 pins join the M7 straps that cross it. The M7 straps are the top's
+supply pins and are fed at the chip grid's crossings.
+
+10.2 IR budget
+--------------
+
+The static drop limit of 3% per rail is shared between the levels, because the
+top carries every stop's current to the stops' M6 pins and the two drops add.
+The figures in mV are at the typical corner's 0.70 V.
+
+================  =====  =========  ==================
+Level             Share  At 0.70 V  Measured from
+================  =====  =========  ==================
+``ring_stop``     2%     14 mV      its M6 supply pins
+``ostracod_arb``  1%     7 mV       its M7 straps
+Sum               3%     21 mV
+================  =====  =========  ==================
+
+Each SRAM is counted at 4 mW. Eight make 32 mW in a stop (46 mA at 0.70 V),
+and the 64 of the die make 256 mW (366 mA), all drawn through the top's M7
+straps. The figures below are to be filled from the workload run.
+
+====================  =============  ================
+Figure                ``ring_stop``  ``ostracod_arb``
+====================  =============  ================
+Power (mW)            to be filled   to be filled
+Static drop, VDD (%)  to be filled   to be filled
+Static drop, VSS (%)  to be filled   to be filled
+====================  =============  ================
+
+11 Scan and clock gating
+========================
+
+11.1 Chains
+-----------
+
+Every register is a scan flop. Flops are swapped for scan flops when the
+floorplan is made and stitched by location after global placement. A stop has 4 chains
+and the top 16. Top chain ``c`` runs through a share of the top's own flops and
+then through two chains of stop ``c >> 1``, as the interface specification
+fixes. A lockup latch sits at every change of clock branch.
+
+With ``F_stop`` scan flops in a stop and ``F_top`` in the top's own logic, and
+the chains balanced, the lengths are
+
+- ``L_stop = ceil(F_stop / 4)`` for a stop chain, and
+- ``L_top = 2 * L_stop + ceil(F_top / 16)`` for a top chain.
+
+One load takes ``L_top`` shift cycles of 10 ns. The floor of 8,224 flops at
+depth 6 (section 2.2) gives ``L_stop`` of at least 2,056, so a top chain is at
+least 4,112 flops plus its share of the top. The counts are to be filled from
+the first scan netlist.
+
+===========================  ============
+Figure                       Value
+===========================  ============
+``F_stop``                   to be filled
+``F_top``                    to be filled
+``L_stop``                   to be filled
+``L_top``                    to be filled
+Shift time of one load (us)  to be filled
+===========================  ============
+
+11.2 Clock gating
+-----------------
+
+Every clock gate sits in the ``clock_gate`` wrapper, and its test enable is
+driven by ``scan_en`` or ``test_mode``. The ring input buffers, the host request
+FIFO, the SRAM queue registers and the output registers are gated per entry.
+
+12 Timing closure and the late change
+=====================================
+
+12.1 Revisions
+--------------
+
+Both revisions are delivered.
+
+========  ===================  ===========  =======================================
+Revision  ``clk``              ``cfg_clk``  Databases
+========  ===================  ===========  =======================================
+Base      869.5 ps (1.15 GHz)  1,739 ps     built from the frozen RTL and scripts
+ECO       833 ps (1.2 GHz)     1,667 ps     the base databases after the ECO rounds
+========  ===================  ===========  =======================================
+
+12.2 Trial gate
+---------------
+
+The trial netlist is accepted when placed setup at the slow corner, with scan
+flops, clock gates, OCV and uncertainty, is within 5% of 833 ps. The worst
+placed path may then be 874.7 ps, a WNS of -41.7 ps at 833 ps.
+
+12.3 Base flow margin
+---------------------
+
+A placed path of 874.7 ps misses even the base period, and the ECO could not
+recover 42 ps and the loss of routing within its limit. The base flow therefore
+runs every stage from synthesis to routing at 833 ps, and signs off at
+869.5 ps.
+The difference, 36.5 ps, is its setup margin. The routed base must be within
+2% of 833 ps, a worst path of at most 849.7 ps and a WNS of at least -16.7 ps at
+833 ps, before the first ECO round.
+
+12.4 ECO limits
+---------------
+
+The ECO works on the routed base databases within the limits below.
+
+===================================  =============  ================
+Limit                                ``ring_stop``  ``ostracod_arb``
+===================================  =============  ================
+Instances resized, swapped or added  at most 4%     at most 4%
+At the planned cell counts           1,480          1,080
+At the measured instance counts      to be filled   to be filled
+SLVT share of cells after the ECO    at most 32%    at most 32%
+===================================  =============  ================
+
+RTL, outlines, pins, macros, power grid and clock tree stay frozen. The stop's
+ECO is made once, on the one ``ring_stop`` database, and holds for all eight
+placements, since every placement has the same budgets (section 8.2). Each
+round records WNS, TNS and the instances touched. The final databases are
+proved equivalent to the frozen netlist. The rounds are to be filled from the
+ECO runs.
+
+=====  ================  ==================  ============  =================
+Round  Level             WNS at 833 ps (ps)  TNS (ps)      Instances touched
+=====  ================  ==================  ============  =================
+Base   ``ring_stop``     to be filled        to be filled  0
+Base   ``ostracod_arb``  to be filled        to be filled  0
+=====  ================  ==================  ============  =================
