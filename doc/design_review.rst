@@ -18,8 +18,7 @@ show. Each finding below was accepted and the plan was fixed. Cases SR-1 to
 SR-4 come from a second pass over the allocator and reset rules. The interface
 specification already fixes each of them.
 
-No bench run, flow run or sign-off check has yet been made on the design, so
-every cover below is planned. A cover is marked as run once its run passes.
+A cover stays marked as planned until its run has passed and been recorded.
 Bench runs are named by their ``test`` argument.
 
 2 Findings
