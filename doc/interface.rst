@@ -2,9 +2,9 @@
 .. interface.rst  Ports, registers and behaviour of Ostracod-ARB
 .. ============================================================================
 
-==================================
+====================================
 Ostracod-ARB interface specification
-==================================
+====================================
 
 1 Design
 ========
@@ -27,8 +27,8 @@ Top                     ``ostracod_arb``  1
 ======================  ================  =========================================
 
 The parameter ``BUFFER_DEPTH`` of ``ring_stop`` sets the entries of each ring
-input buffer per virtual channel. It may be set from 2 to 8 and is given in
-doc/plan.rst with the synthesis counts that chose it.
+input buffer per virtual channel. It may be set from 2 to 8. The plan gives its
+value with the synthesis counts that chose it.
 
 2 Clocks and resets
 ===================
@@ -38,12 +38,12 @@ doc/plan.rst with the synthesis counts that chose it.
 
 The clocks are listed below. No clock is asynchronous to another.
 
-==========  ==============================  =============  ==============
-Clock       Source                          Base period    ECO period
-==========  ==============================  =============  ==============
-``clk``     port ``clk``                    869.5 ps       833 ps
-``cfg_clk`` ``clk`` divided by 2 at the top 1739 ps        1667 ps
-==========  ==============================  =============  ==============
+===========  ===============================  =============  ==============
+Clock        Source                           Base period    ECO period
+===========  ===============================  =============  ==============
+``clk``      port ``clk``                     869.5 ps       833 ps
+``cfg_clk``  ``clk`` divided by 2 at the top  1739 ps        1667 ps
+===========  ===============================  =============  ==============
 
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the ``cfg_clk`` domain is
 clocked by ``clk`` through the test clock mux, and every register shifts at
@@ -82,7 +82,7 @@ cycles for ``cfg_rst_n``. A shorter ``cfg_rst_n`` pulse may be missed.
 
 The divide-by-2 register is reset only while both resets are low at the first
 stage, so either reset alone leaves ``cfg_clk`` running. While both are low,
-``cfg_clk`` stays low. A ``clk``-domain counter holds the ``cfg_clk`` domain's
+``cfg_clk`` and ``div_phase`` stay low. A ``clk``-domain counter holds the ``cfg_clk`` domain's
 reset request for four ``clk`` cycles after the divider restarts, so the
 ``cfg_clk`` domain sees at least two rising edges in reset after a warm reset
 that pulls and releases both resets together. The two resets may be released
@@ -98,8 +98,8 @@ Reset                Outcome
 ===================  =========================================================
 ``rst_n`` alone      Every link and vault port holds ready and valid low while
                      the ``clk`` domain is in reset. Every flit inside the
-                     block is dropped, including those accepted by a port in
-                     the two cycles between the pin and the second stage.
+                     block is dropped, including one accepted by a port in
+                     the cycle between the pin and the second stage.
                      Credits return to ``BUFFER_DEPTH``. All settings and
                      counters return to their defaults. The AXI4-Lite slave
                      holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
@@ -180,36 +180,39 @@ otherwise. Every flit enters the ring on ``{class, 0}``.
 4 Ports of the top level
 ========================
 
-Every port below is registered inside the block, except ``clk``, the resets and
-the scan ports. The budgets are those of the locked limits, counted from the
-mean clock arrival at the port registers.
+The top level has the ports below (``L`` = 0 to 3, ``V`` = 0 to 15). Every
+port is registered inside the block, except ``clk``, the resets and the scan
+ports. The port budgets, counted from the mean clock arrival at the port
+registers, are 50% of the ``clk`` period for the link ports, 40% for the vault
+ports, ``div_phase`` and ``rst_n``, 45% of the ``cfg_clk`` period for the
+AXI4-Lite ports and ``cfg_rst_n``, and 40% of 10 ns in scan shift.
 
-=================================  =====  ========  ==================================
-Port (``L`` = 0 to 3, ``V`` = 0 to 15) Dir   Width     Use
-=================================  =====  ========  ==================================
-``clk``                            in     1         main clock
-``rst_n``                          in     1         ``clk`` domain reset, active low
-``cfg_rst_n``                      in     1         ``cfg_clk`` domain reset, active low
-``div_phase``                      out    1         ``cfg_clk`` phase, section 2.1
-``linkL_req_valid``                in     1         request handshake
-``linkL_req_ready``                out    1         request handshake
-``linkL_req_flit``                 in     128       request flit
-``linkL_rsp_valid``                out    1         response handshake
-``linkL_rsp_ready``                in     1         response handshake
-``linkL_rsp_flit``                 out    128       response flit
-``vaultV_req_valid``               out    1         request to vault ``V``
-``vaultV_req_ready``               in     1         request handshake
-``vaultV_req_flit``                out    128       request flit
-``vaultV_rsp_valid``               in     1         response from vault ``V``
-``vaultV_rsp_ready``               out    1         response handshake
-``vaultV_rsp_flit``                in     128       response flit
-``cfg_aw*``, ``cfg_w*``, ``cfg_b*``  -    -         AXI4-Lite write channels
-``cfg_ar*``, ``cfg_r*``            -      -         AXI4-Lite read channels
-``test_mode``                      in     1         scan test mode
-``scan_en``                        in     1         scan shift enable
-``scan_in``                        in     16        scan chain inputs
-``scan_out``                       out    16        scan chain outputs
-=================================  =====  ========  ==================================
+===================================  ===  =====  ====================================
+Port                                 Dir  Width  Use
+===================================  ===  =====  ====================================
+``clk``                              in   1      main clock
+``rst_n``                            in   1      ``clk`` domain reset, active low
+``cfg_rst_n``                        in   1      ``cfg_clk`` domain reset, active low
+``div_phase``                        out  1      ``cfg_clk`` phase, section 2.1
+``linkL_req_valid``                  in   1      request handshake
+``linkL_req_ready``                  out  1      request handshake
+``linkL_req_flit``                   in   128    request flit
+``linkL_rsp_valid``                  out  1      response handshake
+``linkL_rsp_ready``                  in   1      response handshake
+``linkL_rsp_flit``                   out  128    response flit
+``vaultV_req_valid``                 out  1      request to vault ``V``
+``vaultV_req_ready``                 in   1      request handshake
+``vaultV_req_flit``                  out  128    request flit
+``vaultV_rsp_valid``                 in   1      response from vault ``V``
+``vaultV_rsp_ready``                 out  1      response handshake
+``vaultV_rsp_flit``                  in   128    response flit
+``cfg_aw*``, ``cfg_w*``, ``cfg_b*``  -    -      AXI4-Lite write channels
+``cfg_ar*``, ``cfg_r*``              -    -      AXI4-Lite read channels
+``test_mode``                        in   1      scan test mode
+``scan_en``                          in   1      scan shift enable
+``scan_in``                          in   16     scan chain inputs
+``scan_out``                         out  16     scan chain outputs
+===================================  ===  =====  ====================================
 
 The AXI4-Lite ports are ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``,
 ``cfg_awprot[2:0]``, ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``,
@@ -220,7 +223,9 @@ The AXI4-Lite ports are ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``,
 
 Every valid/ready port transfers a flit in a cycle where both are 1. A valid
 stays high with its flit unchanged until the transfer. Ready may fall at any
-time. Every link and vault port sustains one flit per cycle.
+time. Every link and vault port sustains one flit per cycle when
+``BUFFER_DEPTH`` is 6 or more, and ``BUFFER_DEPTH``/6 flits per cycle below
+that.
 
 5 Ports of the ring stop
 ========================
@@ -454,20 +459,20 @@ takes a write when ``cfg_awvalid`` and ``cfg_wvalid`` are both 1, and raises
 address outside the map reads 0 and returns ``SLVERR`` (2'b10); every other
 access returns ``OKAY``.
 
-=============  =====================  ======  ========  ===================================
-Address        Name                   Access  Reset     Content
-=============  =====================  ======  ========  ===================================
-0x000          ``INTERLEAVE_SHIFT``   RW      6         [5:0] shadow shift
-0x004          ``COMMIT``             WO      0         [0] 1 copies the shadow copy; reads 0
-0x008          ``STARVE_THRESHOLD``   RW      32        [7:0] starvation threshold
-0x00C          ``WEIGHT_WINDOW``      RW      1024      [15:0] window in cycles
-0x010          ``LFSR_SEED``          RW      0xACE1    [15:0] lottery seed; a write reloads
-                                                        every LFSR
-0x020 + 4L     ``LINK_FLITS[L]``      RO      0         [31:0] requests accepted at link
-                                                        ``L``, wrapping
-0x100 + 4i     ``INTERLEAVE[i]``      RW      ``i`` mod 16  [3:0] shadow table entry ``i``,
-                                                        ``i`` = 0 to 63
-=============  =====================  ======  ========  ===================================
+=============  =====================  ======  ==========  ==========================================
+Address        Name                   Access  Reset       Content
+=============  =====================  ======  ==========  ==========================================
+0x000          ``INTERLEAVE_SHIFT``   RW      6           [5:0] shadow shift
+0x004          ``COMMIT``             WO      0           [0] 1 copies the shadow copy, reads 0
+0x008          ``STARVE_THRESHOLD``   RW      32          [7:0] starvation threshold
+0x00C          ``WEIGHT_WINDOW``      RW      1024        [15:0] window in cycles
+0x010          ``LFSR_SEED``          RW      0xACE1      [15:0] lottery seed, a write reloads
+                                                          every LFSR
+0x020 + 4L     ``LINK_FLITS[L]``      RO      0           [31:0] requests accepted at link ``L``,
+                                                          wrapping
+0x100 + 4i     ``INTERLEAVE[i]``      RW      i mod 16    [3:0] shadow table entry ``i``, ``i`` = 0
+                                                          to 63
+=============  =====================  ======  ==========  ==========================================
 
 The active shift and table reset to the same values as the shadow copy. A
 read of the table or shift returns the shadow copy.
