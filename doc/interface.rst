@@ -363,30 +363,43 @@ at the end of that cycle. The rules below apply in order.
    and stops at zero.
 
 Round-robin takes the first candidate at or after the pointer, in index order,
-and moves the pointer to one past the winner. The pointer moves only on grants
-by rules 2 and 3 and on score ties in rule 4.
+and moves the pointer to one past the winner. The pointer resets to 0 and
+moves only on grants by rules 2 and 3, and on a rule 4 grant where another
+contender has both the same credit and the same score. Under rule 1 every
+input but the granted one adds its own flow weight to its credit. Under rule 4
+the winner's credit falls by its flow weight, taken as 1 when it is 0. Rules 2
+and 3 leave credit unchanged. An input that is not eligible keeps its
+starvation counter.
 
 The counters and amounts are below.
 
 ===================  =======  ==================================================
 Item                 Width    Rule
 ===================  =======  ==================================================
-Priority credit      8 bits   per input; adds saturate at 255; never below 0
-Starvation counter   8 bits   per input; +1 in each cycle where the input is
-                              eligible and not granted; 0 when granted;
+Priority credit      8 bits   per input, adds saturate at 255, never below 0
+Starvation counter   8 bits   per input, +1 in each cycle where the input is
+                              eligible and not granted, 0 when granted,
                               saturates at 255. A threshold of 255 disables
                               forced grants.
-Lottery score        8 bits   ``(r + 1) * w``, from the flow weight ``w`` and a
-                              4-bit draw ``r``, registered one cycle ahead
+Lottery score        8 bits   ``(r + 1) * w``, from the flow weight ``w`` (1
+                              when 0) and a 4-bit draw ``r``, registered one
+                              cycle ahead
 LFSR                 16 bits  per allocator, x^16 + x^14 + x^13 + x^11 + 1,
-                              steps every cycle
+                              shifting right with the new bit 15 equal to
+                              ``lfsr[0]^lfsr[2]^lfsr[3]^lfsr[5]``, 16 steps
+                              every cycle
 ===================  =======  ==================================================
 
-The draw ``r`` of input ``i`` is bits ``(5i) mod 16`` to ``(5i + 3) mod 16`` of
-the LFSR. The LFSR loads ``seed ^ (stop_id << 13) ^ (index << 9)`` in reset and
-on ``ctl_seed_load``, with ``16'h0001`` in place of a zero result, so it is
-never zero. At the top, the link egress allocators take ``stop_id`` 0 and
-index ``8 + L``.
+The draw ``r`` of input ``i`` is nibble ``i`` of the LFSR state for ``i`` below
+4, and nibble ``i - 4`` of the previous cycle's state otherwise, so that the
+draws of one cycle share no bit. The LFSR loads
+``seed ^ (stop_id << 13) ^ (index << 9)`` in reset and on ``ctl_seed_load``,
+with ``16'h0001`` in place of a zero result, so it is never zero. At the top,
+the link egress allocators take ``stop_id`` 0 and index ``8 + L``.
+
+The lottery follows the reference's product of draw and weight, not a draw
+in proportion to weight. Two contenders of weights 1 and 3 that never earn
+credit share grants about 15% to 85%.
 
 6.4 Flow weight
 ---------------
@@ -397,7 +410,8 @@ weight window, saturating at 15. A window is ``ctl_weight_window`` cycles long;
 a value of 0 is taken as 1. An input that sent nothing in that time has weight
 0 and earns no credit; when it contends it takes weight 1. Flits carry their
 source in the route field (section 3.3), so a weight counts the sources merged
-upstream. ``host_rsp_weight`` is the number of distinct sources among all flits
+upstream. A grant in cycle ``t`` first counts in the weight used in cycle
+``t + 2``. ``host_rsp_weight`` is the number of distinct sources among all flits
 sent to the host response output in the same two windows, at least 1.
 
 6.5 Latency without contention

@@ -21,9 +21,10 @@ module lottery_allocator #(
   localparam int POINTER_WIDTH = $clog2(INPUTS);
 
   logic [15:0]                    lfsr;
+  logic [15:0]                    lfsr_previous;
   logic [15:0]                    lfsr_mixed;
   logic [15:0]                    lfsr_start;
-  logic                           lfsr_feedback;
+  logic [15:0]                    lfsr_leap;
   logic [INPUTS-1:0][3:0]         contend_weight;
   logic [INPUTS-1:0][3:0]         draw;
   logic [INPUTS-1:0][7:0]         score;
@@ -52,13 +53,22 @@ module lottery_allocator #(
   // LFSR
   assign lfsr_mixed    = lfsr_seed ^ {stop_id, 13'd0} ^ (16'(INDEX) << 9);
   assign lfsr_start    = (lfsr_mixed == 16'd0) ? 16'h0001 : lfsr_mixed;
-  assign lfsr_feedback = lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5];
+
+  // Sixteen steps per cycle, so every draw of a cycle comes from fresh bits
+  always_comb begin
+    lfsr_leap = lfsr;
+    for (int unsigned step = 0; step < 16; step++) begin
+      lfsr_leap = {lfsr_leap[0] ^ lfsr_leap[2] ^ lfsr_leap[3] ^ lfsr_leap[5], lfsr_leap[15:1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || seed_load) begin
-      lfsr <= lfsr_start;
+      lfsr          <= lfsr_start;
+      lfsr_previous <= lfsr_start;
     end else begin
-      lfsr <= {lfsr_feedback, lfsr[15:1]};
+      lfsr          <= lfsr_leap;
+      lfsr_previous <= lfsr;
     end
   end
 
@@ -66,8 +76,10 @@ module lottery_allocator #(
   always_comb begin
     for (int unsigned i = 0; i < INPUTS; i++) begin
       contend_weight[i] = (weight[i] == 4'd0) ? 4'd1 : weight[i];
-      for (int unsigned k = 0; k < 4; k++) begin
-        draw[i][k] = lfsr[4'((5 * i + k) % 16)];
+      if (i < 4) begin
+        draw[i] = lfsr[4 * (i % 4) +: 4];
+      end else begin
+        draw[i] = lfsr_previous[4 * (i % 4) +: 4];
       end
       score_next[i] = (8'(draw[i]) + 8'd1) * 8'(contend_weight[i]);
     end
