@@ -48,6 +48,9 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 # Each queue's two macros face each other across the gap that holds its logic:
 # the low half mirrored on the left, the high half on the right. The row is flush
 # with the north and east edges, and the west strip beside it takes vault 1's pins.
+# The response queues, which the vault pins write and which feed the ring outputs,
+# stand west, above the ring pins; the request queues, read toward the vault pins
+# with a wide budget, stand east.
 set sram_width  8.36
 set sram_height 33.6
 set pair_gap    16.2
@@ -61,7 +64,7 @@ foreach inst [$block getInsts] {
 set pair_width [expr {2 * $sram_width + $pair_gap}]
 set sram_x     [expr {floor(($stop_width - [dict size $queues] * $pair_width) / 0.054) * 0.054}]
 set sram_y     [expr {$stop_height - $sram_height}]
-foreach queue [lsort [dict keys $queues]] {
+foreach queue [lsort -decreasing [dict keys $queues]] {
     lassign [lsort -decreasing [dict get $queues $queue]] low high
     place_macro -macro_name $low  -location [list $sram_x $sram_y] -orientation MY
     place_macro -macro_name $high -location [list [expr {$sram_x + $sram_width + $pair_gap}] $sram_y] -orientation R0
