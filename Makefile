@@ -13,7 +13,7 @@ FLOW_PERIOD     ?= 833
 
 .DELETE_ON_ERROR:
 .PHONY: all ring_stop synth-ring_stop floorplan-ring_stop place-ring_stop views-ring_stop \
-        early-ring_stop picture-ring_stop FORCE
+        early-ring_stop picture-ring_stop timing-ring_stop FORCE
 all: ring_stop
 
 # ============================================================================
@@ -52,6 +52,7 @@ floorplan-ring_stop: $(STOP)/floorplan.odb
 place-ring_stop: $(STOP)/place.odb
 views-ring_stop: $(STOP)/views/ring_stop.lef
 picture-ring_stop: $(STOP)/place.png
+timing-ring_stop: $(STOP)/place_833.figures $(STOP)/place_869.5.figures
 early-ring_stop: $(STOP)/early/report.json
 
 # Synthesis
@@ -92,6 +93,11 @@ $(STOP)/views/ring_stop.lef: $(STOP)/views.sum
 	  $(STOP_ENV) export CORNER=$$corner; $(call layout,flow/ring_stop/views.tcl,$(STOP)/logs/views_$$corner.log); \
 	done
 
+# Placed timing at the ECO and base periods
+$(STOP)/place_%.figures: $(STOP)/place.odb $(STOP_SETUP) flow/ring_stop/timing.tcl
+	@mkdir -p $(STOP)/logs
+	export LEVEL_BUILD=$(STOP) CLOCK_PERIOD=$*; $(call layout,flow/ring_stop/timing.tcl,$(STOP)/logs/timing_$*.log)
+
 # Picture of the placement
 $(STOP)/place.png: $(STOP)/place.def flow/lib/picture.tcl
 	@mkdir -p $(STOP)/logs
@@ -101,5 +107,10 @@ $(STOP)/place.png: $(STOP)/place.def flow/lib/picture.tcl
 $(STOP)/early/report.json: $(STOP)/place.def signoff/ring_stop.toml $(STOP_FUNC_SDC) $(STOP_SHIFT_SDC)
 	@mkdir -p $(STOP)/logs
 	$(call early_signoff,signoff/ring_stop.toml,$<,$(STOP)/early,$(STOP)/logs/early.log)
+
+# ============================================================================
+# Other levels
+# ============================================================================
+include $(sort $(wildcard mk/*.mk))
 
 FORCE:
