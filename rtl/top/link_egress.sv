@@ -1,0 +1,111 @@
+// ============================================================================
+// link_egress.sv  Response merge of one quadrant onto its host link
+// ============================================================================
+
+module link_egress #(
+  parameter int LINK = 0
+) (
+  input  logic              clk,
+  input  logic              reset_n,
+
+  input  logic [15:0]       lfsr_seed,
+  input  logic              seed_load,
+  input  logic [7:0]        starve_threshold,
+
+  input  logic [1:0]        host_valid,
+  output logic [1:0]        host_ready,
+  input  logic [1:0][3:0]   host_weight,
+  input  logic [1:0][127:0] host_flit,
+
+  output logic              link_valid,
+  input  logic              link_ready,
+  output logic [127:0]      link_flit
+);
+
+  logic [1:0]        head_valid;
+  logic [1:0][127:0] head_flit;
+  logic [1:0]        eligible;
+  logic [1:0]        fresh;
+  logic [1:0][3:0]   weight;
+  logic [1:0]        grant;
+  logic [127:0]      granted_flit;
+  logic              output_ready;
+
+  // Host response FIFOs
+  // The grant moves only their pointers, so it fans out to the flit mux alone.
+  link_flit_fifo #(
+    .WIDTH (128)
+  ) u_input0 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (host_valid[0]),
+    .in_ready  (host_ready[0]),
+    .in_data   (host_flit[0]),
+    .out_valid (head_valid[0]),
+    .out_ready (grant[0]),
+    .out_data  (head_flit[0])
+  );
+
+  link_flit_fifo #(
+    .WIDTH (128)
+  ) u_input1 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (host_valid[1]),
+    .in_ready  (host_ready[1]),
+    .in_data   (host_flit[1]),
+    .out_valid (head_valid[1]),
+    .out_ready (grant[1]),
+    .out_data  (head_flit[1])
+  );
+
+  // Flow weights and fresh heads
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      weight <= {4'd1, 4'd1};
+      fresh  <= 2'b00;
+    end else begin
+      weight <= host_weight;
+      fresh  <= host_valid & host_ready & ~head_valid;
+    end
+  end
+
+  // Allocation
+  assign eligible = head_valid & {2{output_ready}};
+
+  lottery_allocator #(
+    .INPUTS (2),
+    .INDEX  (8 + LINK)
+  ) u_allocator (
+    .clk              (clk),
+    .reset            (!reset_n),
+    .stop_id          (3'd0),
+    .lfsr_seed        (lfsr_seed),
+    .seed_load        (seed_load),
+    .starve_threshold (starve_threshold),
+    .eligible         (eligible),
+    .fresh            (fresh),
+    .weight           (weight),
+    .grant            (grant)
+  );
+
+  assign granted_flit = grant[1] ? head_flit[1] : head_flit[0];
+
+  // Link response register and skid
+  link_skid_buffer #(
+    .WIDTH (128)
+  ) u_output (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (|grant),
+    .in_ready  (output_ready),
+    .in_data   (granted_flit),
+    .out_valid (link_valid),
+    .out_ready (link_ready),
+    .out_data  (link_flit)
+  );
+
+  // Assertions
+  fresh_head_present: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (fresh & ~head_valid) == 2'b00);
+
+endmodule
