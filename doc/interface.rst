@@ -80,13 +80,17 @@ cycles for ``cfg_rst_n``. A shorter ``cfg_rst_n`` pulse may be missed.
 2.3 Divider reset and warm reset
 --------------------------------
 
-The divide-by-2 register is reset only while both resets are low at the first
-stage, so either reset alone leaves ``cfg_clk`` running. While both are low,
-``cfg_clk`` and ``div_phase`` stay low. A ``clk``-domain counter holds the ``cfg_clk`` domain's
-reset request for four ``clk`` cycles after the divider restarts, so the
-``cfg_clk`` domain sees at least two rising edges in reset after a warm reset
-that pulls and releases both resets together. The two resets may be released
-in either order at power-up.
+The divide-by-2 register is held only from the second consecutive cycle in
+which both first-stage resets are low, so either reset alone leaves
+``cfg_clk`` running, and ``cfg_clk`` and ``div_phase`` may rise once more after
+both resets arrive. While the divider is held, ``cfg_clk`` and ``div_phase``
+stay low. A ``clk``-domain counter holds the ``cfg_clk`` domain's reset
+request for four ``clk`` cycles after the divider restarts, so the ``cfg_clk``
+domain sees rising edges in reset after a warm reset that pulls and releases
+both resets together. The two resets may be released in either order at
+power-up. The ``cfg_clk`` reset request passes a ``clk`` register that updates
+once per ``cfg_clk`` cycle, so the ``cfg_clk`` domain enters and leaves reset
+one to two ``clk`` cycles after its request.
 
 2.4 One reset alone in mid-traffic
 ----------------------------------
@@ -185,7 +189,8 @@ port is registered inside the block, except ``clk``, the resets and the scan
 ports. The port budgets, counted from the mean clock arrival at the port
 registers, are 50% of the ``clk`` period for the link ports, 40% for the vault
 ports, ``div_phase`` and ``rst_n``, 45% of the ``cfg_clk`` period for the
-AXI4-Lite ports and ``cfg_rst_n``, and 40% of 10 ns in scan shift.
+AXI4-Lite ports, and 40% of 10 ns in scan shift. ``cfg_rst_n`` is sampled on
+``clk`` and takes 45% of the ``clk`` period.
 
 ===================================  ===  =====  ====================================
 Port                                 Dir  Width  Use
@@ -460,16 +465,30 @@ Requests steered before and after a commit    order free between the two groups
 
 Writes to the interleave shift and table go to a shadow copy. A write of 1 to
 bit 0 of ``COMMIT`` copies the whole shadow copy into the active copy in one
-``clk`` cycle, so traffic never sees a partly written table. Requests steered
-before the commit may reach a vault after requests steered after it.
+``clk`` cycle, so traffic never sees a partly written table. The active table
+follows the active shift by one ``clk`` cycle, in step with the lookup
+pipeline, so each request sees either the whole old mapping or the whole new
+one. Every request accepted after ``cfg_bvalid`` of the ``COMMIT`` write rises
+uses the new mapping. Requests steered before the commit may reach a vault
+after requests steered after it.
 
 8 Registers
 ===========
 
-The AXI4-Lite slave runs on ``cfg_clk`` and holds one access at a time. It
-takes a write when ``cfg_awvalid`` and ``cfg_wvalid`` are both 1, and raises
-``cfg_awready`` and ``cfg_wready`` together. Every register below is a
-``clk``-domain register. Byte strobes apply to every writable field. An
+The AXI4-Lite slave runs on ``cfg_clk`` and holds at most one write and one
+read. Its readies are registers and are 1 while it is idle, so the write
+address and the write data are each accepted on their own handshake.
+``cfg_awready`` and ``cfg_wready`` stay low from their handshake until the
+write response handshake, and ``cfg_arready`` from its handshake until the
+read data handshake. A write and a read held together run write first.
+Address bits [1:0] are ignored.
+
+Each access acts once, in the first ``clk`` cycle of a ``cfg_clk`` cycle. A
+write takes effect in the first ``clk`` cycle of the ``cfg_clk`` cycle before
+``cfg_bvalid`` rises. A ``clk``-domain reset that falls between the acceptance
+and that cycle delays the write until after the reset. A reset in or after the
+cycle where ``cfg_bvalid`` rises returns the register to its default. Every
+register below is a ``clk``-domain register. Byte strobes apply to every writable field. An
 address outside the map reads 0 and returns ``SLVERR`` (2'b10); every other
 access returns ``OKAY``.
 
@@ -489,7 +508,8 @@ Address        Name                   Access  Reset       Content
 =============  =====================  ======  ==========  ==========================================
 
 The active shift and table reset to the same values as the shadow copy. A
-read of the table or shift returns the shadow copy.
+read of the table or shift returns the shadow copy. ``LINK_FLITS`` counts
+from a registered accept pulse, so a count lags its handshake by one cycle.
 
 9 Scan and test
 ===============
