@@ -179,7 +179,9 @@ A response takes the shorter direction the same way. A flit never changes
 direction. The dateline lies on the hop from stop 7 to stop 0 (clockwise) and
 from stop 0 to stop 7 (counter-clockwise). A flit leaves on virtual channel
 ``{class, 1}`` when its hop crosses the dateline and keeps its own dateline bit
-otherwise. Every flit enters the ring on ``{class, 0}``.
+otherwise. A flit enters the ring on ``{class, 0}``, except that a flit
+injected at stop 7 going clockwise or at stop 0 going counter-clockwise leaves
+on ``{class, 1}``, because its first hop crosses the dateline.
 
 4 Ports of the top level
 ========================
@@ -301,10 +303,11 @@ The stop holds the queues below. All are first in, first out.
 =======================  =====  ====================================================
 Queue                    Count  Content
 =======================  =====  ====================================================
-Ring input buffer        8      ``BUFFER_DEPTH`` flop entries of 139 bits (flit,
-                                route, virtual channel) per direction and virtual
-                                channel
-Host request FIFO        1      4 flop entries of 132 bits (flit and vault)
+Ring input buffer        8      ``BUFFER_DEPTH`` flop entries of 138 bits (flit,
+                                route and a local-destination flag) per direction
+                                and virtual channel, which the buffer implies
+Host request FIFO        1      4 flop entries of 134 bits (flit, vault and the
+                                two route bits looked up at the write)
 Vault request queue      2      SRAM, 128 entries of 128 bits, one per vault
 Vault response queue     2      SRAM, 128 entries of 128 bits, one per vault; these
                                 are the ring injection queues
@@ -313,7 +316,9 @@ Vault response queue     2      SRAM, 128 entries of 128 bits, one per vault; th
 Each SRAM queue is two ``fakeregfile_128x64`` macros side by side behind the
 ``sram_2p_128x128`` wrapper. A flop prefetch buffer of two entries holds the
 queue's head. A flit written while the SRAM part is empty and the prefetch
-buffer has room goes straight into the prefetch buffer (bypass).
+buffer has room goes straight into the prefetch buffer (bypass). The 128
+entries of a queue count every flit from its write register to its head, so
+the SRAM part never overflows.
 
 6.2 Outputs and their inputs
 ----------------------------
@@ -342,8 +347,8 @@ when its destination is this stop, and otherwise to the ring output of its own
 direction. The head of an input is *eligible* in a cycle when it requests the
 output and the output can take it: for a ring output, the target output
 virtual channel has a credit; for a vault request queue, the queue has a free
-entry; for the host response output, its output register is empty or is
-being emptied in this cycle.
+entry; for the host response output, its two-entry output stage has a free
+entry.
 
 6.3 Allocator
 -------------
@@ -359,9 +364,10 @@ at the end of that cycle. The rules below apply in order.
    the threshold, the eligible inputs whose counters are above it are served
    round-robin.
 3. *Round-robin.* Otherwise, if any eligible input is *fresh*, all eligible
-   inputs are served round-robin. An input is fresh when its head flit was
-   written in the previous cycle into an empty queue, so no draw was made for
-   it.
+   inputs are served round-robin. An input is fresh when it has a head flit in
+   this cycle and had none in the previous cycle, so no draw was made for it.
+   For an SRAM queue this includes a head that arrives from the SRAM's read
+   data.
 4. *Priority credit and lottery.* Otherwise the eligible inputs with the most
    priority credit contend, and the one with the highest lottery score wins.
    Equal scores go round-robin. The winner's credit falls by its flow weight
