@@ -47,4 +47,4 @@ write_def $build/place.def
 # ============================================================================
 # Congestion
 # ============================================================================
-global_route -allow_congestion -congestion_report_file $build/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/place_congestion.rpt
