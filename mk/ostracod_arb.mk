@@ -2,6 +2,8 @@
 # ostracod_arb.mk  Top level from RTL to placed layout
 # ============================================================================
 
+include tools/top.mk
+
 .PHONY: ostracod_arb synth-ostracod_arb floorplan-ostracod_arb place-ostracod_arb \
         picture-ostracod_arb early-ostracod_arb
 
