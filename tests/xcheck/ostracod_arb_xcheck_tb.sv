@@ -6,11 +6,11 @@ module ostracod_arb_xcheck_tb;
 
   localparam int CYCLES         = 900;
 
-  // rst_n passes two registers, so the clk domain takes reset values at the
-  // third rising edge that finds rst_n low. The divider is held while both
-  // resets are low, so the cfg_clk domain acts on its reset only after the
-  // first release: the divider restarts within two clk cycles, and two
-  // cfg_clk edges take the reset request and then the reset values.
+  // rst_n passes two registers, so the clk domain is in reset from the third
+  // rising edge that finds rst_n low. The divider is held while both resets
+  // are low, so the cfg_clk domain acts on its reset only after the first
+  // release: the divider restarts within two clk cycles, and two cfg_clk
+  // edges take the reset request and then the reset values.
   localparam int RESET_ACTS     = 3;
   localparam int CFG_RESET_ACTS = 6;
 

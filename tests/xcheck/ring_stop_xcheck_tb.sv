@@ -8,8 +8,8 @@ module ring_stop_xcheck_tb;
   localparam int STOP         = 3;
   localparam int CYCLES       = 700;
 
-  // The stop registers rst_n once more, so its registers take reset values at
-  // the second rising edge that finds rst_n low. Checks start after that edge.
+  // The stop registers rst_n once more, so it is in reset from the second
+  // rising edge that finds rst_n low. Checks start after that edge.
   localparam int RESET_ACTS   = 2;
 
   // Power-up release, then a reset in mid-traffic
