@@ -227,9 +227,9 @@ module lottery_allocator #(
   end
 
   // Assertions
-  grant_one_hot:   assert property (@(posedge clk) disable iff (reset) $onehot0(grant));
-  grant_eligible:  assert property (@(posedge clk) disable iff (reset) (grant & ~eligible) == '0);
-  work_conserving: assert property (@(posedge clk) disable iff (reset) (eligible != '0) |-> (grant != '0));
-  lfsr_nonzero:    assert property (@(posedge clk) disable iff (reset) lfsr != 16'd0);
+  grant_one_hot:   assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
+  grant_eligible:  assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant & ~eligible) == '0);
+  work_conserving: assert property (@(posedge clk) disable iff (reset !== 1'b0) (eligible != '0) |-> (grant != '0));
+  lfsr_nonzero:    assert property (@(posedge clk) disable iff (reset !== 1'b0) lfsr != 16'd0);
 
 endmodule

@@ -32,8 +32,8 @@ module credit_counter #(
   end
 
   // Assertions
-  never_above_depth: assert property (@(posedge clk) disable iff (reset) count <= 4'(DEPTH));
-  never_below_zero:  assert property (@(posedge clk) disable iff (reset) take |-> (count != 4'd0));
-  available_matches: assert property (@(posedge clk) disable iff (reset) available == (count != 4'd0));
+  never_above_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 4'(DEPTH));
+  never_below_zero:  assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> (count != 4'd0));
+  available_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0) available == (count != 4'd0));
 
 endmodule

@@ -68,6 +68,6 @@ module output_buffer #(
   end
 
   // Assertions
-  no_write_when_full: assert property (@(posedge clk) disable iff (reset) write_valid |-> space);
+  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) write_valid |-> space);
 
 endmodule

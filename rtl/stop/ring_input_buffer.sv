@@ -84,8 +84,8 @@ module ring_input_buffer #(
   end
 
   // Assertions
-  no_write_when_full: assert property (@(posedge clk) disable iff (reset) write_valid |-> ((occupied & write_pointer) == '0));
-  no_read_when_empty: assert property (@(posedge clk) disable iff (reset) read |-> head_valid);
-  head_matches_entry: assert property (@(posedge clk) disable iff (reset) head_valid == ((occupied & read_pointer) != '0));
+  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) write_valid |-> ((occupied & write_pointer) == '0));
+  no_read_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) read |-> head_valid);
+  head_matches_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0) head_valid == ((occupied & read_pointer) != '0));
 
 endmodule

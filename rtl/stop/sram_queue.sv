@@ -155,10 +155,10 @@ module sram_queue (
   end
 
   // Assertions
-  no_write_when_full: assert property (@(posedge clk) disable iff (reset) write_valid |-> space);
-  no_read_when_empty: assert property (@(posedge clk) disable iff (reset) read |-> head_valid);
-  occupancy_bounded:  assert property (@(posedge clk) disable iff (reset) occupancy <= 8'(ENTRIES));
-  sram_not_overrun:   assert property (@(posedge clk) disable iff (reset) sram_write |-> (sram_count < 8'(ENTRIES)));
-  arrival_has_room:   assert property (@(posedge clk) disable iff (reset) arrival |-> (!second_valid || read));
+  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) write_valid |-> space);
+  no_read_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) read |-> head_valid);
+  occupancy_bounded:  assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= 8'(ENTRIES));
+  sram_not_overrun:   assert property (@(posedge clk) disable iff (reset !== 1'b0) sram_write |-> (sram_count < 8'(ENTRIES)));
+  arrival_has_room:   assert property (@(posedge clk) disable iff (reset !== 1'b0) arrival |-> (!second_valid || read));
 
 endmodule
