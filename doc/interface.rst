@@ -521,7 +521,8 @@ from a registered accept pulse, so a count lags its handshake by one cycle.
 ===============
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are 0. Every register is a scan
-flop. The top's chain ``c`` (0 to 15) runs from ``scan_in[c]`` through a share
-of the top's own flops, then through chains ``2(c mod 2)`` and
-``2(c mod 2) + 1`` of stop ``c >> 1``, to ``scan_out[c]``. Every clock gate has
+flop. The top's chain ``c`` (0 to 15) runs from ``scan_in[c]`` through chains
+``2(c mod 2)`` and ``2(c mod 2) + 1`` of stop ``c >> 1``, then through a share
+of the top's own flops, to ``scan_out[c]``. The top's flops follow the stops'
+chains, so every stop's first scan input is a top-level port, as in the RTL. Every clock gate has
 its test enable driven by ``scan_en`` or ``test_mode``.
