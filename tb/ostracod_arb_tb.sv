@@ -1,0 +1,2240 @@
+// ============================================================================
+// ostracod_arb_tb.sv  Self-checking top-level testbench of Ostracod-ARB
+// ============================================================================
+
+module ostracod_arb_tb;
+
+  import ostracod_arb_model::*;
+
+  // Ring input buffer depth planned in the implementation plan, section 2.2;
+  // the throughput target follows it
+  localparam int PLANNED_BUFFER_DEPTH = 6;
+
+  localparam int ERROR_LIMIT = 20;
+  localparam int RUN_LIMIT   = 80000;
+
+  // ==========================================================================
+  // Clock and run selection
+  // ==========================================================================
+
+  logic   clk = 1'b0;
+  real    period_ns = 0.8695;
+  string  test_name = "workload";
+  int     seed = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8695;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_n     = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         div_phase;
+
+  logic         link_req_valid  [LINKS];
+  logic         link_req_ready  [LINKS];
+  logic [127:0] link_req_flit   [LINKS];
+  logic         link_rsp_valid  [LINKS];
+  logic         link_rsp_ready  [LINKS];
+  logic [127:0] link_rsp_flit   [LINKS];
+
+  logic         vault_req_valid [VAULTS];
+  logic         vault_req_ready [VAULTS];
+  logic [127:0] vault_req_flit  [VAULTS];
+  logic         vault_rsp_valid [VAULTS];
+  logic         vault_rsp_ready [VAULTS];
+  logic [127:0] vault_rsp_flit  [VAULTS];
+
+  logic         cfg_awvalid = 1'b0;
+  logic         cfg_awready;
+  logic [11:0]  cfg_awaddr  = '0;
+  logic [2:0]   cfg_awprot  = '0;
+  logic         cfg_wvalid  = 1'b0;
+  logic         cfg_wready;
+  logic [31:0]  cfg_wdata   = '0;
+  logic [3:0]   cfg_wstrb   = '0;
+  logic         cfg_bvalid;
+  logic         cfg_bready  = 1'b0;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_arvalid = 1'b0;
+  logic         cfg_arready;
+  logic [11:0]  cfg_araddr  = '0;
+  logic [2:0]   cfg_arprot  = '0;
+  logic         cfg_rvalid;
+  logic         cfg_rready  = 1'b0;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) begin
+      link_req_valid[link] = 1'b0;
+      link_req_flit[link]  = '0;
+      link_rsp_ready[link] = 1'b0;
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_req_ready[vault] = 1'b0;
+      vault_rsp_valid[vault] = 1'b0;
+      vault_rsp_flit[vault]  = '0;
+    end
+  end
+
+  ostracod_arb dut (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .cfg_rst_n             (cfg_rst_n),
+    .div_phase             (div_phase),
+    .link0_req_valid       (link_req_valid[0]),
+    .link0_req_ready       (link_req_ready[0]),
+    .link0_req_flit        (link_req_flit[0]),
+    .link0_rsp_valid       (link_rsp_valid[0]),
+    .link0_rsp_ready       (link_rsp_ready[0]),
+    .link0_rsp_flit        (link_rsp_flit[0]),
+    .link1_req_valid       (link_req_valid[1]),
+    .link1_req_ready       (link_req_ready[1]),
+    .link1_req_flit        (link_req_flit[1]),
+    .link1_rsp_valid       (link_rsp_valid[1]),
+    .link1_rsp_ready       (link_rsp_ready[1]),
+    .link1_rsp_flit        (link_rsp_flit[1]),
+    .link2_req_valid       (link_req_valid[2]),
+    .link2_req_ready       (link_req_ready[2]),
+    .link2_req_flit        (link_req_flit[2]),
+    .link2_rsp_valid       (link_rsp_valid[2]),
+    .link2_rsp_ready       (link_rsp_ready[2]),
+    .link2_rsp_flit        (link_rsp_flit[2]),
+    .link3_req_valid       (link_req_valid[3]),
+    .link3_req_ready       (link_req_ready[3]),
+    .link3_req_flit        (link_req_flit[3]),
+    .link3_rsp_valid       (link_rsp_valid[3]),
+    .link3_rsp_ready       (link_rsp_ready[3]),
+    .link3_rsp_flit        (link_rsp_flit[3]),
+    .vault0_req_valid      (vault_req_valid[0]),
+    .vault0_req_ready      (vault_req_ready[0]),
+    .vault0_req_flit       (vault_req_flit[0]),
+    .vault0_rsp_valid      (vault_rsp_valid[0]),
+    .vault0_rsp_ready      (vault_rsp_ready[0]),
+    .vault0_rsp_flit       (vault_rsp_flit[0]),
+    .vault1_req_valid      (vault_req_valid[1]),
+    .vault1_req_ready      (vault_req_ready[1]),
+    .vault1_req_flit       (vault_req_flit[1]),
+    .vault1_rsp_valid      (vault_rsp_valid[1]),
+    .vault1_rsp_ready      (vault_rsp_ready[1]),
+    .vault1_rsp_flit       (vault_rsp_flit[1]),
+    .vault2_req_valid      (vault_req_valid[2]),
+    .vault2_req_ready      (vault_req_ready[2]),
+    .vault2_req_flit       (vault_req_flit[2]),
+    .vault2_rsp_valid      (vault_rsp_valid[2]),
+    .vault2_rsp_ready      (vault_rsp_ready[2]),
+    .vault2_rsp_flit       (vault_rsp_flit[2]),
+    .vault3_req_valid      (vault_req_valid[3]),
+    .vault3_req_ready      (vault_req_ready[3]),
+    .vault3_req_flit       (vault_req_flit[3]),
+    .vault3_rsp_valid      (vault_rsp_valid[3]),
+    .vault3_rsp_ready      (vault_rsp_ready[3]),
+    .vault3_rsp_flit       (vault_rsp_flit[3]),
+    .vault4_req_valid      (vault_req_valid[4]),
+    .vault4_req_ready      (vault_req_ready[4]),
+    .vault4_req_flit       (vault_req_flit[4]),
+    .vault4_rsp_valid      (vault_rsp_valid[4]),
+    .vault4_rsp_ready      (vault_rsp_ready[4]),
+    .vault4_rsp_flit       (vault_rsp_flit[4]),
+    .vault5_req_valid      (vault_req_valid[5]),
+    .vault5_req_ready      (vault_req_ready[5]),
+    .vault5_req_flit       (vault_req_flit[5]),
+    .vault5_rsp_valid      (vault_rsp_valid[5]),
+    .vault5_rsp_ready      (vault_rsp_ready[5]),
+    .vault5_rsp_flit       (vault_rsp_flit[5]),
+    .vault6_req_valid      (vault_req_valid[6]),
+    .vault6_req_ready      (vault_req_ready[6]),
+    .vault6_req_flit       (vault_req_flit[6]),
+    .vault6_rsp_valid      (vault_rsp_valid[6]),
+    .vault6_rsp_ready      (vault_rsp_ready[6]),
+    .vault6_rsp_flit       (vault_rsp_flit[6]),
+    .vault7_req_valid      (vault_req_valid[7]),
+    .vault7_req_ready      (vault_req_ready[7]),
+    .vault7_req_flit       (vault_req_flit[7]),
+    .vault7_rsp_valid      (vault_rsp_valid[7]),
+    .vault7_rsp_ready      (vault_rsp_ready[7]),
+    .vault7_rsp_flit       (vault_rsp_flit[7]),
+    .vault8_req_valid      (vault_req_valid[8]),
+    .vault8_req_ready      (vault_req_ready[8]),
+    .vault8_req_flit       (vault_req_flit[8]),
+    .vault8_rsp_valid      (vault_rsp_valid[8]),
+    .vault8_rsp_ready      (vault_rsp_ready[8]),
+    .vault8_rsp_flit       (vault_rsp_flit[8]),
+    .vault9_req_valid      (vault_req_valid[9]),
+    .vault9_req_ready      (vault_req_ready[9]),
+    .vault9_req_flit       (vault_req_flit[9]),
+    .vault9_rsp_valid      (vault_rsp_valid[9]),
+    .vault9_rsp_ready      (vault_rsp_ready[9]),
+    .vault9_rsp_flit       (vault_rsp_flit[9]),
+    .vault10_req_valid     (vault_req_valid[10]),
+    .vault10_req_ready     (vault_req_ready[10]),
+    .vault10_req_flit      (vault_req_flit[10]),
+    .vault10_rsp_valid     (vault_rsp_valid[10]),
+    .vault10_rsp_ready     (vault_rsp_ready[10]),
+    .vault10_rsp_flit      (vault_rsp_flit[10]),
+    .vault11_req_valid     (vault_req_valid[11]),
+    .vault11_req_ready     (vault_req_ready[11]),
+    .vault11_req_flit      (vault_req_flit[11]),
+    .vault11_rsp_valid     (vault_rsp_valid[11]),
+    .vault11_rsp_ready     (vault_rsp_ready[11]),
+    .vault11_rsp_flit      (vault_rsp_flit[11]),
+    .vault12_req_valid     (vault_req_valid[12]),
+    .vault12_req_ready     (vault_req_ready[12]),
+    .vault12_req_flit      (vault_req_flit[12]),
+    .vault12_rsp_valid     (vault_rsp_valid[12]),
+    .vault12_rsp_ready     (vault_rsp_ready[12]),
+    .vault12_rsp_flit      (vault_rsp_flit[12]),
+    .vault13_req_valid     (vault_req_valid[13]),
+    .vault13_req_ready     (vault_req_ready[13]),
+    .vault13_req_flit      (vault_req_flit[13]),
+    .vault13_rsp_valid     (vault_rsp_valid[13]),
+    .vault13_rsp_ready     (vault_rsp_ready[13]),
+    .vault13_rsp_flit      (vault_rsp_flit[13]),
+    .vault14_req_valid     (vault_req_valid[14]),
+    .vault14_req_ready     (vault_req_ready[14]),
+    .vault14_req_flit      (vault_req_flit[14]),
+    .vault14_rsp_valid     (vault_rsp_valid[14]),
+    .vault14_rsp_ready     (vault_rsp_ready[14]),
+    .vault14_rsp_flit      (vault_rsp_flit[14]),
+    .vault15_req_valid     (vault_req_valid[15]),
+    .vault15_req_ready     (vault_req_ready[15]),
+    .vault15_req_flit      (vault_req_flit[15]),
+    .vault15_rsp_valid     (vault_rsp_valid[15]),
+    .vault15_rsp_ready     (vault_rsp_ready[15]),
+    .vault15_rsp_flit      (vault_rsp_flit[15]),
+    .cfg_awvalid           (cfg_awvalid),
+    .cfg_awready           (cfg_awready),
+    .cfg_awaddr            (cfg_awaddr),
+    .cfg_awprot            (cfg_awprot),
+    .cfg_wvalid            (cfg_wvalid),
+    .cfg_wready            (cfg_wready),
+    .cfg_wdata             (cfg_wdata),
+    .cfg_wstrb             (cfg_wstrb),
+    .cfg_bvalid            (cfg_bvalid),
+    .cfg_bready            (cfg_bready),
+    .cfg_bresp             (cfg_bresp),
+    .cfg_arvalid           (cfg_arvalid),
+    .cfg_arready           (cfg_arready),
+    .cfg_araddr            (cfg_araddr),
+    .cfg_arprot            (cfg_arprot),
+    .cfg_rvalid            (cfg_rvalid),
+    .cfg_rready            (cfg_rready),
+    .cfg_rdata             (cfg_rdata),
+    .cfg_rresp             (cfg_rresp),
+    .test_mode             (test_mode),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // ==========================================================================
+  // Model, scoreboards and run state
+  // ==========================================================================
+
+  register_model      registers;
+  request_scoreboard  requests;
+  response_scoreboard responses;
+
+  longint cycle             = 0;
+  int     error_count       = 0;
+  logic [15:0] reset_history = '0;
+  int     routing_epoch     = 0;
+  bit     commit_window     = 1'b0;
+
+  logic [31:0] link_flits_count [LINKS];
+  int          request_serial   [LINKS];
+  int          response_serial  [VAULTS];
+
+  initial begin
+    registers = new();
+    requests  = new(registers);
+    responses = new();
+    for (int link = 0; link < LINKS; link++) begin
+      link_flits_count[link] = '0;
+      request_serial[link]   = 0;
+    end
+    for (int vault = 0; vault < VAULTS; vault++)
+      response_serial[vault] = 0;
+  end
+
+  // ==========================================================================
+  // Traffic settings, changed by the tests between edges
+  // ==========================================================================
+
+  int          link_rate           [LINKS];   // percent of cycles with a new request
+  int          link_budget         [LINKS];   // requests left, -1 without end
+  logic [15:0] link_targets        [LINKS];   // vaults drawn from
+  bit          link_random_address [LINKS];
+  int          link_sequence       [LINKS][$]; // vaults sent first, in order
+  int          link_ready_percent  [LINKS];
+
+  int          vault_ready_percent [VAULTS];
+  int          vault_offer_percent [VAULTS];
+  bit          vault_hold          [VAULTS];  // responses kept back
+  int          vault_delay_limit   = 12;
+
+  typedef struct {
+    logic [127:0] flit;
+    longint       due;
+  } backlog_entry;
+
+  backlog_entry vault_backlog [VAULTS][$];
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) begin
+      link_rate[link]           = 0;
+      link_budget[link]         = 0;
+      link_targets[link]        = 16'hFFFF;
+      link_random_address[link] = 1'b0;
+      link_ready_percent[link]  = 100;
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_ready_percent[vault] = 100;
+      vault_offer_percent[vault] = 100;
+      vault_hold[vault]          = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Port logs for rates and shares
+  // ==========================================================================
+
+  longint vault_request_log    [VAULTS][$];
+  int     vault_request_source [VAULTS][$];
+  longint vault_response_log   [VAULTS][$];
+  longint link_response_log    [LINKS][$];
+  int     link_response_source [LINKS][$];
+
+  function automatic void clear_logs();
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_request_log[vault].delete();
+      vault_request_source[vault].delete();
+      vault_response_log[vault].delete();
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      link_response_log[link].delete();
+      link_response_source[link].delete();
+    end
+  endfunction
+
+  function automatic int count_between(longint log [$], longint from_cycle, longint to_cycle);
+    int count;
+    count = 0;
+    foreach (log[position])
+      if (log[position] >= from_cycle && log[position] < to_cycle)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int count_from_source(longint log [$], int source [$], int wanted,
+                                           longint from_cycle, longint to_cycle);
+    int count;
+    count = 0;
+    foreach (log[position])
+      if (log[position] >= from_cycle && log[position] < to_cycle && source[position] == wanted)
+        count++;
+    return count;
+  endfunction
+
+  // Percent of the throughput target, one flit per cycle at depth 6 and above
+  function automatic int rate_percent(int flits, int cycles);
+    real target;
+    target = PLANNED_BUFFER_DEPTH >= 6 ? 1.0 : PLANNED_BUFFER_DEPTH / 6.0;
+    return int'($floor(100.0 * flits / (cycles * target)));
+  endfunction
+
+  // ==========================================================================
+  // Errors and verdict
+  // ==========================================================================
+
+  function automatic void end_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void report_error(string text);
+    $display("ERROR cycle %0d: %s", cycle, text);
+    error_count++;
+    if (error_count >= ERROR_LIMIT)
+      end_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Link hosts
+  // ==========================================================================
+
+  function automatic int pick_target(logic [15:0] targets);
+    int choices [$];
+    for (int vault = 0; vault < VAULTS; vault++)
+      if (targets[vault])
+        choices.push_back(vault);
+    if (choices.size() == 0)
+      return -1;
+    return choices[$urandom % choices.size()];
+  endfunction
+
+  function automatic bit make_request(int link, output logic [127:0] flit);
+    int          vault;
+    bit          found;
+    logic [63:0] address;
+    logic [63:0] random_bits;
+    flit = '0;
+    if (link_sequence[link].size() == 0 && link_budget[link] == 0)
+      return 1'b0;
+    if (!chance(link_rate[link]))
+      return 1'b0;
+    random_bits = {$urandom, $urandom};
+    if (link_sequence[link].size() > 0)
+      vault = link_sequence[link].pop_front();
+    else begin
+      if (link_budget[link] > 0)
+        link_budget[link]--;
+      vault = link_random_address[link] ? -1 : pick_target(link_targets[link]);
+    end
+    if (vault < 0)
+      address = random_bits;
+    else begin
+      address = registers.address_for(vault, random_bits, found);
+      if (!found)
+        report_error($sformatf("bench: no interleave entry reaches vault %0d", vault));
+    end
+    flit = request_flit(link, request_serial[link], address, 36'({$urandom, $urandom}), 2'($urandom));
+    request_serial[link]++;
+    return 1'b1;
+  endfunction
+
+  function automatic void record_request(int link, logic [127:0] flit, longint at_cycle);
+    int vault;
+    int other_vault;
+    vault       = registers.active_vault(flit[63:0]);
+    other_vault = commit_window ? registers.shadow_vault(flit[63:0]) : vault;
+    requests.accept(link, flit, at_cycle, vault, other_vault, !commit_window, routing_epoch);
+    link_flits_count[link] = link_flits_count[link] + 32'd1;
+  endfunction
+
+  // ==========================================================================
+  // Vaults
+  // ==========================================================================
+
+  function automatic void vault_takes(int vault, logic [127:0] flit, longint at_cycle, longint presented);
+    string        message;
+    backlog_entry entry;
+    message = requests.arrive(vault, flit, presented);
+    if (message != "")
+      report_error(message);
+    vault_request_log[vault].push_back(at_cycle);
+    vault_request_source[vault].push_back(int'(flit[125:124]));
+    entry.flit = response_flit(vault, response_serial[vault], flit);
+    entry.due  = at_cycle + 1 + ($urandom % (vault_delay_limit + 1));
+    response_serial[vault]++;
+    vault_backlog[vault].push_back(entry);
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite master on the cfg_clk phase
+  // ==========================================================================
+
+  typedef enum int {
+    WRITE_IDLE,
+    WRITE_OFFER,
+    WRITE_RESPONSE
+  } write_state_type;
+
+  typedef enum int {
+    READ_IDLE,
+    READ_OFFER,
+    READ_RESPONSE
+  } read_state_type;
+
+  // Requests from the tests
+  bit              write_request        = 1'b0;
+  logic [11:0]     write_address        = '0;
+  logic [31:0]     write_data           = '0;
+  logic [3:0]      write_strobe         = '0;
+  bit              read_request         = 1'b0;
+  logic [11:0]     read_address         = '0;
+  bit              axi_abort            = 1'b0;
+  int              bready_percent       = 100;
+  int              rready_percent       = 100;
+  int              split_percent        = 0;   // write address and data offered apart
+
+  // Write channel
+  write_state_type write_state          = WRITE_IDLE;
+  bit              address_taken        = 1'b0;
+  bit              data_taken           = 1'b0;
+  longint          address_edge         = 0;
+  longint          data_edge            = 0;
+  int              lag                  = 0;
+  bit              data_first           = 1'b0;
+  int              write_done           = 0;
+  logic [1:0]      write_result         = '0;
+  longint          write_accept_edge    = 0;
+  longint          write_rise_edge      = 0;
+  longint          write_response_edge  = 0;
+  bit              write_seen           = 1'b0;
+  bit              response_waiting     = 1'b0;
+  logic [1:0]      response_held        = '0;
+  longint          last_response_edge   = 0;
+
+  // Read channel
+  read_state_type  read_state           = READ_IDLE;
+  int              read_done            = 0;
+  logic [31:0]     read_result          = '0;
+  logic [1:0]      read_result_response = '0;
+  longint          read_accept_edge     = 0;
+  longint          read_rise_edge       = 0;
+  longint          read_response_edge   = 0;
+  bit              read_seen            = 1'b0;
+  bit              data_waiting         = 1'b0;
+  logic [33:0]     data_held            = '0;
+  longint          last_data_edge       = 0;
+
+  // Checking windows
+  bit              axi_checking         = 1'b0;
+  longint          axi_ignore_until     = 0;
+  longint          cfg_quiet_from       = 1;
+  longint          cfg_quiet_to         = 0;
+  longint          last_reset_activity  = 0;
+  bit              warm_release         = 1'b0;
+
+  logic            stage_awvalid = 1'b0;
+  logic [11:0]     stage_awaddr  = '0;
+  logic [2:0]      stage_awprot  = '0;
+  logic            stage_wvalid  = 1'b0;
+  logic [31:0]     stage_wdata   = '0;
+  logic [3:0]      stage_wstrb   = '0;
+  logic            stage_bready  = 1'b0;
+  logic            stage_arvalid = 1'b0;
+  logic [11:0]     stage_araddr  = '0;
+  logic [2:0]      stage_arprot  = '0;
+  logic            stage_rready  = 1'b0;
+  bit              stage_pending = 1'b0;
+
+  // The master's outputs change one clk edge after the cfg_clk edge, so the
+  // slave never samples them on the edge where they move.
+  function automatic void cfg_edge_step();
+    bit address_handshake;
+    bit data_handshake;
+    bit response_handshake;
+    bit read_address_handshake;
+    bit read_handshake;
+    bit checking;
+    bit idle_ready_rule;
+
+    address_handshake      = cfg_awvalid && cfg_awready;
+    data_handshake         = cfg_wvalid && cfg_wready;
+    response_handshake     = cfg_bvalid && cfg_bready;
+    read_address_handshake = cfg_arvalid && cfg_arready;
+    read_handshake         = cfg_rvalid && cfg_rready;
+    checking               = axi_checking && cycle >= axi_ignore_until;
+    idle_ready_rule        = checking && div_phase_mode == 1 && rst_n && cfg_rst_n &&
+                             cycle > last_reset_activity + 12;
+    stage_pending          = 1'b1;
+
+    if (warm_release) begin
+      warm_release     = 1'b0;
+      cfg_quiet_from   = cycle + 3;
+      cfg_quiet_to     = cycle + 4;
+      axi_ignore_until = cycle + 5;
+    end
+    if (cycle >= cfg_quiet_from && cycle <= cfg_quiet_to)
+      if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)
+        report_error($sformatf("AXI4-Lite port active while the cfg_clk domain is in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                               cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
+
+    if (axi_abort) begin
+      axi_abort        = 1'b0;
+      write_request    = 1'b0;
+      read_request     = 1'b0;
+      write_state      = WRITE_IDLE;
+      read_state       = READ_IDLE;
+      address_taken    = 1'b0;
+      data_taken       = 1'b0;
+      response_waiting = 1'b0;
+      data_waiting     = 1'b0;
+      stage_awvalid    = 1'b0;
+      stage_wvalid     = 1'b0;
+      stage_arvalid    = 1'b0;
+      stage_bready     = 1'b0;
+      stage_rready     = 1'b0;
+      return;
+    end
+
+    // Readies: low from their handshake to the response, 1 while idle
+    if (checking && address_taken && cycle > address_edge && cfg_awready)
+      report_error("cfg_awready is 1 between its handshake and the write response");
+    if (checking && data_taken && cycle > data_edge && cfg_wready)
+      report_error("cfg_wready is 1 between its handshake and the write response");
+    if (checking && read_state == READ_RESPONSE && cycle > read_accept_edge && cfg_arready)
+      report_error("cfg_arready is 1 between its handshake and the read data");
+    if (idle_ready_rule && cycle >= last_response_edge + 2) begin
+      if (!address_taken && !cfg_awready)
+        report_error("cfg_awready is 0 while no write is held");
+      if (!data_taken && !cfg_wready)
+        report_error("cfg_wready is 0 while no write is held");
+    end
+    if (idle_ready_rule && cycle >= last_data_edge + 2 && read_state != READ_RESPONSE && !cfg_arready)
+      report_error("cfg_arready is 0 while no read is held");
+
+    // Write channel
+    case (write_state)
+      WRITE_IDLE: begin
+        if (checking && cfg_bvalid)
+          report_error("cfg_bvalid with no write outstanding");
+        stage_bready = checking;
+        if (write_request) begin
+          write_request    = 1'b0;
+          write_state      = WRITE_OFFER;
+          write_seen       = 1'b0;
+          address_taken    = 1'b0;
+          data_taken       = 1'b0;
+          response_waiting = 1'b0;
+          stage_bready     = 1'b0;
+          stage_awaddr     = write_address;
+          stage_awprot     = 3'($urandom);
+          stage_wdata      = write_data;
+          stage_wstrb      = write_strobe;
+          lag              = chance(split_percent) ? 1 + $urandom % 2 : 0;
+          data_first       = $urandom % 2;
+          stage_awvalid    = lag == 0 || !data_first;
+          stage_wvalid     = lag == 0 || data_first;
+        end
+      end
+
+      WRITE_OFFER: begin
+        if (checking && cfg_bvalid)
+          report_error("cfg_bvalid before the write address and data were both accepted");
+        if (address_handshake) begin
+          address_taken = 1'b1;
+          address_edge  = cycle;
+          stage_awvalid = 1'b0;
+        end
+        if (data_handshake) begin
+          data_taken   = 1'b1;
+          data_edge    = cycle;
+          stage_wvalid = 1'b0;
+        end
+        if (lag > 0) begin
+          lag--;
+          if (lag == 0) begin
+            stage_awvalid = !address_taken;
+            stage_wvalid  = !data_taken;
+          end
+        end
+        if (address_taken && data_taken) begin
+          write_state       = WRITE_RESPONSE;
+          write_accept_edge = address_edge > data_edge ? address_edge : data_edge;
+          stage_bready      = chance(bready_percent);
+        end
+      end
+
+      WRITE_RESPONSE: begin
+        if (checking && response_waiting && (!cfg_bvalid || cfg_bresp !== response_held))
+          report_error("cfg_bvalid fell or cfg_bresp changed before cfg_bready");
+        if (cfg_bvalid && !write_seen) begin
+          write_seen      = 1'b1;
+          write_rise_edge = cycle - 2;
+        end
+        if (response_handshake) begin
+          write_result        = cfg_bresp;
+          write_response_edge = cycle;
+          last_response_edge  = cycle;
+          write_done++;
+          write_state      = WRITE_IDLE;
+          address_taken    = 1'b0;
+          data_taken       = 1'b0;
+          response_waiting = 1'b0;
+          stage_bready     = checking;
+        end else begin
+          response_waiting = cfg_bvalid;
+          response_held    = cfg_bresp;
+          stage_bready     = chance(bready_percent);
+        end
+      end
+
+      default: write_state = WRITE_IDLE;
+    endcase
+
+    // Read channel
+    case (read_state)
+      READ_IDLE: begin
+        if (checking && cfg_rvalid)
+          report_error("cfg_rvalid with no read outstanding");
+        stage_rready = checking;
+        if (read_request) begin
+          read_request    = 1'b0;
+          read_state      = READ_OFFER;
+          read_seen       = 1'b0;
+          data_waiting    = 1'b0;
+          stage_rready    = 1'b0;
+          stage_arvalid   = 1'b1;
+          stage_araddr    = read_address;
+          stage_arprot    = 3'($urandom);
+        end
+      end
+
+      READ_OFFER: begin
+        if (checking && cfg_rvalid)
+          report_error("cfg_rvalid before the read address was accepted");
+        if (read_address_handshake) begin
+          read_state       = READ_RESPONSE;
+          read_accept_edge = cycle;
+          stage_arvalid    = 1'b0;
+          stage_rready     = chance(rready_percent);
+        end
+      end
+
+      READ_RESPONSE: begin
+        if (checking && data_waiting && (!cfg_rvalid || {cfg_rdata, cfg_rresp} !== data_held))
+          report_error("cfg_rvalid fell or the read data changed before cfg_rready");
+        if (cfg_rvalid && !read_seen) begin
+          read_seen      = 1'b1;
+          read_rise_edge = cycle - 2;
+        end
+        if (read_handshake) begin
+          read_result          = cfg_rdata;
+          read_result_response = cfg_rresp;
+          read_response_edge   = cycle;
+          last_data_edge       = cycle;
+          read_done++;
+          read_state   = READ_IDLE;
+          data_waiting = 1'b0;
+          stage_rready = checking;
+        end else begin
+          data_waiting = cfg_rvalid;
+          data_held    = {cfg_rdata, cfg_rresp};
+          stage_rready = chance(rready_percent);
+        end
+      end
+
+      default: read_state = READ_IDLE;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Every clk edge
+  // ==========================================================================
+
+  // A cycle is numbered by the edge that starts it, and the values seen at
+  // edge E are those of cycle E-1. rst_n sampled low by the first stage at
+  // edge n reaches the second stage at edge n+1, so the clk domain is in
+  // reset in cycle n+1 (reset_history[1] seen at edge n+2).
+  longint link_presented  [LINKS];
+  bit     link_waiting    [LINKS];
+  logic [127:0] link_held [LINKS];
+  longint vault_presented [VAULTS];
+  bit     vault_waiting   [VAULTS];
+  logic [127:0] vault_held [VAULTS];
+  int     div_phase_mode  = 0;  // 0 unchecked, 1 alternating, 2 held at 0
+  logic   div_phase_last  = 1'b0;
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) begin
+      link_presented[link] = 0;
+      link_waiting[link]   = 1'b0;
+      link_held[link]      = '0;
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_presented[vault] = 0;
+      vault_waiting[vault]   = 1'b0;
+      vault_held[vault]      = '0;
+    end
+  end
+
+  always @(posedge clk) begin : edge_work
+    longint       current;
+    bit           in_reset;
+    bit           was_in_reset;
+    bit           link_accepted  [LINKS];
+    bit           vault_accepted [VAULTS];
+    logic [127:0] flit;
+    string        message;
+
+    cycle        = cycle + 1;
+    current      = cycle - 1;
+    in_reset     = reset_history[1];
+    was_in_reset = reset_history[2];
+    if (cycle > RUN_LIMIT) begin
+      report_error($sformatf("watchdog: run still going after %0d cycles", RUN_LIMIT));
+      end_run();
+    end
+
+    // Clock phase
+    if (div_phase_mode == 1 && div_phase === div_phase_last)
+      report_error($sformatf("div_phase stayed %b for two cycles while cfg_clk runs", div_phase));
+    if (div_phase_mode == 2 && div_phase !== 1'b0)
+      report_error("div_phase is 1 while both resets hold the divider");
+    div_phase_last = div_phase;
+
+    // Ports while the clk domain is in reset, and in the cycle after it
+    if (in_reset) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (link_req_ready[link] !== 1'b0)
+          report_error($sformatf("link%0d_req_ready is %b in reset", link, link_req_ready[link]));
+        if (link_rsp_valid[link] !== 1'b0)
+          report_error($sformatf("link%0d_rsp_valid is %b in reset", link, link_rsp_valid[link]));
+      end
+      for (int vault = 0; vault < VAULTS; vault++) begin
+        if (vault_req_valid[vault] !== 1'b0)
+          report_error($sformatf("vault%0d_req_valid is %b in reset", vault, vault_req_valid[vault]));
+        if (vault_rsp_ready[vault] !== 1'b0)
+          report_error($sformatf("vault%0d_rsp_ready is %b in reset", vault, vault_rsp_ready[vault]));
+      end
+      if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0)
+        report_error($sformatf("AXI4-Lite ready while the clk domain is in reset: awready %b wready %b arready %b",
+                               cfg_awready, cfg_wready, cfg_arready));
+    end else if (was_in_reset) begin
+      for (int link = 0; link < LINKS; link++)
+        if (link_req_ready[link] !== 1'b1)
+          report_error($sformatf("link%0d_req_ready is %b in the first cycle after reset", link, link_req_ready[link]));
+      for (int vault = 0; vault < VAULTS; vault++)
+        if (vault_rsp_ready[vault] !== 1'b1)
+          report_error($sformatf("vault%0d_rsp_ready is %b in the first cycle after reset", vault, vault_rsp_ready[vault]));
+    end
+
+    // Link request ports
+    for (int link = 0; link < LINKS; link++) begin
+      link_accepted[link] = link_req_valid[link] && link_req_ready[link] === 1'b1 && !in_reset;
+      if (link_accepted[link])
+        record_request(link, link_req_flit[link], current);
+    end
+
+    // Link response ports
+    for (int link = 0; link < LINKS; link++) begin
+      if (link_waiting[link] && !in_reset && !was_in_reset &&
+          (link_rsp_valid[link] !== 1'b1 || link_rsp_flit[link] !== link_held[link]))
+        report_error($sformatf("link%0d_rsp_valid fell or its flit changed before the transfer", link));
+      if (link_rsp_valid[link] === 1'b1 && !link_waiting[link])
+        link_presented[link] = current;
+      if (link_rsp_valid[link] === 1'b1 && link_rsp_ready[link] && !in_reset) begin
+        message = responses.arrive(link, link_rsp_flit[link], link_presented[link]);
+        if (message != "")
+          report_error(message);
+        link_response_log[link].push_back(current);
+        link_response_source[link].push_back(int'(link_rsp_flit[link][125:122]));
+      end
+      link_waiting[link] = link_rsp_valid[link] === 1'b1 && !link_rsp_ready[link] && !in_reset;
+      link_held[link]    = link_rsp_flit[link];
+    end
+
+    // Vault request ports
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      if (vault_waiting[vault] && !in_reset && !was_in_reset &&
+          (vault_req_valid[vault] !== 1'b1 || vault_req_flit[vault] !== vault_held[vault]))
+        report_error($sformatf("vault%0d_req_valid fell or its flit changed before the transfer", vault));
+      if (vault_req_valid[vault] === 1'b1 && !vault_waiting[vault])
+        vault_presented[vault] = current;
+      if (vault_req_valid[vault] === 1'b1 && vault_req_ready[vault] && !in_reset)
+        vault_takes(vault, vault_req_flit[vault], current, vault_presented[vault]);
+      vault_waiting[vault] = vault_req_valid[vault] === 1'b1 && !vault_req_ready[vault] && !in_reset;
+      vault_held[vault]    = vault_req_flit[vault];
+    end
+
+    // Vault response ports
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_accepted[vault] = vault_rsp_valid[vault] && vault_rsp_ready[vault] === 1'b1 && !in_reset;
+      if (vault_accepted[vault]) begin
+        responses.accept(vault, vault_rsp_flit[vault], current);
+        vault_response_log[vault].push_back(current);
+        void'(vault_backlog[vault].pop_front());
+      end
+    end
+
+    // Everything inside the block is dropped
+    if (in_reset) begin
+      requests.flush();
+      responses.flush();
+      registers.reset();
+      commit_window = 1'b0;
+      for (int link = 0; link < LINKS; link++)
+        link_flits_count[link] = '0;
+    end
+
+    // AXI4-Lite master
+    if (stage_pending) begin
+      stage_pending = 1'b0;
+      cfg_awvalid <= stage_awvalid;
+      cfg_awaddr  <= stage_awaddr;
+      cfg_awprot  <= stage_awprot;
+      cfg_wvalid  <= stage_wvalid;
+      cfg_wdata   <= stage_wdata;
+      cfg_wstrb   <= stage_wstrb;
+      cfg_bready  <= stage_bready;
+      cfg_arvalid <= stage_arvalid;
+      cfg_araddr  <= stage_araddr;
+      cfg_arprot  <= stage_arprot;
+      cfg_rready  <= stage_rready;
+    end
+    if (div_phase === 1'b1)
+      cfg_edge_step();
+
+    // Inputs for the next cycle
+    for (int link = 0; link < LINKS; link++) begin
+      if (!link_req_valid[link] || link_accepted[link]) begin
+        if (make_request(link, flit)) begin
+          link_req_valid[link] <= 1'b1;
+          link_req_flit[link]  <= flit;
+        end else
+          link_req_valid[link] <= 1'b0;
+      end
+      link_rsp_ready[link] <= chance(link_ready_percent[link]);
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_req_ready[vault] <= chance(vault_ready_percent[vault]);
+      if (!vault_rsp_valid[vault] || vault_accepted[vault]) begin
+        if (vault_backlog[vault].size() > 0 && vault_backlog[vault][0].due <= current + 1 &&
+            !vault_hold[vault] && chance(vault_offer_percent[vault])) begin
+          vault_rsp_valid[vault] <= 1'b1;
+          vault_rsp_flit[vault]  <= vault_backlog[vault][0].flit;
+        end else
+          vault_rsp_valid[vault] <= 1'b0;
+      end
+    end
+
+    if (!rst_n || !cfg_rst_n || in_reset)
+      last_reset_activity = cycle;
+    reset_history = {reset_history[14:0], !rst_n};
+  end
+
+  // ==========================================================================
+  // Sequencing helpers (run between edges)
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Next negedge before a cfg_clk rising edge
+  task automatic wait_cfg_phase();
+    @(negedge clk);
+    while (div_phase !== 1'b1)
+      @(negedge clk);
+  endtask
+
+  // Sources without end stop; queued and counted requests still go out
+  task automatic finish_links();
+    for (int link = 0; link < LINKS; link++) begin
+      if (link_budget[link] < 0)
+        link_budget[link] = 0;
+      if (link_sequence[link].size() > 0 || link_budget[link] > 0)
+        link_rate[link] = 100;
+    end
+  endtask
+
+  function automatic void step(string text);
+    $display("step cycle %0d: %s", cycle, text);
+  endfunction
+
+  task automatic open_ports();
+    for (int link = 0; link < LINKS; link++)
+      link_ready_percent[link] = 100;
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_ready_percent[vault] = 100;
+      vault_offer_percent[vault] = 100;
+      vault_hold[vault]          = 1'b0;
+    end
+  endtask
+
+  function automatic bit links_idle();
+    for (int link = 0; link < LINKS; link++)
+      if (link_req_valid[link] || link_sequence[link].size() > 0 || link_budget[link] != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit vaults_idle();
+    for (int vault = 0; vault < VAULTS; vault++)
+      if (vault_backlog[vault].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every request sent has reached its vault and every response its link
+  task automatic drain(string where, int limit = 4000);
+    int waited;
+    finish_links();
+    waited = 0;
+    while (!(links_idle() && vaults_idle() && requests.outstanding() == 0 && responses.outstanding() == 0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: traffic did not drain in %0d cycles; oldest %s; %s", where, limit,
+                               requests.first_outstanding(), responses.first_outstanding()));
+        end_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Requests only: every request sent has reached its vault
+  task automatic wait_requests(string where, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!(links_idle() && requests.outstanding() == 0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: requests did not arrive in %0d cycles; oldest %s", where, limit,
+                               requests.first_outstanding()));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic random_traffic(int rate, int link_ready, int vault_ready, int offer);
+    for (int link = 0; link < LINKS; link++) begin
+      link_rate[link]           = rate;
+      link_budget[link]         = -1;
+      link_targets[link]        = 16'hFFFF;
+      link_random_address[link] = 1'b1;
+      link_ready_percent[link]  = link_ready;
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_ready_percent[vault] = vault_ready;
+      vault_offer_percent[vault] = offer;
+      vault_hold[vault]          = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite accesses
+  // ==========================================================================
+
+  task automatic write_start(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    write_address = address;
+    write_data    = data;
+    write_strobe  = strobe;
+    write_seen    = 1'b0;
+    write_request = 1'b1;
+  endtask
+
+  task automatic read_start(logic [11:0] address);
+    read_address = address;
+    read_seen    = 1'b0;
+    read_request = 1'b1;
+  endtask
+
+  task automatic wait_count(ref int counter, input int done_before, input string what, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (counter == done_before) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("AXI4-Lite %s did not complete in %0d cycles (write %s, read %s; awvalid %b awready %b wvalid %b wready %b bvalid %b arvalid %b arready %b rvalid %b)",
+                               what, limit, write_state.name(), read_state.name(), cfg_awvalid, cfg_awready,
+                               cfg_wvalid, cfg_wready, cfg_bvalid, cfg_arvalid, cfg_arready, cfg_rvalid));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_write(int done_before);
+    wait_count(write_done, done_before, $sformatf("write to %h", write_address));
+  endtask
+
+  task automatic wait_read(int done_before);
+    wait_count(read_done, done_before, $sformatf("read of %h", read_address));
+  endtask
+
+  // A write that the model follows once its response is back
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    int         done_before;
+    logic [1:0] expected;
+    done_before = write_done;
+    write_start(address, data, strobe);
+    wait_write(done_before);
+    if (registers.write(address, data, strobe, expected))
+      report_error("bench: COMMIT written through write_register");
+    if (write_result !== expected)
+      report_error($sformatf("write %h to %h with strobes %b: response %b, expected %b",
+                             data, address, strobe, write_result, expected));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    int done_before;
+    done_before = read_done;
+    read_start(address);
+    wait_read(done_before);
+    data = read_result;
+  endtask
+
+  // Read and compare; LINK_FLITS only while traffic is still
+  task automatic check_register(logic [11:0] address, string where);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0]  expected_response;
+    read_register(address, data);
+    expected = registers.read(address, link_flits_count, expected_response);
+    if (data !== expected || read_result_response !== expected_response)
+      report_error($sformatf("%s: read of %h gave %h response %b, expected %h response %b", where, address,
+                             data, read_result_response, expected, expected_response));
+  endtask
+
+  task automatic check_settings(string where);
+    check_register(ADDRESS_INTERLEAVE_SHIFT, where);
+    check_register(ADDRESS_COMMIT, where);
+    check_register(ADDRESS_STARVE_THRESHOLD, where);
+    check_register(ADDRESS_WEIGHT_WINDOW, where);
+    check_register(ADDRESS_LFSR_SEED, where);
+    for (int entry = 0; entry < 64; entry += 9)
+      check_register(ADDRESS_INTERLEAVE + 12'(4 * entry), where);
+    check_register(ADDRESS_INTERLEAVE + 12'h0FC, where);
+  endtask
+
+  task automatic check_link_flits(string where);
+    for (int link = 0; link < LINKS; link++)
+      check_register(ADDRESS_LINK_FLITS + 12'(4 * link), where);
+  endtask
+
+  // Commit in mid-traffic: requests on their way when the write starts may
+  // take either table, and those accepted once cfg_bvalid has risen take the
+  // new one
+  task automatic commit_interleave(logic [3:0] strobe = 4'hF);
+    int done_before;
+    bit commits;
+    commits = strobe[0];
+    if (commits) begin
+      commit_window = 1'b1;
+      requests.open_commit();
+    end
+    done_before = write_done;
+    write_start(ADDRESS_COMMIT, 32'h1, strobe);
+    wait_write(done_before);
+    if (write_result !== RESPONSE_OKAY)
+      report_error($sformatf("COMMIT write: response %b", write_result));
+    $display("commit: COMMIT write with strobes %b accepted at edge %0d, cfg_bvalid rose at edge %0d",
+             strobe, write_accept_edge, write_rise_edge);
+    if (commits) begin
+      registers.commit();
+      routing_epoch++;
+      requests.close_commit(write_rise_edge, routing_epoch);
+      commit_window = 1'b0;
+    end
+  endtask
+
+  task automatic program_table(int shift, bit random_entries);
+    write_register(ADDRESS_INTERLEAVE_SHIFT, 32'(shift));
+    for (int entry = 0; entry < 64; entry++)
+      write_register(ADDRESS_INTERLEAVE + 12'(4 * entry),
+                     random_entries ? 32'($urandom % 16) : 32'((entry * 7 + 3) % 16));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_up(bit configuration_first);
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cycles(10);
+    if (configuration_first) begin
+      cfg_rst_n = 1'b1;
+      wait_cycles(8);
+      rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      wait_cycles(6);
+      cfg_rst_n = 1'b1;
+    end
+    wait_cycles(16);
+    div_phase_mode = 1;
+    axi_checking   = 1'b1;
+  endtask
+
+  // rst_n low at 'edges' rising edges of clk
+  task automatic pulse_main_reset(int edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(edges);
+    rst_n = 1'b1;
+  endtask
+
+  // cfg_rst_n low at 'edges' edges; the port is checked quiet where the
+  // cfg_clk domain must be in reset whatever the stretch at the top
+  task automatic pulse_configuration_reset(int edges);
+    longint first_low;
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    first_low = cycle + 1;
+    if (edges >= 10) begin
+      cfg_quiet_from = first_low + 6;
+      cfg_quiet_to   = first_low + edges + 1;
+    end
+    wait_cycles(edges);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Saturated flows
+  // ==========================================================================
+
+  localparam int FLOW_FLITS  = 360;
+  localparam int RATE_WARMUP = 16;
+  localparam int RATE_WINDOW = 300;
+
+  // Each flow is {link, vault}; no two flows of a phase share a hop in either
+  // direction, so each flow's rate is the rate of every hop on its route.
+  function automatic bit flows_apart(int flows [4][2], output logic [15:0] used);
+    logic [15:0] request_used;
+    logic [15:0] response_used;
+    request_used  = '0;
+    response_used = '0;
+    for (int flow = 0; flow < 4; flow++) begin
+      if ((request_used & request_hops(flows[flow][0], flows[flow][1])) != 0)
+        return 1'b0;
+      if ((response_used & response_hops(flows[flow][1], flows[flow][0])) != 0)
+        return 1'b0;
+      request_used  |= request_hops(flows[flow][0], flows[flow][1]);
+      response_used |= response_hops(flows[flow][1], flows[flow][0]);
+    end
+    used = request_used;
+    return 1'b1;
+  endfunction
+
+  function automatic int window_rate(longint log [$], string what, int expected_flits);
+    longint from_cycle;
+    int     flits;
+    if (log.size() < expected_flits) begin
+      report_error($sformatf("%s: %0d flits seen, %0d sent", what, log.size(), expected_flits));
+      return 0;
+    end
+    from_cycle = log[0] + RATE_WARMUP;
+    flits      = count_between(log, from_cycle, from_cycle + RATE_WINDOW);
+    return rate_percent(flits, RATE_WINDOW);
+  endfunction
+
+  // Requests of every flow at full rate with the responses held in the
+  // vaults, then all responses at full rate
+  task automatic saturate_flows(int flows [4][2], string label, inout int hop_rate, inout int vault_rate);
+    int link;
+    int vault;
+    int rate;
+    logic [15:0] used;
+    if (!flows_apart(flows, used))
+      report_error($sformatf("bench: flows of %s share a hop", label));
+
+    drain({label, " start"});
+    clear_logs();
+    open_ports();
+    for (int flow = 0; flow < 4; flow++) begin
+      link  = flows[flow][0];
+      vault = flows[flow][1];
+      vault_hold[vault]         = 1'b1;
+      link_targets[link]        = 16'(1) << vault;
+      link_random_address[link] = 1'b0;
+      link_budget[link]         = FLOW_FLITS;
+      link_rate[link]           = 100;
+    end
+    wait_requests(label);
+    for (int flow = 0; flow < 4; flow++) begin
+      link  = flows[flow][0];
+      vault = flows[flow][1];
+      rate  = window_rate(vault_request_log[vault], $sformatf("%s vault %0d requests", label, vault), FLOW_FLITS);
+      $display("%s: link %0d to vault %0d over %0d hops, vault request port %0d%%", label, link, vault,
+               route_hops(link, vault), rate);
+      if (route_hops(link, vault) > 0 && rate < hop_rate)
+        hop_rate = rate;
+      if (rate < vault_rate)
+        vault_rate = rate;
+    end
+
+    clear_logs();
+    for (int flow = 0; flow < 4; flow++)
+      vault_hold[flows[flow][1]] = 1'b0;
+    drain(label);
+    for (int flow = 0; flow < 4; flow++) begin
+      link  = flows[flow][0];
+      vault = flows[flow][1];
+      rate  = window_rate(vault_response_log[vault], $sformatf("%s vault %0d responses", label, vault), FLOW_FLITS);
+      $display("%s: vault %0d response port %0d%%", label, vault, rate);
+      if (rate < vault_rate)
+        vault_rate = rate;
+      rate = window_rate(link_response_log[link], $sformatf("%s link %0d responses", label, link), FLOW_FLITS);
+      $display("%s: vault %0d to link %0d over %0d hops, link response port %0d%%", label, vault, link,
+               route_hops(link, vault), rate);
+      if (route_hops(link, vault) > 0 && rate < hop_rate)
+        hop_rate = rate;
+    end
+  endtask
+
+  // Every clockwise and counter-clockwise hop in one of the first two phases;
+  // the third has both vaults of stops 0 and 5 streaming responses
+  int workload_flows [3][4][2] = '{
+    '{'{0, 8}, '{2, 1}, '{1, 14}, '{3, 7}},
+    '{'{1, 12}, '{3, 5}, '{0, 11}, '{2, 2}},
+    '{'{0, 0}, '{1, 1}, '{2, 10}, '{3, 11}}
+  };
+
+  task automatic test_workload();
+    int          hop_rate;
+    int          vault_rate;
+    logic [15:0] used;
+    logic [15:0] covered;
+    realtime     activity_from;
+
+    covered = '0;
+    for (int phase = 0; phase < 2; phase++) begin
+      void'(flows_apart(workload_flows[phase], used));
+      covered |= used;
+    end
+    if (covered != 16'hFFFF)
+      report_error($sformatf("bench: workload flows leave hops %b unused", ~covered));
+
+    hop_rate   = 1000;
+    vault_rate = 1000;
+    for (int phase = 0; phase < 3; phase++)
+      saturate_flows(workload_flows[phase], $sformatf("workload phase %0d", phase), hop_rate, vault_rate);
+    $display("FIGURE hop_rate_pct %0d", hop_rate);
+    $display("FIGURE vault_rate_pct %0d", vault_rate);
+
+    step("Mixed traffic for the power activity");
+    activity_from = $realtime;
+    random_traffic(90, 95, 95, 95);
+    wait_cycles(1500);
+    $display("FIGURE activity_from_ns %0.3f", activity_from);
+    $display("FIGURE activity_to_ns %0.3f", $realtime);
+  endtask
+
+  // ==========================================================================
+  // Latency without contention
+  // ==========================================================================
+
+  task automatic test_latency();
+    int local_latency;
+    int hop_latency;
+    int vault;
+    int latency [4];
+    int difference;
+
+    open_ports();
+    vault_delay_limit = 0;
+    for (int link = 0; link < LINKS; link++)
+      for (int target = 0; target < VAULTS; target++) begin
+        link_rate[link] = 100;
+        link_sequence[link].push_back(target);
+        drain($sformatf("latency link %0d vault %0d", link, target));
+      end
+
+    local_latency = 0;
+    for (int link = 0; link < LINKS; link++)
+      for (int target = 4 * link; target < 4 * link + 4; target++) begin
+        $display("latency: link %0d to local vault %0d, %0d cycles", link, target, requests.latency[link][target]);
+        if (requests.latency[link][target] > local_latency)
+          local_latency = requests.latency[link][target];
+      end
+    if (local_latency > 9)
+      report_error($sformatf("a request to a local vault took %0d cycles; at most nine allowed", local_latency));
+
+    step("Routes of 0 to 3 hops in one direction from one stop of the quadrant");
+    hop_latency = 0;
+    for (int link = 0; link < LINKS; link++)
+      for (int clockwise = 0; clockwise < 2; clockwise++)
+        for (int port = 0; port < 2; port++)
+          for (int direction = 0; direction < 2; direction++) begin
+            for (int hops = 0; hops < 4; hops++) begin
+              vault = vault_at_hops(link, clockwise, hops, port);
+              if (vault < 0) begin
+                report_error($sformatf("bench: no %0d-hop route from link %0d", hops, link));
+                vault = 0;
+              end
+              latency[hops] = direction == 0 ? requests.latency[link][vault] : responses.latency[vault][link];
+            end
+            $display("latency: link %0d %s port %0d %s over 0 to 3 hops: %0d %0d %0d %0d",
+                     link, clockwise ? "clockwise" : "counter-clockwise", port,
+                     direction == 0 ? "requests" : "responses", latency[0], latency[1], latency[2], latency[3]);
+            for (int hops = 0; hops < 3; hops++) begin
+              difference = latency[hops + 1] - latency[hops];
+              if (difference > hop_latency)
+                hop_latency = difference;
+              if (hops > 0 && difference != 2)
+                report_error($sformatf("link %0d %s: hop %0d to %0d took %0d cycles; a hop takes two",
+                                       link, direction == 0 ? "requests" : "responses", hops, hops + 1, difference));
+            end
+          end
+    $display("FIGURE hop_latency_cycles %0d", hop_latency);
+    $display("FIGURE local_latency_cycles %0d", local_latency);
+    vault_delay_limit = 12;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Accesses started at every offset from a two-edge rst_n pulse, with the
+  // response ready held high. An access acts in the first clk cycle of the
+  // cfg_clk cycle before its response rises; never in reset, and a reset
+  // after that cycle leaves the defaults.
+  task automatic accesses_around_reset(bit write);
+    int          done_before;
+    longint      low_edge;
+    longint      acted;
+    logic [31:0] data;
+    logic [31:0] expected;
+    string       timing;
+
+    for (int lead = 0; lead <= 10; lead++) begin
+      write_register(ADDRESS_STARVE_THRESHOLD, 32'd99);
+      wait_cfg_phase();
+      done_before = write ? write_done : read_done;
+      if (write)
+        write_start(ADDRESS_STARVE_THRESHOLD, 32'd17);
+      else
+        read_start(ADDRESS_STARVE_THRESHOLD);
+      repeat (lead)
+        @(negedge clk);
+      rst_n    = 1'b0;
+      low_edge = cycle + 1;
+      wait_cycles(2);
+      rst_n = 1'b1;
+      if (write) begin
+        wait_write(done_before);
+        acted  = write_rise_edge - 2;
+        timing = $sformatf("write started %0d edges before rst_n fell: accepted %0d, cfg_bvalid rose %0d edges after",
+                           lead, write_accept_edge - low_edge, write_rise_edge - low_edge);
+        wait_cycles(4);
+        read_register(ADDRESS_STARVE_THRESHOLD, data);
+        expected = acted > low_edge + 2 ? 32'd17 : 32'd32;
+      end else begin
+        wait_read(done_before);
+        acted  = read_rise_edge - 2;
+        timing = $sformatf("read started %0d edges before rst_n fell: accepted %0d, cfg_rvalid rose %0d edges after",
+                           lead, read_accept_edge - low_edge, read_rise_edge - low_edge);
+        data     = read_result;
+        expected = acted > low_edge + 2 ? 32'd32 : 32'd99;
+      end
+      if (acted >= low_edge + 1 && acted <= low_edge + 2)
+        report_error($sformatf("%s: it acted in cycle %0d, while the clk domain is in reset", timing, acted));
+      else if (data !== expected)
+        report_error($sformatf("%s: STARVE_THRESHOLD %0d, expected %0d", timing, data, expected));
+      else
+        $display("reset: %s; STARVE_THRESHOLD %0d", timing, data);
+      registers.starve_threshold = write ? data[7:0] : 8'd32;
+    end
+  endtask
+
+  task automatic settings_away_from_reset();
+    program_table(9, 1'b1);
+    commit_interleave();
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd5);
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'd77);
+    write_register(ADDRESS_LFSR_SEED, 32'h1234);
+  endtask
+
+  task automatic test_reset_main();
+    int         hop_rate;
+    int         vault_rate;
+    int         done_before;
+    longint     release_edge;
+    logic [1:0] expected_response;
+
+    settings_away_from_reset();
+    random_traffic(70, 80, 80, 80);
+    wait_cycles(300);
+
+    step("rst_n alone in mid-traffic, with a write offered while it acts");
+    done_before = write_done;
+    fork
+      pulse_main_reset(8);
+      begin
+        wait_cycles(4);
+        write_start(ADDRESS_STARVE_THRESHOLD, 32'd9);
+      end
+    join
+    release_edge = cycle + 1;
+    wait_write(done_before);
+    $display("reset: write offered during rst_n accepted %0d edges after rst_n returned high",
+             write_accept_edge - release_edge);
+    if (write_accept_edge > release_edge + 8)
+      report_error($sformatf("write offered during rst_n accepted %0d edges after rst_n returned high",
+                             write_accept_edge - release_edge));
+    void'(registers.write(ADDRESS_STARVE_THRESHOLD, 32'd9, 4'hF, expected_response));
+    wait_cycles(300);
+    drain("after rst_n");
+    check_settings("after rst_n");
+    check_link_flits("after rst_n");
+
+    step("Shortest pulse in mid-traffic");
+    settings_away_from_reset();
+    random_traffic(70, 80, 80, 80);
+    wait_cycles(300);
+    pulse_main_reset(1);
+    wait_cycles(300);
+    drain("after a one-cycle rst_n");
+    check_settings("after a one-cycle rst_n");
+    check_link_flits("after a one-cycle rst_n");
+
+    step("Credits: buffers filled behind stopped vaults, then the full rate");
+    for (int flow = 0; flow < 4; flow++)
+      vault_ready_percent[workload_flows[0][flow][1]] = 0;
+    for (int flow = 0; flow < 4; flow++) begin
+      link_targets[workload_flows[0][flow][0]]        = 16'(1) << workload_flows[0][flow][1];
+      link_random_address[workload_flows[0][flow][0]] = 1'b0;
+      link_budget[workload_flows[0][flow][0]]         = 400;
+      link_rate[workload_flows[0][flow][0]]           = 100;
+    end
+    wait_cycles(600);
+    open_ports();
+    drain("buffers filled after reset");
+    hop_rate   = 1000;
+    vault_rate = 1000;
+    saturate_flows(workload_flows[0], "after reset", hop_rate, vault_rate);
+    if (hop_rate < 99 || vault_rate < 99)
+      report_error($sformatf("after reset the hops ran at %0d%% and the vault ports at %0d%%", hop_rate, vault_rate));
+
+    step("Accesses that meet the reset on their acceptance edge");
+    accesses_around_reset(1'b1);
+    accesses_around_reset(1'b0);
+    random_traffic(50, 90, 90, 90);
+    wait_cycles(200);
+  endtask
+
+  task automatic settings_for_configuration_reset();
+    program_table(11, 1'b1);
+    commit_interleave();
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd7);
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'd300);
+    write_register(ADDRESS_LFSR_SEED, 32'hBEEF);
+  endtask
+
+  task automatic wait_seen(ref bit seen, input string what);
+    int waited;
+    waited = 0;
+    while (!seen) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        report_error($sformatf("%s: no response appeared", what));
+        end_run();
+      end
+    end
+  endtask
+
+  // Warm reset of both domains, released in the given order
+  task automatic warm_reset(int order);
+    axi_ignore_until = RUN_LIMIT;
+    axi_abort        = 1'b1;
+    @(negedge clk);
+    rst_n          = 1'b0;
+    cfg_rst_n      = 1'b0;
+    div_phase_mode = 0;
+    wait_cycles(6);
+    div_phase_mode = 2;
+    wait_cycles(8);
+    div_phase_mode = 0;
+    warm_release   = 1'b1;
+    case (order)
+      0: begin
+        rst_n     = 1'b1;
+        cfg_rst_n = 1'b1;
+      end
+      1: begin
+        rst_n = 1'b1;
+        wait_cycles(6);
+        cfg_rst_n = 1'b1;
+      end
+      default: begin
+        cfg_rst_n = 1'b1;
+        wait_cycles(6);
+        rst_n = 1'b1;
+      end
+    endcase
+    wait_cycles(10);
+    div_phase_mode = 1;
+    wait_cycles(20);
+  endtask
+
+  // An access offered while cfg_rst_n is low is taken once the domain is out
+  // of reset: the request reaches the cfg_clk register one to two clk cycles
+  // after the first stage, and the first cfg_clk cycle after that ends at
+  // most six edges after rst_n returns high
+  task automatic access_offered_in_reset(bit write);
+    int          done_before;
+    longint      release_edge;
+    longint      accepted;
+    logic [31:0] expected;
+    logic [1:0]  expected_response;
+    done_before = write ? write_done : read_done;
+    fork
+      pulse_configuration_reset(12);
+      begin
+        wait_cycles(3);
+        if (write)
+          write_start(ADDRESS_LFSR_SEED, 32'h3C3C);
+        else
+          read_start(ADDRESS_STARVE_THRESHOLD);
+      end
+    join
+    release_edge = cycle + 1;
+    if (write) begin
+      wait_write(done_before);
+      accepted = write_accept_edge;
+      void'(registers.write(ADDRESS_LFSR_SEED, 32'h3C3C, 4'hF, expected_response));
+      check_register(ADDRESS_LFSR_SEED, "write offered during cfg_rst_n");
+    end else begin
+      wait_read(done_before);
+      accepted = read_accept_edge;
+      expected = registers.read(ADDRESS_STARVE_THRESHOLD, link_flits_count, expected_response);
+      if (read_result !== expected)
+        report_error($sformatf("read offered during cfg_rst_n returned %0d, expected %0d", read_result, expected));
+    end
+    $display("reset: %s offered during cfg_rst_n accepted %0d edges after cfg_rst_n returned high",
+             write ? "write" : "read", accepted - release_edge);
+    if (accepted < release_edge || accepted > release_edge + 6)
+      report_error($sformatf("%s offered during cfg_rst_n accepted %0d edges after cfg_rst_n returned high",
+                             write ? "write" : "read", accepted - release_edge));
+  endtask
+
+  task automatic test_reset_cfg();
+    int          writes_before;
+    int          reads_before;
+    logic [1:0]  expected_response;
+
+    settings_for_configuration_reset();
+    random_traffic(60, 80, 80, 80);
+    wait_cycles(200);
+
+    step("cfg_rst_n alone in mid-traffic: settings, counters and routing kept");
+    pulse_configuration_reset(12);
+    wait_cycles(40);
+    check_settings("after cfg_rst_n");
+    wait_cycles(100);
+
+    step("Shortest pulse drops a read and a write response that wait for their readies");
+    rready_percent = 0;
+    bready_percent = 0;
+    writes_before  = write_done;
+    reads_before   = read_done;
+    write_start(ADDRESS_WEIGHT_WINDOW, 32'h0ABC);
+    read_start(ADDRESS_LFSR_SEED);
+    wait_seen(write_seen, "write before cfg_rst_n");
+    wait_seen(read_seen, "read before cfg_rst_n");
+    axi_ignore_until = cycle + 12;
+    axi_abort        = 1'b1;
+    pulse_configuration_reset(2);
+    wait_cycles(30);
+    rready_percent = 100;
+    bready_percent = 100;
+    if (write_done != writes_before || read_done != reads_before)
+      report_error("a response completed although cfg_rst_n dropped it");
+    void'(registers.write(ADDRESS_WEIGHT_WINDOW, 32'h0ABC, 4'hF, expected_response));
+    check_register(ADDRESS_WEIGHT_WINDOW, "after a dropped write response");
+    check_register(ADDRESS_LFSR_SEED, "after a dropped read");
+
+    step("A write and a read offered while cfg_rst_n acts are taken after it");
+    access_offered_in_reset(1'b1);
+    access_offered_in_reset(1'b0);
+    drain("after cfg_rst_n");
+    check_link_flits("after cfg_rst_n");
+    check_settings("after cfg_rst_n");
+
+    step("Warm reset with a read response waiting, both released together");
+    random_traffic(60, 80, 80, 80);
+    wait_cycles(100);
+    rready_percent = 0;
+    read_start(ADDRESS_WEIGHT_WINDOW);
+    wait_seen(read_seen, "read before the warm reset");
+    warm_reset(0);
+    rready_percent = 100;
+    wait_cycles(100);
+    drain("after a warm reset");
+    check_settings("after a warm reset");
+    check_link_flits("after a warm reset");
+
+    step("Both release orders");
+    for (int order = 1; order < 3; order++) begin
+      settings_for_configuration_reset();
+      random_traffic(60, 80, 80, 80);
+      wait_cycles(100);
+      warm_reset(order);
+      wait_cycles(100);
+      drain($sformatf("after a warm reset in release order %0d", order));
+      check_settings("after a warm reset");
+      check_link_flits("after a warm reset");
+      write_register(ADDRESS_LFSR_SEED, 32'h0F0F);
+      check_register(ADDRESS_LFSR_SEED, "after a warm reset");
+    end
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  logic [11:0] unmapped_addresses [12] = '{
+    12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h040,
+    12'h0FC, 12'h200, 12'h204, 12'h400, 12'h800, 12'hFFC
+  };
+
+  logic [11:0] writable_addresses [7] = '{
+    ADDRESS_INTERLEAVE_SHIFT, ADDRESS_STARVE_THRESHOLD, ADDRESS_WEIGHT_WINDOW, ADDRESS_LFSR_SEED,
+    ADDRESS_INTERLEAVE, ADDRESS_INTERLEAVE + 12'h054, ADDRESS_INTERLEAVE + 12'h0FC
+  };
+
+  task automatic test_registers();
+    int         writes_before;
+    int         reads_before;
+    logic [1:0] expected_response;
+
+    split_percent = 50;
+
+    step("Reset values");
+    check_settings("reset values");
+    check_link_flits("reset values");
+    for (int entry = 0; entry < 64; entry++)
+      check_register(ADDRESS_INTERLEAVE + 12'(4 * entry), "reset values");
+
+    step("Outside the map");
+    foreach (unmapped_addresses[position]) begin
+      check_register(unmapped_addresses[position], "outside the map");
+      write_register(unmapped_addresses[position], 32'hFFFF_FFFF);
+    end
+    check_settings("after writes outside the map");
+
+    step("Every writable field, whole and byte by byte");
+    foreach (writable_addresses[position]) begin
+      write_register(writable_addresses[position], 32'hFFFF_FFFF);
+      check_register(writable_addresses[position], "all ones");
+      write_register(writable_addresses[position], $urandom);
+      check_register(writable_addresses[position], "random value");
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(writable_addresses[position], $urandom, 4'(1 << lane));
+        check_register(writable_addresses[position], $sformatf("byte strobe %0d", lane));
+      end
+      write_register(writable_addresses[position], $urandom, 4'b0000);
+      check_register(writable_addresses[position], "no byte strobe");
+      write_register(writable_addresses[position], 32'h0000_0000);
+      check_register(writable_addresses[position], "zero");
+    end
+    check_register(ADDRESS_COMMIT, "COMMIT");
+    write_register(ADDRESS_LINK_FLITS + 12'h008, 32'h1234_5678);
+    check_link_flits("after a write to LINK_FLITS");
+
+    step("Table rewrite and commit in mid-traffic");
+    random_traffic(50, 90, 90, 90);
+    program_table(7, 1'b1);
+    for (int entry = 0; entry < 64; entry++)
+      check_register(ADDRESS_INTERLEAVE + 12'(4 * entry), "shadow table");
+    wait_cycles(200);
+    commit_interleave();
+    wait_cycles(300);
+
+    step("COMMIT without byte lane 0 leaves the active copy");
+    write_register(ADDRESS_INTERLEAVE_SHIFT, 32'd5);
+    commit_interleave(4'b1110);
+    wait_cycles(300);
+    commit_interleave();
+    wait_cycles(300);
+
+    step("Shifts that run past address bit 63");
+    write_register(ADDRESS_INTERLEAVE_SHIFT, 32'd60);
+    commit_interleave();
+    wait_cycles(300);
+    write_register(ADDRESS_INTERLEAVE_SHIFT, 32'd63);
+    commit_interleave();
+    wait_cycles(300);
+    step("Commit while every link ingress is stalled");
+    random_traffic(100, 100, 0, 100);
+    wait_cycles(400);
+    program_table(12, 1'b0);
+    commit_interleave();
+    wait_cycles(50);
+    open_ports();
+    wait_cycles(200);
+    drain("after the commits");
+    check_link_flits("after the commits");
+
+    step("A write and a read together: the write acts first");
+    split_percent = 0;
+    writes_before = write_done;
+    reads_before  = read_done;
+    wait_cfg_phase();
+    write_start(ADDRESS_STARVE_THRESHOLD, 32'h5A);
+    read_start(ADDRESS_STARVE_THRESHOLD);
+    wait_write(writes_before);
+    wait_read(reads_before);
+    void'(registers.write(ADDRESS_STARVE_THRESHOLD, 32'h5A, 4'hF, expected_response));
+    if (read_accept_edge != write_accept_edge)
+      note($sformatf("write accepted at edge %0d and read at %0d, not together", write_accept_edge, read_accept_edge));
+    if (read_result !== 32'h5A)
+      report_error($sformatf("read held with a write to the same register returned %h, expected 5A", read_result));
+    split_percent = 50;
+
+    step("A read runs while a write response waits");
+    bready_percent = 0;
+    writes_before  = write_done;
+    write_start(ADDRESS_WEIGHT_WINDOW, 32'h0321);
+    wait_seen(write_seen, "write response");
+    check_register(ADDRESS_LFSR_SEED, "read while a write response waits");
+    wait_cycles(20);
+    bready_percent = 100;
+    wait_write(writes_before);
+    void'(registers.write(ADDRESS_WEIGHT_WINDOW, 32'h0321, 4'hF, expected_response));
+    check_register(ADDRESS_WEIGHT_WINDOW, "after the write response");
+
+    step("Address bits [1:0] ignored");
+    for (int offset = 1; offset < 4; offset++) begin
+      write_register(ADDRESS_STARVE_THRESHOLD + 12'(offset), 32'(40 + offset));
+      check_register(ADDRESS_STARVE_THRESHOLD + 12'(4 - offset), "unaligned address");
+      check_register(ADDRESS_INTERLEAVE + 12'h010 + 12'(offset), "unaligned address");
+    end
+
+    step("Arbitration settings in mid-traffic");
+    bready_percent = 70;
+    rready_percent = 70;
+    random_traffic(80, 80, 80, 80);
+    write_register(ADDRESS_LFSR_SEED, $urandom);
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'd0);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd0);
+    wait_cycles(300);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd255);
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'd3);
+    wait_cycles(300);
+
+    step("Seeds that zero the mix of one allocator");
+    write_register(ADDRESS_LFSR_SEED, 32'h0000);
+    wait_cycles(100);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      write_register(ADDRESS_LFSR_SEED, 32'((stop << 13) ^ ((stop % 5) << 9)));
+      wait_cycles(60);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      write_register(ADDRESS_LFSR_SEED, 32'((8 + link) << 9));
+      wait_cycles(60);
+    end
+    drain("after the arbitration settings");
+    check_settings("end of the register run");
+    check_link_flits("end of the register run");
+    bready_percent = 100;
+    rready_percent = 100;
+    split_percent  = 0;
+  endtask
+
+  // ==========================================================================
+  // Both vaults of a stop streaming responses
+  // ==========================================================================
+
+  int stream_pairs [2][4][2] = '{
+    '{'{0, 0}, '{1, 1}, '{2, 10}, '{3, 11}},
+    '{'{1, 6}, '{0, 7}, '{2, 12}, '{3, 13}}
+  };
+
+  task automatic test_vault_streams();
+    int hop_rate;
+    int vault_rate;
+    hop_rate   = 1000;
+    vault_rate = 1000;
+    for (int phase = 0; phase < 2; phase++)
+      saturate_flows(stream_pairs[phase], $sformatf("vault streams phase %0d", phase), hop_rate, vault_rate);
+    $display("FIGURE vault_rate_pct %0d", vault_rate);
+    if (vault_rate < 99)
+      report_error($sformatf("a vault port ran at %0d%% of one flit per cycle", vault_rate));
+  endtask
+
+  // ==========================================================================
+  // Requests behind a blocked head
+  // ==========================================================================
+
+  int blocked_vaults [8] = '{0, 3, 5, 6, 9, 10, 12, 15};
+
+  task automatic test_blocked_head();
+    int blocked;
+    int order [$];
+    int pick;
+    open_ports();
+    foreach (blocked_vaults[position]) begin
+      blocked = blocked_vaults[position];
+      vault_ready_percent[blocked] = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        link_random_address[link] = 1'b0;
+        repeat (link == blocked / 4 ? 150 : 24)
+          link_sequence[link].push_back(blocked);
+        order.delete();
+        for (int vault = 0; vault < VAULTS; vault++)
+          order.push_back(vault);
+        while (order.size() > 0) begin
+          pick = $urandom % order.size();
+          link_sequence[link].push_back(order[pick]);
+          order.delete(pick);
+        end
+        link_rate[link] = 100;
+      end
+      wait_cycles(400);
+      vault_ready_percent[blocked] = 100;
+      drain($sformatf("vault %0d unblocked", blocked));
+    end
+  endtask
+
+  // ==========================================================================
+  // Starvation threshold with a stopped vault
+  // ==========================================================================
+
+  localparam int STOPPED_VAULT = 6;
+
+  task automatic check_responses_flowing(int age);
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      for (int link = 0; link < LINKS; link++)
+        if (responses.pending[vault][link].size() > 0 &&
+            responses.pending[vault][link][0].accepted < cycle - age)
+          report_error($sformatf("response of vault %0d to link %0d waits since cycle %0d while vault %0d is stopped",
+                                 vault, link, responses.pending[vault][link][0].accepted, STOPPED_VAULT));
+      if (vault_backlog[vault].size() > 0 && vault_backlog[vault][0].due < cycle - age)
+        report_error($sformatf("vault%0d_rsp_ready kept a response waiting since cycle %0d while vault %0d is stopped",
+                               vault, vault_backlog[vault][0].due, STOPPED_VAULT));
+    end
+  endtask
+
+  task automatic test_starvation();
+    int delivered;
+    int answered;
+
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd2);
+    random_traffic(0, 90, 90, 100);
+    vault_ready_percent[STOPPED_VAULT] = 0;
+    for (int link = 0; link < LINKS; link++)
+      link_random_address[link] = 1'b0;
+    link_targets[0] = 16'b1100_0011_0000_1111;
+    link_targets[1] = 16'hFFFF;
+    link_targets[2] = 16'b0000_1111_1100_0000;
+    link_targets[3] = 16'b1111_0000_0100_0011;
+    link_rate[0] = 50;
+    link_rate[1] = 60;
+    link_rate[2] = 60;
+    link_rate[3] = 60;
+
+    // Stopped: link 0 keeps its traffic, across stop 3 too, and every
+    // response keeps flowing
+    step("vault stopped");
+    wait_cycles(900);
+    clear_logs();
+    wait_cycles(600);
+    delivered = 0;
+    for (int vault = 0; vault < VAULTS; vault++)
+      delivered += count_from_source(vault_request_log[vault], vault_request_source[vault], 0, cycle - 600, cycle);
+    answered = link_response_log[0].size();
+    $display("starvation: with vault %0d stopped, link 0 delivered %0d requests and received %0d responses in 600 cycles",
+             STOPPED_VAULT, delivered, answered);
+    if (delivered < 100 || answered < 100)
+      report_error($sformatf("link 0 made too little progress while vault %0d is stopped", STOPPED_VAULT));
+    check_responses_flowing(300);
+
+    step("Trickle: one entry at a time for the waiting inputs");
+    vault_ready_percent[STOPPED_VAULT] = 5;
+    wait_cycles(800);
+    check_responses_flowing(300);
+    vault_ready_percent[STOPPED_VAULT] = 100;
+    drain("vault restarted", 6000);
+  endtask
+
+  // ==========================================================================
+  // Shares under contention
+  // ==========================================================================
+
+  localparam int SHARE_WARMUP    = 300;
+  localparam int SHARE_WINDOW    = 2000;
+  localparam int SHARE_TOLERANCE = 8;
+  localparam int EGRESS_PRELOAD  = 1000;
+  localparam int EGRESS_WINDOW   = 1500;
+
+  function automatic void check_share(string name, int flits, int total, real expected);
+    int measured;
+    int wanted;
+    measured = total == 0 ? 0 : int'(100.0 * flits / total);
+    wanted   = int'(100.0 * expected);
+    $display("FIGURE %s %0d", name, measured);
+    $display("fairness: %s %0d%%, lottery of the specification gives %0d%%", name, measured, wanted);
+    if (measured < wanted - SHARE_TOLERANCE || measured > wanted + SHARE_TOLERANCE)
+      report_error($sformatf("%s is %0d%%, expected %0d%% within %0d", name, measured, wanted, SHARE_TOLERANCE));
+  endfunction
+
+  task automatic saturate_links(logic [15:0] active, int vault);
+    for (int link = 0; link < LINKS; link++)
+      if (active[link]) begin
+        link_targets[link]        = 16'(1) << vault;
+        link_random_address[link] = 1'b0;
+        link_budget[link]         = -1;
+        link_rate[link]           = 100;
+      end
+  endtask
+
+  task automatic test_fairness();
+    int     index  [4];
+    int     weight [4];
+    real    share  [4];
+    real    egress;
+    real    through_stop_two;
+    real    through_stop_three;
+    real    ring_share;
+    int     flits  [4];
+    int     total;
+    longint from_cycle;
+    int     preload_vaults [4] = '{0, 4, 6, 8};
+
+    open_ports();
+
+    // Link 0 and link 1 at vault 6, while vault 2 streams to link 1 along
+    // link 0's first hop
+    step("links 0 and 1 at vault 6");
+    vault_hold[2] = 1'b1;
+    link_targets[1]        = 16'(1) << 2;
+    link_random_address[1] = 1'b0;
+    link_budget[1]         = 300;
+    link_rate[1]           = 100;
+    wait_requests("fairness preload", 8000);
+    clear_logs();
+    vault_hold[2] = 1'b0;
+    saturate_links(4'b0011, 6);
+    wait_cycles(SHARE_WARMUP);
+    from_cycle = cycle;
+    wait_cycles(SHARE_WINDOW);
+    index  = '{0, 4, 0, 0};
+    weight = '{1, 1, 0, 0};
+    total = 0;
+    for (int link = 0; link < 2; link++) begin
+      flits[link] = count_from_source(vault_request_log[6], vault_request_source[6], link, from_cycle, cycle);
+      total += flits[link];
+    end
+    for (int link = 0; link < 2; link++)
+      check_share($sformatf("vault6_share_link%0d_pct", link), flits[link], total, lottery_share(index, weight, link));
+    drain("fairness at vault 6");
+
+    // Link 0's responses from local vault 0 and from vaults 4, 6 and 8, which
+    // merge on the counter-clockwise ring into stop 1
+    step("vault 0 against vaults 2 and 3 at link 0");
+    vault_hold[0] = 1'b1;
+    vault_hold[2] = 1'b1;
+    vault_hold[3] = 1'b1;
+    for (int count = 0; count < EGRESS_PRELOAD; count++) begin
+      link_sequence[0].push_back(0);
+      link_sequence[0].push_back(2);
+      link_sequence[0].push_back(3);
+    end
+    link_rate[0] = 100;
+    wait_requests("egress preload", 8000);
+    clear_logs();
+    vault_hold[0] = 1'b0;
+    vault_hold[2] = 1'b0;
+    vault_hold[3] = 1'b0;
+    wait_cycles(100);
+    from_cycle = cycle;
+    wait_cycles(EGRESS_WINDOW);
+    index  = '{0, 1, 0, 0};
+    weight = '{1, 2, 0, 0};
+    egress = lottery_share(index, weight, 1);
+    index  = '{4, 5, 0, 0};
+    weight = '{1, 1, 0, 0};
+    share[0] = 1.0 - egress;
+    share[1] = egress * lottery_share(index, weight, 0);
+    share[2] = egress * lottery_share(index, weight, 1);
+    total = 0;
+    for (int vault = 0; vault < 3; vault++) begin
+      flits[vault] = count_from_source(link_response_log[0], link_response_source[0], vault == 0 ? 0 : vault + 1,
+                                       from_cycle, cycle);
+      total += flits[vault];
+    end
+    for (int vault = 0; vault < 3; vault++)
+      check_share($sformatf("link0_local_share_vault%0d_pct", vault == 0 ? 0 : vault + 1), flits[vault], total, share[vault]);
+    drain("fairness at link 0 from local vaults");
+
+    step("vaults 0, 4, 6 and 8 to link 0");
+    for (int vault = 0; vault < 4; vault++)
+      vault_hold[preload_vaults[vault]] = 1'b1;
+    for (int count = 0; count < EGRESS_PRELOAD; count++)
+      for (int vault = 0; vault < 4; vault++)
+        link_sequence[0].push_back(preload_vaults[vault]);
+    link_rate[0] = 100;
+    wait_requests("egress preload", 8000);
+    clear_logs();
+    for (int vault = 0; vault < 4; vault++)
+      vault_hold[preload_vaults[vault]] = 1'b0;
+    wait_cycles(150);
+    from_cycle = cycle;
+    wait_cycles(EGRESS_WINDOW);
+    index  = '{0, 1, 0, 0};
+    weight = '{1, 3, 0, 0};
+    egress = lottery_share(index, weight, 1);
+    index  = '{2, 5, 0, 0};
+    weight = '{2, 1, 0, 0};
+    through_stop_two = lottery_share(index, weight, 0);
+    weight = '{1, 1, 0, 0};
+    through_stop_three = lottery_share(index, weight, 0);
+    share[0] = 1.0 - egress;
+    share[1] = egress * (1.0 - through_stop_two);
+    share[2] = egress * through_stop_two * (1.0 - through_stop_three);
+    share[3] = egress * through_stop_two * through_stop_three;
+    total = 0;
+    for (int vault = 0; vault < 4; vault++) begin
+      flits[vault] = count_from_source(link_response_log[0], link_response_source[0], preload_vaults[vault],
+                                       from_cycle, cycle);
+      total += flits[vault];
+    end
+    $display("fairness: link 0 received %0d responses in %0d cycles", total, EGRESS_WINDOW);
+    for (int vault = 0; vault < 4; vault++)
+      check_share($sformatf("link0_share_vault%0d_pct", preload_vaults[vault]), flits[vault], total, share[vault]);
+    drain("fairness at link 0");
+
+    step("All four links at vault 6");
+    clear_logs();
+    saturate_links(4'b1111, 6);
+    wait_cycles(SHARE_WARMUP);
+    from_cycle = cycle;
+    wait_cycles(SHARE_WINDOW);
+    index  = '{0, 2, 4, 0};
+    weight = '{1, 2, 1, 0};
+    share[0] = lottery_share(index, weight, 0);
+    share[1] = lottery_share(index, weight, 2);
+    ring_share = lottery_share(index, weight, 1);
+    index  = '{0, 4, 0, 0};
+    weight = '{1, 1, 0, 0};
+    share[2] = ring_share * lottery_share(index, weight, 1);
+    share[3] = ring_share * lottery_share(index, weight, 0);
+    total = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      flits[link] = count_from_source(vault_request_log[6], vault_request_source[6], link, from_cycle, cycle);
+      total += flits[link];
+    end
+    for (int link = 0; link < LINKS; link++)
+      check_share($sformatf("four_links_share_link%0d_pct", link), flits[link], total, share[link]);
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  task automatic shake_traffic();
+    int blocked;
+    for (int link = 0; link < LINKS; link++) begin
+      link_rate[link]           = 20 + $urandom % 81;
+      link_budget[link]         = -1;
+      link_random_address[link] = 1'b1;
+      link_ready_percent[link]  = $urandom % 4 == 0 ? 0 : 30 + $urandom % 71;
+    end
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      vault_ready_percent[vault] = 30 + $urandom % 71;
+      vault_offer_percent[vault] = 30 + $urandom % 71;
+      vault_hold[vault]          = 1'b0;
+    end
+    repeat ($urandom % 3) begin
+      blocked = $urandom % VAULTS;
+      vault_ready_percent[blocked] = 0;
+    end
+    vault_delay_limit = $urandom % 40;
+  endtask
+
+  task automatic test_ordering();
+    for (int round = 0; round < 10; round++) begin
+      shake_traffic();
+      wait_cycles(400);
+    end
+    open_ports();
+    drain("end of ordering");
+    check_link_flits("end of ordering");
+  endtask
+
+  task automatic test_random();
+    int action;
+    for (int round = 0; round < 8; round++) begin
+      shake_traffic();
+      wait_cycles(200 + $urandom % 200);
+      action = $urandom % 6;
+      step($sformatf("random round %0d, action %0d", round, action));
+      case (action)
+        0: begin
+          program_table($urandom % 59, 1'b1);
+          commit_interleave();
+        end
+        1: begin
+          write_register(ADDRESS_STARVE_THRESHOLD, $urandom);
+          write_register(ADDRESS_WEIGHT_WINDOW, $urandom % 64);
+          write_register(ADDRESS_LFSR_SEED, $urandom);
+        end
+        2: pulse_main_reset(1 + $urandom % 4);
+        3: pulse_configuration_reset(12);
+        4: begin
+          write_register(ADDRESS_INTERLEAVE + 12'(4 * ($urandom % 64)), $urandom);
+          commit_interleave();
+        end
+        default: begin
+          open_ports();
+          drain("random round");
+          check_link_flits("random round");
+          check_settings("random round");
+        end
+      endcase
+      wait_cycles(200);
+    end
+    open_ports();
+    drain("end of random");
+    check_link_flits("end of random");
+    check_settings("end of random");
+  endtask
+
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  function automatic int text_hash(string text);
+    int hash;
+    hash = 0;
+    for (int position = 0; position < text.len(); position++)
+      hash = hash * 31 + int'(text[position]);
+    return hash;
+  endfunction
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed * 7919 + text_hash(test_name)));
+    $display("run: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+
+    power_up(test_name == "reset_cfg");
+    case (test_name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "reset_main":    test_reset_main();
+      "reset_cfg":     test_reset_cfg();
+      "registers":     test_registers();
+      "vault_streams": test_vault_streams();
+      "blocked_head":  test_blocked_head();
+      "starvation":    test_starvation();
+      "fairness":      test_fairness();
+      "ordering":      test_ordering();
+      "random":        test_random();
+      default:         report_error($sformatf("unknown test %s", test_name));
+    endcase
+    open_ports();
+    drain("end of run", 8000);
+    if (requests.outstanding() != 0 || responses.outstanding() != 0)
+      report_error("flits left over at the end");
+    $display("run: %0d cycles, %0d errors", cycle, error_count);
+    end_run();
+  end
+
+endmodule
