@@ -13,10 +13,11 @@ ARB_FUNC_SDC    := constraints/ostracod_arb_func.sdc
 ARB_SHIFT_SDC   := constraints/ostracod_arb_shift.sdc
 ARB_SETUP       := flow/ostracod_arb/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(ARB_FUNC_SDC)
 
-# The stop's abstract and slow-corner view; without a view the stop is
+# The stop's abstract and timing views as they stand; the top never builds the
+# stop, whose views only enter the stamps. Without a view the stop is
 # synthesized as a black box of its port declaration.
 STOP_VIEWS      ?= build/ring_stop/views
-ARB_STOP_VIEWS  := $(STOP_VIEWS)/ring_stop.lef $(STOP_VIEWS)/ring_stop_SS.lib
+ARB_STOP_VIEWS  := $(wildcard $(STOP_VIEWS)/ring_stop.lef $(STOP_VIEWS)/ring_stop_*.lib)
 ARB_STOP_LIB    := $(wildcard $(STOP_VIEWS)/ring_stop_SS.lib)
 ARB_ENV          = export LEVEL_BUILD=$(ARB) CLOCK_PERIOD=$(FLOW_PERIOD) STOP_VIEWS=$(STOP_VIEWS);
 
@@ -29,8 +30,8 @@ picture-ostracod_arb: $(ARB)/place.png
 early-ostracod_arb: $(ARB)/early/report.json
 
 # Synthesis
-$(ARB)/synth.sum: $(ARB_RTL) $(if $(ARB_STOP_LIB),$(ARB_STOP_LIB),rtl/stop/ring_stop.sv) $(ARB_FUNC_SDC) tools/synth_top.tcl FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+$(ARB)/synth.sum: $(ARB_RTL) $(if $(ARB_STOP_LIB),,rtl/stop/ring_stop.sv) $(ARB_FUNC_SDC) tools/synth_top.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(ARB_STOP_LIB),$(TOOL_VERSIONS) $(FLOW_PERIOD))
 
 $(ARB)/synth.v: $(ARB)/synth.sum
 	@mkdir -p $(ARB)/logs
@@ -40,9 +41,9 @@ $(ARB)/synth.v: $(ARB)/synth.sum
 	$(call synthesize_top,$(ARB)/logs/synth.log)
 
 # Floorplan, stop slots, power grid, pins and scan flops
-$(ARB)/floorplan.sum: $(ARB)/synth.v $(ARB_STOP_VIEWS) $(ARB_SETUP) flow/ostracod_arb/floorplan.tcl \
+$(ARB)/floorplan.sum: $(ARB)/synth.v $(ARB_SETUP) flow/ostracod_arb/floorplan.tcl \
                       flow/ostracod_arb/power_grid.tcl flow/ostracod_arb/pins.tcl FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+	$(call stamp,$@,$(filter-out FORCE,$^) $(ARB_STOP_VIEWS),$(TOOL_VERSIONS) $(FLOW_PERIOD))
 
 $(ARB)/floorplan.odb: $(ARB)/floorplan.sum
 	$(ARB_ENV) $(call layout,flow/ostracod_arb/floorplan.tcl,$(ARB)/logs/floorplan.log)

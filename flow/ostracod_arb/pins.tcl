@@ -27,6 +27,96 @@ proc stop_instance {position} {
   error "no ring_stop at ring position $position"
 }
 
+# Pins of the top's ports named to_prefix + rest, where a stop's pin is
+# from_prefix + rest, on the die edge at the stop pin's own M4 track
+proc face_stop_pins {position from_prefix to_prefix edge} {
+  global width
+  set inst   [[ord::get_db_block] findInst [stop_instance $position]]
+  set length 0.2
+  set layer  [[ord::get_db_tech] findLayer M4]
+  set size   [ord::dbu_to_microns [$layer getWidth]]
+  set x      [expr {$edge eq "west" ? $length / 2 : $width - $length / 2}]
+  set count  0
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string first $from_prefix $name] != 0} {
+      continue
+    }
+    set port [string cat $to_prefix [string range $name [string length $from_prefix] end]]
+    set box  [$iterm getBBox]
+    set y    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    place_pin -pin_name $port -layer M4 -location [list $x $y] -pin_size [list $length $size]
+    incr count
+  }
+  if {$count != 260} {
+    error "face_stop_pins: [stop_instance $position] has $count pins named $from_prefix*"
+  }
+}
+
+# Pins of a mirrored stop's vault port on the east edge between low and high
+# (um), on free M4 and M6 tracks, spread evenly, in the order of the stop's
+# pins from the south
+proc place_channel_pins {position from_prefix to_prefix low high} {
+  global width
+  set block  [ord::get_db_block]
+  set inst   [$block findInst [stop_instance $position]]
+  set length 0.2
+  set slots  {}
+  foreach layer_name {M4 M6} {
+    set layer   [[ord::get_db_tech] findLayer $layer_name]
+    set margin  [expr {2 * [$layer getPitch]}]
+    set blocked {}
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+            lappend blocked [list [expr {[$wire yMin] - $margin}] [expr {[$wire yMax] + $margin}]]
+          }
+        }
+      }
+    }
+    foreach track [[$block findTrackGrid $layer] getGridY] {
+      set y [ord::dbu_to_microns $track]
+      if {$y < $low + 0.2 || $y > $high - 0.2} {
+        continue
+      }
+      set clear 1
+      foreach span $blocked {
+        if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend slots [list $y $layer_name [ord::dbu_to_microns [$layer getWidth]]]
+      }
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string first $from_prefix $name] == 0} {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $name]
+    }
+  }
+  set pins  [lsort -integer -index 0 $pins]
+  set count [llength $pins]
+  if {$count > [llength $slots]} {
+    error "place_channel_pins: $count pins for [llength $slots] free tracks between $low and $high um"
+  }
+  set step  [expr {double([llength $slots]) / $count}]
+  set index 0
+  foreach pin $pins {
+    lassign [lindex $slots [expr {int(($index + 0.5) * $step)}]] y layer_name size
+    set port [string cat $to_prefix [string range [lindex $pin 1] [string length $from_prefix] end]]
+    place_pin -pin_name $port -layer $layer_name -location [list [expr {$width - $length / 2}] $y] -pin_size [list $length $size]
+    incr index
+  }
+}
+
 # Pins of a port list on consecutive free tracks of a notch edge, from start
 # (um along the edge) away from the inner corner, one track left between pins.
 # The pins touch the edge from inside the die and skip the supply straps.
@@ -103,42 +193,30 @@ for {set link 0} {$link < 4} {incr link} {
 }
 
 # ----------------------------------------------------------------------------
-# West vaults: each bus faces its stop's vault pins
+# Vaults of the stops at the die edges
 # ----------------------------------------------------------------------------
-foreach position {0 2 3 4} {
+# Each vault pin faces its stop's pin on the same M4 track, so that every wire
+# runs straight through its port buffer in the strip. Stop s serves vaults 2s
+# and 2s + 1; W0 and W3 to W5 face the west edge, E0 to E2 the east edge.
+foreach {position edge} {0 west 2 west 3 west 4 west 5 east 6 east 7 east} {
   foreach port {0 1} {
     set vault [expr {2 * $position + $port}]
-    lassign [stop_pin_span $position "vault${port}_*" y] from to
-    set_io_pin_constraint -pin_names [ordered_ports "vault${vault}_*"] -region left:$from-$to
+    face_stop_pins $position "vault${port}_" "vault${vault}_" $edge
   }
 }
 
 # ----------------------------------------------------------------------------
-# East vaults below the notch, south to north: 15 14 2 13 12 3 11 10
+# W1's vaults on the east edge, in the channels below and above E1
 # ----------------------------------------------------------------------------
-# The buses of W1 (vaults 2 and 3) reach the edge through the channels below
-# and above E1, so their stretches are centred on those channels.
-set w1_stretch 36.0
+# Vault 2 (W1's port 0) and vault 3 (port 1) run east in the channel below and
+# above E1, so their pins stay within its height, on M4 and M6, in the order
+# of W1's pins from the south. The east edge then reads, from the south,
+# vaults 15 14 2 13 12 3 11 10.
 lassign [dict get $slot_origin E0] - e0_y
 lassign [dict get $slot_origin E1] - e1_y
 lassign [dict get $slot_origin E2] - e2_y
-set east_bounds [list \
-  0 \
-  [expr {$e0_y + $stop_height / 2}] \
-  [expr {$e0_y + $stop_height + $row_channel / 2 - $w1_stretch / 2}] \
-  [expr {$e0_y + $stop_height + $row_channel / 2 + $w1_stretch / 2}] \
-  [expr {$e1_y + $stop_height / 2}] \
-  [expr {$e1_y + $stop_height + $row_channel / 2 - $w1_stretch / 2}] \
-  [expr {$e1_y + $stop_height + $row_channel / 2 + $w1_stretch / 2}] \
-  [expr {$e2_y + $stop_height / 2}] \
-  $notch_y]
-set index 0
-foreach vault {15 14 2 13 12 3 11 10} {
-  set from [expr {[lindex $east_bounds $index] + 0.5}]
-  set to   [expr {[lindex $east_bounds [expr {$index + 1}]] - 0.5}]
-  set_io_pin_constraint -pin_names [ordered_ports "vault${vault}_*"] -region right:$from-$to
-  incr index
-}
+place_channel_pins 1 vault0_ vault2_ [expr {$e0_y + $stop_height}] $e1_y
+place_channel_pins 1 vault1_ vault3_ [expr {$e1_y + $stop_height}] $e2_y
 
 # ----------------------------------------------------------------------------
 # Clock, resets, phase and scan: west edge beside the top-level region

@@ -10,41 +10,157 @@ read_sdc $func_sdc
 set_kit_rc
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# ============================================================================
-# Top-level region
-# ============================================================================
-# During global placement the top's own logic is held in W2, between W1 and W3
-# and west of the notch, so that every host bus is at most two slots long. The
-# skid buffers of the link ports stay free and move toward the link pins, which
-# keeps each link ready local to its port. The region keeps every other cell
-# out, so it is removed before the repeaters of the hop and host wires that
-# cross W2 are added.
-set block       [ord::get_db_block]
-set half        [expr {[[$block getDieArea] xMax] / 2}]
-set region_low  [[[$block findInst u_stop5] getBBox] yMin]
-set region_high [[[$block findInst u_stop2] getBBox] yMin]
-set region      [odb::dbRegion_create $block top_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region 0 $region_low $half $region_high
-set group       [odb::dbGroup_create $region top_logic]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "NONE"} {
-    continue
-  }
-  if {[regexp {^u_(ingress\d+\.u_port|egress\d+\.u_output)\.} [$inst getName]]} {
-    continue
-  }
-  $group addInst $inst
-}
-puts [format "region     %d cells in 0 %.3f %.3f %.3f" [llength [$group getInsts]] \
-  [ord::dbu_to_microns $region_low] [ord::dbu_to_microns $half] [ord::dbu_to_microns $region_high]]
+# The top's long wires run on M4 to M7 in the channels and on M7 over the
+# stops, so signals are estimated on M6. The kit's mean, made for blocks of
+# short wires, has 2.7 times the resistance and had every bus buffered for
+# slew, with the buffers pushed off the stops into the channels.
+set_wire_rc -signal -layer M6
 
 # ============================================================================
 # Port buffers
 # ============================================================================
 # Every switching port gets a buffer of its own, so that no port drives or
-# loads a stop's pin directly.
+# loads a stop's pin directly. Each buffer starts at its pin and holds that
+# place through global placement: a vault buffer in the strip beside its stop,
+# a link buffer in the south strip under its pin, the others at their edge.
 buffer_ports -inputs -outputs
+
+set block      [ord::get_db_block]
+set die        [$block getDieArea]
+set notch_x    [expr {[$die xMax] / 2}]
+set notch_y    [expr {[$die yMax] / 2}]
+set strip      [[[$block findInst u_stop0] getBBox] xMin]
+set port_cells {}
+set edges      {west {} east {} south {} north {} notch_west {} notch_south {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [llength [[$bterm getNet] getITerms]] != 1} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] <= [$die xMin]} {
+    dict lappend edges west [list $y $buffer $x $y]
+  } elseif {[$box xMax] >= [$die xMax]} {
+    dict lappend edges east [list $y $buffer $x $y]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    dict lappend edges south [list $x $buffer $x $y]
+  } elseif {[$box yMax] >= [$die yMax]} {
+    dict lappend edges north [list $x $buffer $x $y]
+  } elseif {[$box xMax] >= $notch_x} {
+    dict lappend edges notch_west [list $y $buffer $x $y]
+  } else {
+    dict lappend edges notch_south [list $x $buffer $x $y]
+  }
+  lappend port_cells $buffer
+  dict set buffer_port [$buffer getName] [$bterm getName]
+  dict set buffer_port_of [$bterm getName] [$buffer getName]
+}
+
+# Neighbouring pins lie closer than a buffer's size, so the buffers of an
+# edge stand in four staggered lines, 0.9 um apart across a side edge or a
+# row apart along the south edge and the notch.
+set step_x [ord::microns_to_dbu 0.9]
+set step_y [ord::microns_to_dbu 0.27]
+set inset  [ord::microns_to_dbu 0.6]
+dict for {edge pins} $edges {
+  set rank 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin - buffer x y
+    set depth [expr {$rank % 4}]
+    switch $edge {
+      west        { set x [expr {[$die xMin] + $inset + $depth * $step_x}] }
+      east        { set x [expr {[$die xMax] - 2 * $inset - $depth * $step_x}] }
+      south       { set y [expr {[$die yMin] + $inset + $depth * $step_y}] }
+      north       { set y [expr {[$die yMax] - 2 * $inset - $depth * $step_y}] }
+      notch_west  { set x [expr {$notch_x - 2 * $inset - $depth * $step_x}] }
+      notch_south { set y [expr {$notch_y - 2 * $inset - $depth * $step_y}] }
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus FIRM
+    incr rank
+  }
+}
+puts "port buffers: [llength $port_cells] held at their pins"
+
+# The west strip beside the stops is kept for the vault port buffers alone, so
+# that no repeater of a bus over W0 or W1 is pushed into it.
+set strip_region [odb::dbRegion_create $block west_vault_strip]
+$strip_region setRegionType EXCLUSIVE
+foreach position {0 1 2 3 4} {
+  set box [[$block findInst u_stop$position] getBBox]
+  odb::dbBox_create $strip_region 0 [$box yMin] [$box xMin] [$box yMax]
+}
+set strip_group [odb::dbGroup_create $strip_region west_vault_strip]
+foreach buffer $port_cells {
+  lassign [$buffer getLocation] x y
+  if {$x < $strip && [string match vault* [dict get $buffer_port [$buffer getName]]]} {
+    $strip_group addInst $buffer
+  }
+}
+
+# ============================================================================
+# Top-level region
+# ============================================================================
+# During global placement the top's own logic is held in W2, between W1 and W3
+# and west of the column channel, so that every host bus is at most two slots
+# long and the channels stay free for the buses. Within W2 each link's skid
+# buffers stand above the link's own quarter of the south edge, so that the
+# link bus climbs straight on M7 over W0 and W1. The rest of links 1 to 3
+# stands at W2's northeast corner: links 1 and 2 serve W3 to W5 from there,
+# and the host sides of E0 to E2 leave it east under the notch, where the
+# channels above E0 and E1 carry the W1 vault buses. The regions are removed
+# before the repeaters of the hop and host wires are added.
+set w2_low   [[[$block findInst u_stop1] getBBox] yMax]
+set w2_high  [[[$block findInst u_stop2] getBBox] yMin]
+set w2_west  [[[$block findInst u_stop2] getBBox] xMin]
+set w2_east  [[[$block findInst u_stop2] getBBox] xMax]
+set quarter  [expr {($w2_east - $w2_west) / 4}]
+set skid_top [expr {$w2_low + [ord::microns_to_dbu 30]}]
+set regions  {}
+proc add_region {name boxes} {
+  global block regions
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  lappend regions $region $group
+  return $group
+}
+for {set link 0} {$link < 4} {incr link} {
+  set skid($link) [add_region link${link}_skids [list [list \
+    [expr {$w2_west + $link * $quarter}] $w2_low [expr {$w2_west + ($link + 1) * $quarter}] $skid_top]]]
+}
+set east_links [add_region east_links [list [list [expr {$w2_east - 2 * $quarter}] \
+  [expr {$w2_high - [ord::microns_to_dbu 70]}] $w2_east $w2_high]]]
+set top_logic  [add_region top_logic [list [list 0 $w2_low $w2_east $w2_high]]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "NONE"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^u_(ingress(\d)\.u_port|egress(\d)\.u_output)\.} $name -> - in_link out_link]} {
+    $skid([expr {$in_link ne "" ? $in_link : $out_link}]) addInst $inst
+  } elseif {[regexp {^u_(ingress|egress)[123]\.} $name]} {
+    $east_links addInst $inst
+  } else {
+    $top_logic addInst $inst
+  }
+}
+foreach {region group} $regions {
+  puts [format "region     %-14s %5d cells" [$group getName] [llength [$group getInsts]]]
+}
 
 # ============================================================================
 # Global placement
@@ -52,8 +168,197 @@ buffer_ports -inputs -outputs
 # Timing-driven placement weights nets but adds no buffers, since those would
 # stay outside the region.
 global_placement -timing_driven -routability_driven -density 0.60 -keep_resize_below_overflow 0
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+foreach {region group} $regions {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+foreach buffer $port_cells {
+  $buffer setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Chain c leaves the two chains of stop c >> 1 through a lockup latch on the
+# stop's clock and runs on through an equal share of the top's flops to
+# scan_out[c], as the interface specification fixes. The shares follow a
+# serpentine through bands of the core, the clk flops first. The cfg_clk flops
+# close the last chains behind a second lockup latch, because their branch
+# runs through the divider's test clock mux.
+set band       [ord::microns_to_dbu 5.4]
+set cfg_flops  {}
+foreach cell [all_registers -clock cfg_clk -cells] {
+  dict set cfg_flops [get_full_name $cell] 1
+}
+set ordered {clk {} cfg_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row    [expr {$y / $band}]
+  set domain [expr {[dict exists $cfg_flops [$inst getName]] ? "cfg_clk" : "clk"}]
+  dict lappend ordered $domain [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+set flops {}
+foreach domain {clk cfg_clk} {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $ordered $domain]]] {
+    lappend flops [lindex $entry 2]
+  }
+}
+
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+proc add_lockup_latch {name input clock_net place} {
+  global block latch_master
+  set latch  [odb::dbInst_create $block $latch_master $name]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm D]   connect $input
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm Q]   connect $output
+  $latch setLocation {*}[$place getLocation]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+set count  [llength $flops]
+set chains 16
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set stop  [$block findInst u_stop[expr {$chain >> 1}]]
+  set head  [[$stop findITerm "scan_out\[[expr {2 * ($chain % 2) + 1}]\]"] getNet]
+  set tail  [scan_chain_tail [$block findBTerm "scan_out\[$chain\]"]]
+  set first [expr {$chain * $count / $chains}]
+  set last  [expr {($chain + 1) * $count / $chains - 1}]
+  $tail disconnect
+
+  set shift  [add_lockup_latch u_scan_lockup_stop$chain $head [[$stop findITerm clk] getNet] [lindex $flops $first]]
+  set domain [expr {[dict exists $cfg_flops [[lindex $flops $first] getName]] ? "cfg_clk" : "clk"}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set inst [lindex $flops $index]
+    if {$domain eq "clk" && [dict exists $cfg_flops [$inst getName]]} {
+      set previous [lindex $flops [expr {$index - 1}]]
+      set shift    [add_lockup_latch u_scan_lockup_cfg$chain $shift [[$previous findITerm CLK] getNet] $inst]
+      set domain   cfg_clk
+    }
+    [$inst findITerm SI] connect $shift
+    set output [$inst findITerm QN]
+    set shift  [$output getNet]
+    if {$shift eq "NULL"} {
+      set shift [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      $output connect $shift
+    }
+  }
+  $tail connect $shift
+  puts "scan chain $chain: stop [$stop getName], [expr {$last - $first + 1}] top flops"
+}
+
+# ============================================================================
+# Bus repeaters
+# ============================================================================
+# A repeater is put on every long bus wire where the planned route turns or
+# crosses a channel, so that each leg runs straight: a link over W0 and W1
+# at its pin's x, with the repeater in the channel between them; the host
+# sides of W0 and W5 likewise in the channel they cross; the host sides of E0
+# and E1 under the notch, from where they drop on M7 over E2 to their pins;
+# and the W1 vault buses at the west end of the channels below and above E1,
+# from where they run east to their pins. Repair sizes these repeaters and
+# adds others along the legs.
+set repeater_cell BUFx4_ASAP7_75t_L
+proc box_centre {box} {
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc stop_box {position} {
+  [[ord::get_db_block] findInst u_stop$position] getBBox
+}
+
+# Repeater on the wire of a stop's pin at {x y}: before the pin if the top
+# drives it, behind it if the stop does
+proc repeat_stop_pin {iterm x y} {
+  global repeater_cell
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[$iterm isOutputSignal]} {
+    if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+      return 0
+    }
+    insert_buffer -buffer_cell $repeater_cell -net [get_nets -of_objects $pin] -location [list $x $y] \
+      -buffer_name bus_repeater -net_name bus_wire
+  } else {
+    insert_buffer -buffer_cell $repeater_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name bus_repeater -net_name bus_wire
+  }
+  return 1
+}
+
+set channel_a [expr {([lindex [box_centre [stop_box 0]] 1] + [lindex [box_centre [stop_box 1]] 1]) / 2}]
+set channel_b [expr {([lindex [box_centre [stop_box 6]] 1] + [lindex [box_centre [stop_box 5]] 1]) / 2}]
+set w3_w4     [expr {([lindex [box_centre [stop_box 2]] 1] + [lindex [box_centre [stop_box 3]] 1]) / 2}]
+set notch_low [ord::dbu_to_microns [[stop_box 5] yMax]]
+set notch_mid [expr {($notch_low + [ord::dbu_to_microns [[$block getDieArea] yMax]] / 2) / 2}]
+set repeated  [dict create]
+
+# Host sides: W0 in the channel between W0 and W1, W5 in the channel between
+# W3 and W4, E0 and E1 under the notch
+foreach {position y} [list 0 $channel_a 4 $w3_w4 6 $notch_mid 7 $notch_mid] {
+  foreach iterm [[$block findInst u_stop$position] getITerms] {
+    if {[string match host_* [[$iterm getMTerm] getName]]} {
+      lassign [box_centre [$iterm getBBox]] x
+      dict incr repeated host [repeat_stop_pin $iterm $x $y]
+    }
+  }
+}
+
+# W1's vault buses at the west end of their channels, each on the y of its pin
+set east_edge [ord::dbu_to_microns [[stop_box 6] xMin]]
+foreach {port vault} {0 2 1 3} {
+  foreach iterm [[$block findInst u_stop1] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string first vault${port}_ $name] != 0} {
+      continue
+    }
+    set bterm [$block findBTerm [string cat vault${vault}_ [string range $name 7 end]]]
+    lassign [box_centre [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] - y
+    dict incr repeated vault [repeat_stop_pin $iterm [expr {$east_edge + 2.0}] $y]
+  }
+}
+
+# Links in the channel between W0 and W1, each at its pin's x
+foreach bterm [$block getBTerms] {
+  if {![string match link* [$bterm getName]] || ![dict exists $buffer_port_of [$bterm getName]]} {
+    continue
+  }
+  set buffer [$block findInst [dict get $buffer_port_of [$bterm getName]]]
+  lassign [box_centre [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] x
+  if {[$bterm getIoType] eq "INPUT"} {
+    set net [[$buffer findITerm Y] getNet]
+    if {[llength [$net getITerms]] < 2} {
+      continue
+    }
+    insert_buffer -buffer_cell $repeater_cell -net [get_nets [$net getName]] -location [list $x $channel_a] \
+      -buffer_name bus_repeater -net_name bus_wire
+  } else {
+    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$buffer getName]/A] \
+      -location [list $x $channel_a] -buffer_name bus_repeater -net_name bus_wire
+  }
+  dict incr repeated link
+}
+puts "bus repeaters: [join [lmap {kind count} $repeated {string cat $kind " " $count}] {, }]"
+
+# Repair would take the planned repeaters out or move them off the planned
+# route; it sizes them only once the routes are known.
+foreach inst [$block getInsts] {
+  if {[string match bus_repeater* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # ============================================================================
 # Repair and legal placement
