@@ -292,6 +292,14 @@ virtual channel ``k`` of input ``D`` is freed. The upstream stop adds the credit
 at the end of the cycle in which the pulse arrives. Each output virtual
 channel starts with ``BUFFER_DEPTH`` credits.
 
+A stop sends a flit on an output virtual channel only in a cycle that starts
+with that channel's credit counter above zero. A credit pulse that arrives in
+the cycle of a grant is counted with the grant at the end of that cycle and is
+not used by that cycle's grant. In every cycle the credit counter, the flit in
+the output register, the occupied entries of the downstream buffer and the
+credit pulse on its way back add up to ``BUFFER_DEPTH`` for each virtual
+channel.
+
 6 Ring stop operation
 =====================
 
@@ -373,6 +381,15 @@ at the end of that cycle. The rules below apply in order.
    Equal scores go round-robin. The winner's credit falls by its flow weight
    and stops at zero.
 
+An allocator grants in every cycle in which at least one input is eligible.
+Eligibility is evaluated in the cycle of the grant from that cycle's registered
+counters and queue heads, not one cycle ahead as the lottery score is, because
+the previous cycle's grant may have taken the last credit. A starved input
+that is not eligible is neither granted nor counted and does not hold the
+output. While the threshold plus the number of inputs stays below 256, an
+eligible input is granted at the latest in its (threshold + inputs)th eligible
+cycle after its last grant.
+
 Round-robin takes the first candidate at or after the pointer, in index order,
 and moves the pointer to one past the winner. The pointer resets to 0 and
 moves only on grants by rules 2 and 3, and on a rule 4 grant where another
@@ -429,7 +446,11 @@ sent to the host response output in the same two windows, at least 1.
 ------------------------------
 
 A hop takes two cycles: grant into the output register, then the wire into the
-next stop's buffer. The credit loop is four cycles. A request from a link port
+next stop's buffer. A flit granted in cycle ``t`` is in the output register in
+cycle ``t + 1`` and in the downstream buffer from cycle ``t + 2``. Its entry is
+freed at the end of cycle ``t + 2`` at the earliest, the credit pulse is on the
+wire in cycle ``t + 3``, and the upstream counter can use the credit from cycle
+``t + 4``, so the credit loop is four cycles. A request from a link port
 to a vault of the link's own quadrant takes at most nine cycles from the cycle
 in which the link port accepts it to the cycle in which the vault port
 presents it.
@@ -455,6 +476,16 @@ vault in the order in which the link port accepted them, and responses from
 one vault to one link reach the link in the order in which the vault port
 accepted them. Flits of different links or of different vaults have no order.
 
+The ring has two virtual channels per class and direction, split at the
+dateline, and no route crosses the dateline twice, so flits of one class and
+direction never wait in a cycle of buffers. The ring cannot deadlock while
+every vault request port and link response port accepts eventually. A vault
+request port that holds ready low stops requests only. Once its queue is full,
+requests to it wait in the ring request channels and host request FIFOs on
+their route, and requests to other vaults behind them there wait too.
+Responses travel in channels and queues of their own, so every response
+reaches its link while any vault holds ready low.
+
 Where requests meet, the order is as follows.
 
 ============================================  ====================================
@@ -464,6 +495,8 @@ Requests of several links at one vault        order free; each link's own order 
 Requests and responses on one ring link       independent virtual channels
 Responses of several vaults at one link       order free; each vault's own order kept
 Requests steered before and after a commit    order free between the two groups
+Requests behind a request to a stalled vault  the later ones wait, each flow's
+                                              order kept
 ============================================  ====================================
 
 7.3 Interleave commit
