@@ -296,9 +296,9 @@ A stop sends a flit on an output virtual channel only in a cycle that starts
 with that channel's credit counter above zero. A credit pulse that arrives in
 the cycle of a grant is counted with the grant at the end of that cycle and is
 not used by that cycle's grant. In every cycle the credit counter, the flit in
-the output register, the occupied entries of the downstream buffer and the
-credit pulse on its way back add up to ``BUFFER_DEPTH`` for each virtual
-channel.
+the output register, the flit in the downstream boundary register, the
+occupied entries of the downstream buffer and the credit pulse on its way back
+add up to ``BUFFER_DEPTH`` for each virtual channel.
 
 6 Ring stop operation
 =====================
@@ -445,12 +445,15 @@ sent to the host response output in the same two windows, at least 1.
 6.5 Latency without contention
 ------------------------------
 
-A hop takes two cycles: grant into the output register, then the wire into the
-next stop's buffer. A flit granted in cycle ``t`` is in the output register in
-cycle ``t + 1`` and in the downstream buffer from cycle ``t + 2``. Its entry is
-freed at the end of cycle ``t + 2`` at the earliest, the credit pulse is on the
-wire in cycle ``t + 3``, and the upstream counter can use the credit from cycle
-``t + 4``, so the credit loop is four cycles. A request from a link port
+A hop takes three cycles: grant into the output register, the wire into the
+next stop's boundary register, then the write into its buffer. A flit granted
+in cycle ``t`` is in the output register in cycle ``t + 1``, in the boundary
+register in cycle ``t + 2`` and in the downstream buffer from cycle ``t + 3``.
+Its entry is freed at the end of cycle ``t + 3`` at the earliest, the credit
+pulse is on the wire in cycle ``t + 4``, and the upstream counter can use the
+credit from cycle ``t + 5``, so the credit loop is five cycles. A depth of 6
+covers it with one entry to spare, and a depth ``d`` below 5 gives ``d``/5
+flits per cycle, above the ``d``/6 that the requirement asks. A request from a link port
 to a vault of the link's own quadrant takes at most nine cycles from the cycle
 in which the link port accepts it to the cycle in which the vault port
 presents it.
