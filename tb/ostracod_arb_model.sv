@@ -156,6 +156,9 @@ package ostracod_arb_model;
     return next;
   endfunction
 
+  logic [15:0] leap_table [65536];
+  bit          leap_table_ready = 1'b0;
+
   // Share of grants that input 'which' wins when every listed input is
   // eligible in every cycle, no input holds priority credit and the LFSR runs
   // through all its states. Inputs 0 to 3 draw a nibble of the state, the
@@ -168,19 +171,22 @@ package ostracod_arb_model;
     int          best;
     int          tied;
     int          draw;
-    logic [15:0] previous;
     logic [15:0] current;
+    if (!leap_table_ready) begin
+      for (int state = 0; state < 65536; state++)
+        leap_table[state] = lfsr_leap(16'(state));
+      leap_table_ready = 1'b1;
+    end
     for (int input_number = 0; input_number < 4; input_number++)
       wins[input_number] = 0.0;
     for (int state = 1; state < 65536; state++) begin
-      previous = 16'(state);
-      current  = lfsr_leap(previous);
-      best     = 0;
+      current = leap_table[state];
+      best    = 0;
       for (int input_number = 0; input_number < 4; input_number++) begin
         if (index[input_number] < 4)
           draw = int'(current >> (4 * index[input_number])) & 15;
         else
-          draw = int'(previous >> (4 * (index[input_number] - 4))) & 15;
+          draw = (state >> (4 * (index[input_number] - 4))) & 15;
         score[input_number] = weight[input_number] == 0 ? 0 : (draw + 1) * weight[input_number];
         if (score[input_number] > best)
           best = score[input_number];
@@ -197,6 +203,149 @@ package ostracod_arb_model;
     for (int input_number = 0; input_number < 4; input_number++)
       total += wins[input_number];
     return wins[which] / total;
+  endfunction
+
+  // ==========================================================================
+  // Allocator paths of saturated flows
+  // ==========================================================================
+
+  // A flow passes allocators from its source to its port. Allocator
+  // 5s+o is output o of stop s (section 6.2), and 40+L is the egress of
+  // link L.
+  typedef struct {
+    int allocator   [6];
+    int input_index [6];
+    int length;
+  } flow_path;
+
+  function automatic void add_step(ref flow_path path, input int allocator, input int input_index);
+    path.allocator[path.length]   = allocator;
+    path.input_index[path.length] = input_index;
+    path.length++;
+  endfunction
+
+  // Along the ring from stop 'from' to stop 'to', entering at input 'first'
+  // of the first ring output; returns the last hop's dateline bit
+  function automatic int ring_steps(ref flow_path path, input int from_stop, input int to_stop,
+                                    input int first, input int class_base);
+    bit clockwise;
+    int stop;
+    int dateline;
+    int input_index;
+    clockwise   = is_clockwise(from_stop, to_stop);
+    stop        = from_stop;
+    dateline    = 0;
+    input_index = first;
+    while (stop != to_stop) begin
+      add_step(path, 5 * stop + (clockwise ? 0 : 1), input_index);
+      if ((clockwise && stop == 7) || (!clockwise && stop == 0))
+        dateline = 1;
+      stop        = clockwise ? (stop + 1) % STOPS : (stop + STOPS - 1) % STOPS;
+      input_index = class_base + dateline;
+    end
+    return dateline;
+  endfunction
+
+  function automatic flow_path request_path(int link, int vault);
+    flow_path path;
+    int       from_stop;
+    int       to_stop;
+    int       dateline;
+    path.length = 0;
+    from_stop   = entry_stop(link, vault);
+    to_stop     = vault >> 1;
+    if (from_stop == to_stop)
+      add_step(path, 5 * to_stop + 2 + vault % 2, 4);
+    else begin
+      dateline = ring_steps(path, from_stop, to_stop, 4, 0);
+      add_step(path, 5 * to_stop + 2 + vault % 2, (is_clockwise(from_stop, to_stop) ? 0 : 2) + dateline);
+    end
+    return path;
+  endfunction
+
+  function automatic flow_path response_path(int vault, int link);
+    flow_path path;
+    int       from_stop;
+    int       to_stop;
+    int       dateline;
+    path.length = 0;
+    from_stop   = vault >> 1;
+    to_stop     = entry_stop(link, vault);
+    if (from_stop == to_stop)
+      add_step(path, 5 * to_stop + 4, 4 + vault % 2);
+    else begin
+      dateline = ring_steps(path, from_stop, to_stop, 5 + vault % 2, 2);
+      add_step(path, 5 * to_stop + 4, (is_clockwise(from_stop, to_stop) ? 0 : 2) + dateline);
+    end
+    add_step(path, 40 + link, to_stop == 2 * link ? 0 : 1);
+    return path;
+  endfunction
+
+  // Flows that meet at an allocator leave it together, so each merge is
+  // decided by that allocator's lottery alone
+  function automatic bit paths_merge_cleanly(flow_path paths [4], int count);
+    int next_allocator [48];
+    int next_input     [48];
+    int allocator;
+    int following;
+    int following_input;
+    for (int allocator_number = 0; allocator_number < 48; allocator_number++)
+      next_allocator[allocator_number] = -2;
+    for (int flow = 0; flow < count; flow++)
+      for (int position = 0; position < paths[flow].length; position++) begin
+        allocator       = paths[flow].allocator[position];
+        following       = position + 1 < paths[flow].length ? paths[flow].allocator[position + 1] : -1;
+        following_input = position + 1 < paths[flow].length ? paths[flow].input_index[position + 1] : -1;
+        if (next_allocator[allocator] != -2 &&
+            (next_allocator[allocator] != following || next_input[allocator] != following_input))
+          return 1'b0;
+        next_allocator[allocator] = following;
+        next_input[allocator]     = following_input;
+      end
+    return 1'b1;
+  endfunction
+
+  // Share of a flow among saturated flows: the product, over its allocators,
+  // of the lottery share of its input, weighted by the flows behind each input
+  function automatic real flow_share(flow_path paths [4], int count, int which);
+    real share;
+    int  allocator;
+    int  own_input;
+    int  index  [4];
+    int  weight [4];
+    int  groups;
+    int  own_group;
+    int  found;
+    share = 1.0;
+    for (int position = 0; position < paths[which].length; position++) begin
+      allocator = paths[which].allocator[position];
+      own_input = paths[which].input_index[position];
+      groups    = 0;
+      own_group = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        index[slot]  = 0;
+        weight[slot] = 0;
+      end
+      for (int flow = 0; flow < count; flow++)
+        for (int step_number = 0; step_number < paths[flow].length; step_number++)
+          if (paths[flow].allocator[step_number] == allocator) begin
+            found = -1;
+            for (int slot = 0; slot < groups; slot++)
+              if (index[slot] == paths[flow].input_index[step_number])
+                found = slot;
+            if (found < 0) begin
+              found         = groups;
+              index[groups] = paths[flow].input_index[step_number];
+              groups++;
+            end
+            weight[found]++;
+          end
+      for (int slot = 0; slot < groups; slot++)
+        if (index[slot] == own_input)
+          own_group = slot;
+      share = share * lottery_share(index, weight, own_group);
+    end
+    return share;
   endfunction
 
   // ==========================================================================

@@ -1374,8 +1374,8 @@ module ostracod_arb_tb;
               difference = latency[hops + 1] - latency[hops];
               if (difference > hop_latency)
                 hop_latency = difference;
-              if (hops > 0 && difference != 2)
-                report_error($sformatf("link %0d %s: hop %0d to %0d took %0d cycles; a hop takes two",
+              if (hops > 0 && difference != 3)
+                report_error($sformatf("link %0d %s: hop %0d to %0d took %0d cycles; a hop takes three",
                                        link, direction == 0 ? "requests" : "responses", hops, hops + 1, difference));
             end
           end
@@ -1956,11 +1956,21 @@ module ostracod_arb_tb;
   // Shares under contention
   // ==========================================================================
 
-  localparam int SHARE_WARMUP    = 300;
-  localparam int SHARE_WINDOW    = 2000;
-  localparam int SHARE_TOLERANCE = 8;
-  localparam int EGRESS_PRELOAD  = 1000;
-  localparam int EGRESS_WINDOW   = 1500;
+  localparam int SHARE_WARMUP     = 300;
+  localparam int SHARE_WINDOW     = 1000;
+  localparam int SHARE_TOLERANCE  = 8;
+  localparam int RESPONSE_PRELOAD = 500;
+  localparam int RESPONSE_WARMUP  = 150;
+  localparam int RESPONSE_WINDOW  = 800;
+  localparam int WEIGHT_MEMORY    = 256;
+
+  // Four vaults for each link, apart, whose responses merge at many outputs
+  int response_sets [4][4] = '{
+    '{9, 11, 14, 15},
+    '{1, 10, 12, 13},
+    '{0, 3, 7, 8},
+    '{2, 4, 5, 6}
+  };
 
   function automatic void check_share(string name, int flits, int total, real expected);
     int measured;
@@ -1968,12 +1978,12 @@ module ostracod_arb_tb;
     measured = total == 0 ? 0 : int'(100.0 * flits / total);
     wanted   = int'(100.0 * expected);
     $display("FIGURE %s %0d", name, measured);
-    $display("fairness: %s %0d%%, lottery of the specification gives %0d%%", name, measured, wanted);
+    $display("fairness: %s %0d%%, the specification gives %0d%%", name, measured, wanted);
     if (measured < wanted - SHARE_TOLERANCE || measured > wanted + SHARE_TOLERANCE)
       report_error($sformatf("%s is %0d%%, expected %0d%% within %0d", name, measured, wanted, SHARE_TOLERANCE));
   endfunction
 
-  task automatic saturate_links(logic [15:0] active, int vault);
+  task automatic saturate_links(logic [3:0] active, int vault);
     for (int link = 0; link < LINKS; link++)
       if (active[link]) begin
         link_targets[link]        = 16'(1) << vault;
@@ -1983,144 +1993,190 @@ module ostracod_arb_tb;
       end
   endtask
 
-  task automatic test_fairness();
-    int     index  [4];
-    int     weight [4];
-    real    share  [4];
-    real    egress;
-    real    through_stop_two;
-    real    through_stop_three;
-    real    ring_share;
-    int     flits  [4];
-    int     total;
-    longint from_cycle;
-    int     preload_vaults [4] = '{0, 4, 6, 8};
+  // A vault allocator whose queue drains one flit per cycle finds its
+  // saturated inputs eligible in every cycle, so each input is granted at
+  // least once in every threshold + 5 cycles, and the vault port shows the
+  // same gaps
+  function automatic void check_starvation_bound(flow_path paths [4], int links [4], int count, int vault,
+                                                 longint from_cycle, int threshold);
+    int     input_index;
+    longint last_seen [6];
+    int     longest   [6];
+    for (int slot = 0; slot < 6; slot++) begin
+      last_seen[slot] = from_cycle;
+      longest[slot]   = 0;
+    end
+    foreach (vault_request_log[vault][position])
+      if (vault_request_log[vault][position] >= from_cycle)
+        for (int flow = 0; flow < count; flow++)
+          if (vault_request_source[vault][position] == links[flow]) begin
+            input_index = paths[flow].input_index[paths[flow].length - 1];
+            if (vault_request_log[vault][position] - last_seen[input_index] > longest[input_index])
+              longest[input_index] = int'(vault_request_log[vault][position] - last_seen[input_index]);
+            last_seen[input_index] = vault_request_log[vault][position];
+          end
+    for (int slot = 0; slot < 6; slot++)
+      if (longest[slot] > threshold + 5)
+        report_error($sformatf("vault %0d: input %0d of its allocator went %0d cycles without a grant; threshold %0d allows %0d",
+                               vault, slot, longest[slot], threshold, threshold + 5));
+  endfunction
 
-    open_ports();
+  // All four links, or else the first three whose routes part nowhere
+  function automatic logic [3:0] clean_links(int vault);
+    logic [3:0] masks [5] = '{4'b1111, 4'b0111, 4'b1110, 4'b1101, 4'b1011};
+    flow_path   paths [4];
+    int         count;
+    foreach (masks[choice]) begin
+      count = 0;
+      for (int link = 0; link < LINKS; link++)
+        if (masks[choice][link]) begin
+          paths[count] = request_path(link, vault);
+          count++;
+        end
+      if (paths_merge_cleanly(paths, count))
+        return masks[choice];
+    end
+    return 4'b0001;
+  endfunction
 
-    // Link 0 and link 1 at vault 6, while vault 2 streams to link 1 along
-    // link 0's first hop
-    step("links 0 and 1 at vault 6");
-    vault_hold[2] = 1'b1;
-    link_targets[1]        = 16'(1) << 2;
-    link_random_address[1] = 1'b0;
-    link_budget[1]         = 300;
-    link_rate[1]           = 100;
-    wait_requests("fairness preload", 8000);
+  // Saturated links at one vault against the shares of section 6.3
+  task automatic request_shares(logic [3:0] active, int vault, string name, int threshold = 32);
+    flow_path paths [4];
+    int       links [4];
+    int       flits [4];
+    int       count;
+    int       total;
+    longint   from_cycle;
+    count = 0;
+    for (int link = 0; link < LINKS; link++)
+      if (active[link]) begin
+        paths[count] = request_path(link, vault);
+        links[count] = link;
+        count++;
+      end
+    if (!paths_merge_cleanly(paths, count))
+      report_error($sformatf("bench: the flows to vault %0d part after meeting", vault));
     clear_logs();
-    vault_hold[2] = 1'b0;
-    saturate_links(4'b0011, 6);
+    saturate_links(active, vault);
     wait_cycles(SHARE_WARMUP);
     from_cycle = cycle;
     wait_cycles(SHARE_WINDOW);
-    index  = '{0, 4, 0, 0};
-    weight = '{1, 1, 0, 0};
     total = 0;
-    for (int link = 0; link < 2; link++) begin
-      flits[link] = count_from_source(vault_request_log[6], vault_request_source[6], link, from_cycle, cycle);
-      total += flits[link];
+    for (int flow = 0; flow < count; flow++) begin
+      flits[flow] = count_from_source(vault_request_log[vault], vault_request_source[vault], links[flow],
+                                      from_cycle, cycle);
+      total += flits[flow];
     end
-    for (int link = 0; link < 2; link++)
-      check_share($sformatf("vault6_share_link%0d_pct", link), flits[link], total, lottery_share(index, weight, link));
-    drain("fairness at vault 6");
+    for (int flow = 0; flow < count; flow++)
+      check_share($sformatf("%s_link%0d_pct", name, links[flow]), flits[flow], total, flow_share(paths, count, flow));
+    check_starvation_bound(paths, links, count, vault, from_cycle, threshold);
+    drain(name);
+    wait_cycles(WEIGHT_MEMORY);
+  endtask
 
-    // Link 0's responses from local vault 0 and from vaults 4, 6 and 8, which
-    // merge on the counter-clockwise ring into stop 1
-    step("vault 0 against vaults 2 and 3 at link 0");
-    vault_hold[0] = 1'b1;
+  // Preloaded vaults released together toward one link
+  task automatic response_shares(int link, int vaults [4], string name);
+    flow_path paths [4];
+    int       flits [4];
+    int       total;
+    longint   from_cycle;
+    for (int flow = 0; flow < 4; flow++)
+      paths[flow] = response_path(vaults[flow], link);
+    if (!paths_merge_cleanly(paths, 4))
+      report_error($sformatf("bench: the responses to link %0d part after meeting", link));
+    clear_logs();
+    for (int flow = 0; flow < 4; flow++)
+      vault_hold[vaults[flow]] = 1'b0;
+    wait_cycles(RESPONSE_WARMUP);
+    from_cycle = cycle;
+    wait_cycles(RESPONSE_WINDOW);
+    total = 0;
+    for (int flow = 0; flow < 4; flow++) begin
+      flits[flow] = count_from_source(link_response_log[link], link_response_source[link], vaults[flow],
+                                      from_cycle, cycle);
+      total += flits[flow];
+    end
+    if (total < RESPONSE_WINDOW * 99 / 100)
+      report_error($sformatf("%s: link %0d took %0d responses in %0d cycles", name, link, total, RESPONSE_WINDOW));
+    for (int flow = 0; flow < 4; flow++)
+      check_share($sformatf("%s_vault%0d_pct", name, vaults[flow]), flits[flow], total, flow_share(paths, 4, flow));
+    while (responses.outstanding() > 0 ||
+           vault_backlog[vaults[0]].size() + vault_backlog[vaults[1]].size() +
+           vault_backlog[vaults[2]].size() + vault_backlog[vaults[3]].size() > 0)
+      @(negedge clk);
+    wait_cycles(WEIGHT_MEMORY);
+  endtask
+
+  task automatic preload(int link, int vaults [4]);
+    for (int flow = 0; flow < 4; flow++)
+      vault_hold[vaults[flow]] = 1'b1;
+    for (int count = 0; count < RESPONSE_PRELOAD; count++)
+      for (int flow = 0; flow < 4; flow++)
+        link_sequence[link].push_back(vaults[flow]);
+    link_rate[link]           = 100;
+    link_random_address[link] = 1'b0;
+  endtask
+
+  task automatic test_fairness();
+    logic [3:0] mask;
+    int       dr8_vaults [4] = '{0, 4, 6, 8};
+    flow_path paths      [4];
+    int       links      [4];
+    longint   from_cycle;
+
+    // Weights forget a source after two windows, so a short window keeps one
+    // case's sources out of the next
+    open_ports();
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'(WEIGHT_MEMORY / 2));
+
+    step("links 0 and 1 at vault 6 while vault 2 streams to link 1");
     vault_hold[2] = 1'b1;
-    vault_hold[3] = 1'b1;
-    for (int count = 0; count < EGRESS_PRELOAD; count++) begin
-      link_sequence[0].push_back(0);
-      link_sequence[0].push_back(2);
-      link_sequence[0].push_back(3);
-    end
-    link_rate[0] = 100;
-    wait_requests("egress preload", 8000);
-    clear_logs();
-    vault_hold[0] = 1'b0;
+    for (int count = 0; count < 600; count++)
+      link_sequence[1].push_back(2);
+    link_rate[1] = 100;
+    wait_requests("fairness preload", 8000);
     vault_hold[2] = 1'b0;
-    vault_hold[3] = 1'b0;
-    wait_cycles(100);
-    from_cycle = cycle;
-    wait_cycles(EGRESS_WINDOW);
-    index  = '{0, 1, 0, 0};
-    weight = '{1, 2, 0, 0};
-    egress = lottery_share(index, weight, 1);
-    index  = '{4, 5, 0, 0};
-    weight = '{1, 1, 0, 0};
-    share[0] = 1.0 - egress;
-    share[1] = egress * lottery_share(index, weight, 0);
-    share[2] = egress * lottery_share(index, weight, 1);
-    total = 0;
-    for (int vault = 0; vault < 3; vault++) begin
-      flits[vault] = count_from_source(link_response_log[0], link_response_source[0], vault == 0 ? 0 : vault + 1,
-                                       from_cycle, cycle);
-      total += flits[vault];
-    end
-    for (int vault = 0; vault < 3; vault++)
-      check_share($sformatf("link0_local_share_vault%0d_pct", vault == 0 ? 0 : vault + 1), flits[vault], total, share[vault]);
-    drain("fairness at link 0 from local vaults");
+    request_shares(4'b0011, 6, "vault6_share");
 
-    step("vaults 0, 4, 6 and 8 to link 0");
-    for (int vault = 0; vault < 4; vault++)
-      vault_hold[preload_vaults[vault]] = 1'b1;
-    for (int count = 0; count < EGRESS_PRELOAD; count++)
-      for (int vault = 0; vault < 4; vault++)
-        link_sequence[0].push_back(preload_vaults[vault]);
-    link_rate[0] = 100;
-    wait_requests("egress preload", 8000);
-    clear_logs();
-    for (int vault = 0; vault < 4; vault++)
-      vault_hold[preload_vaults[vault]] = 1'b0;
-    wait_cycles(150);
-    from_cycle = cycle;
-    wait_cycles(EGRESS_WINDOW);
-    index  = '{0, 1, 0, 0};
-    weight = '{1, 3, 0, 0};
-    egress = lottery_share(index, weight, 1);
-    index  = '{2, 5, 0, 0};
-    weight = '{2, 1, 0, 0};
-    through_stop_two = lottery_share(index, weight, 0);
-    weight = '{1, 1, 0, 0};
-    through_stop_three = lottery_share(index, weight, 0);
-    share[0] = 1.0 - egress;
-    share[1] = egress * (1.0 - through_stop_two);
-    share[2] = egress * through_stop_two * (1.0 - through_stop_three);
-    share[3] = egress * through_stop_two * through_stop_three;
-    total = 0;
-    for (int vault = 0; vault < 4; vault++) begin
-      flits[vault] = count_from_source(link_response_log[0], link_response_source[0], preload_vaults[vault],
-                                       from_cycle, cycle);
-      total += flits[vault];
+    step("every vault, from as many links as merge cleanly");
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      mask = clean_links(vault);
+      request_shares(mask, vault, $sformatf("links_vault%0d_share", vault));
     end
-    $display("fairness: link 0 received %0d responses in %0d cycles", total, EGRESS_WINDOW);
-    for (int vault = 0; vault < 4; vault++)
-      check_share($sformatf("link0_share_vault%0d_pct", preload_vaults[vault]), flits[vault], total, share[vault]);
-    drain("fairness at link 0");
 
-    step("All four links at vault 6");
-    clear_logs();
+    // With a threshold of 0 every loser is starved after one loss, so the
+    // saturated inputs of an output take turns
+    step("four links at vault 6 with starvation threshold 0");
+    for (int link = 0; link < LINKS; link++) begin
+      paths[link] = request_path(link, 6);
+      links[link] = link;
+    end
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd0);
     saturate_links(4'b1111, 6);
     wait_cycles(SHARE_WARMUP);
+    clear_logs();
     from_cycle = cycle;
     wait_cycles(SHARE_WINDOW);
-    index  = '{0, 2, 4, 0};
-    weight = '{1, 2, 1, 0};
-    share[0] = lottery_share(index, weight, 0);
-    share[1] = lottery_share(index, weight, 2);
-    ring_share = lottery_share(index, weight, 1);
-    index  = '{0, 4, 0, 0};
-    weight = '{1, 1, 0, 0};
-    share[2] = ring_share * lottery_share(index, weight, 1);
-    share[3] = ring_share * lottery_share(index, weight, 0);
-    total = 0;
-    for (int link = 0; link < LINKS; link++) begin
-      flits[link] = count_from_source(vault_request_log[6], vault_request_source[6], link, from_cycle, cycle);
-      total += flits[link];
-    end
     for (int link = 0; link < LINKS; link++)
-      check_share($sformatf("four_links_share_link%0d_pct", link), flits[link], total, share[link]);
+      check_share($sformatf("starved_share_link%0d_pct", link),
+                  count_from_source(vault_request_log[6], vault_request_source[6], link, from_cycle, cycle),
+                  vault_request_log[6].size(), link < 2 ? 1.0 / 3.0 : 1.0 / 6.0);
+    check_starvation_bound(paths, links, 4, 6, from_cycle, 0);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
+    drain("starvation threshold 0");
+    wait_cycles(WEIGHT_MEMORY);
+
+    step("local vault 0 against vaults 4, 6 and 8 at link 0");
+    preload(0, dr8_vaults);
+    wait_requests("response preload", 8000);
+    response_shares(0, dr8_vaults, "link0_share");
+
+    step("four vaults to each link");
+    for (int link = 0; link < LINKS; link++)
+      preload(link, response_sets[link]);
+    wait_requests("response preload", 12000);
+    for (int link = 0; link < LINKS; link++)
+      response_shares(link, response_sets[link], $sformatf("link%0d_response_share", link));
   endtask
 
   // ==========================================================================
