@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Stop outline, SRAM row, taps, pins, power grid and scan flops
+# floorplan.tcl  Stop outline, SRAM row, taps, power grid, pins and scan flops
 # ============================================================================
 
 source flow/ring_stop/setup.tcl
@@ -70,6 +70,7 @@ foreach queue [lsort -decreasing [dict keys $queues]] {
     place_macro -macro_name $high -location [list [expr {$sram_x + $sram_width + $pair_gap}] $sram_y] -orientation R0
     set sram_x [expr {$sram_x + $pair_width}]
 }
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -86,6 +87,31 @@ tapcell -distance 20 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # One tie cell beside each tied pin, the SRAMs' write masks among them
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# M1 and M2 rails under M5 and M6 straps; the M6 straps are the stop's supply pins.
+# VDD and VSS straps alternate at half the pitch. The SRAMs' M4 rails take vias to
+# the M5 straps that cross them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name stop_grid -pins M6
+add_pdn_stripe  -grid stop_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe  -grid stop_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe  -grid stop_grid -layer M5 -width 0.120 -spacing 2.580 -pitch 5.40 -offset 1.35
+add_pdn_stripe  -grid stop_grid -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid stop_grid -layers {M1 M2}
+add_pdn_connect -grid stop_grid -layers {M2 M5}
+add_pdn_connect -grid stop_grid -layers {M5 M6}
+
+define_pdn_grid -name sram_grid -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+
+pdngen
 
 # ============================================================================
 # Pins
@@ -119,31 +145,6 @@ place_edge_pins [ordered_ports {vault0_req_valid vault0_req_ready vault0_req_fli
 place_edge_pins [ordered_ports {vault1_req_valid vault1_req_ready vault1_req_flit*
                                 vault1_rsp_valid vault1_rsp_ready vault1_rsp_flit*}] \
                 west M4 [expr {$stop_height / 2 + 0.5}] [expr {$stop_height - 1.0}]
-
-# ============================================================================
-# Power grid
-# ============================================================================
-# M1 and M2 rails under M5 and M6 straps; the M6 straps are the stop's supply pins.
-# VDD and VSS straps alternate at half the pitch. The SRAMs' M4 rails take vias to
-# the M5 straps that cross them.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -power VDD -ground VSS
-
-define_pdn_grid -name stop_grid -pins M6
-add_pdn_stripe  -grid stop_grid -layer M1 -width 0.018 -followpins
-add_pdn_stripe  -grid stop_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid stop_grid -layer M5 -width 0.120 -spacing 2.580 -pitch 5.40 -offset 1.35
-add_pdn_stripe  -grid stop_grid -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
-add_pdn_connect -grid stop_grid -layers {M1 M2}
-add_pdn_connect -grid stop_grid -layers {M2 M5}
-add_pdn_connect -grid stop_grid -layers {M5 M6}
-
-define_pdn_grid -name sram_grid -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram_grid -layers {M4 M5}
-
-pdngen
 
 # ============================================================================
 # Results
