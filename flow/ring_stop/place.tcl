@@ -13,7 +13,51 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # ============================================================================
 # Global placement
 # ============================================================================
+# Room for wires at the SRAMs: each pair's gap enters 420 SRAM pins on M4, and the
+# ring buses whose pins lie over the row come down along its south edge. Cells
+# there are held to a lower density while they are spread. The blockages go
+# before legal placement, whose check would count the taps under them as faults.
+set block        [ord::get_db_block]
+set gap_density  55
+set edge_density 45
+set edge_band    [ord::microns_to_dbu 4.32]
+set row_low      {}
+set row_west     {}
+set mirrored     {}
+set upright      {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {$row_low eq "" || [$box yMin] < $row_low} {
+        set row_low [$box yMin]
+    }
+    if {$row_west eq "" || [$box xMin] < $row_west} {
+        set row_west [$box xMin]
+    }
+    if {[$inst getOrient] eq "MY"} {
+        lappend mirrored [list [$box xMax] [$box yMax]]
+    } else {
+        lappend upright [$box xMin]
+    }
+}
+set blockages {}
+foreach pair [lsort -integer -index 0 $mirrored] {
+    lassign $pair east top
+    set next [lindex [lsort -integer [lmap x $upright {expr {$x > $east ? $x : [continue]}}]] 0]
+    lappend blockages [create_blockage -max_density $gap_density -region [list \
+        [ord::dbu_to_microns $east] [ord::dbu_to_microns $row_low] [ord::dbu_to_microns $next] [ord::dbu_to_microns $top]]]
+}
+set die [$block getDieArea]
+lappend blockages [create_blockage -max_density $edge_density -region [list \
+    [ord::dbu_to_microns $row_west] [ord::dbu_to_microns [expr {$row_low - $edge_band}]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $row_low]]]
+
 global_placement -timing_driven -routability_driven -density 0.65
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains by location, in bands of 20 rows
 stitch_scan_chains 4 5.4
