@@ -107,3 +107,151 @@ proc remove_tie_net {net} {
     }
     odb::dbNet_destroy $net
 }
+
+# Chains stitched again once the clock tree is built, a leaf of the tree after
+# the other. A hop between flops of one leaf shares the whole clock path, so it
+# meets hold without a buffer; hops by location alone cross the gated branches.
+# Leaves follow a serpentine through bands of the core, and the flops of a leaf
+# follow each other by nearest neighbour.
+proc restitch_scan_chains_by_clock {chains band} {
+    set block    [ord::get_db_block]
+    set band_dbu [ord::microns_to_dbu $band]
+
+    # Chain ends before the flops are freed
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend heads [scan_chain_head [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        lappend tails [scan_chain_tail [$block findBTerm "scan_out\[$chain\]"]]
+    }
+
+    # Flops by leaf net, each leaf at the mean place of its flops
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        [$inst findITerm SI] disconnect
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    dict for {leaf flops} $leaves {
+        set x 0
+        set y 0
+        foreach inst $flops {
+            lassign [$inst getLocation] fx fy
+            incr x $fx
+            incr y $fy
+        }
+        set x [expr {$x / [llength $flops]}]
+        set y [expr {$y / [llength $flops]}]
+        set row [expr {$y / $band_dbu}]
+        lappend order [list $row [expr {$row % 2 ? -$x : $x}] $flops]
+    }
+    set order [lsort -integer -index 1 $order]
+    set order [lsort -integer -index 0 $order]
+
+    set flops {}
+    set last  {}
+    foreach leaf $order {
+        set left [lindex $leaf 2]
+        while {[llength $left]} {
+            set best 0
+            if {[llength $last]} {
+                set distance -1
+                for {set index 0} {$index < [llength $left]} {incr index} {
+                    lassign [[lindex $left $index] getLocation] x y
+                    set d [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+                    if {$distance < 0 || $d < $distance} {
+                        set best     $index
+                        set distance $d
+                    }
+                }
+            }
+            set inst [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend flops $inst
+            set last [$inst getLocation]
+        }
+    }
+
+    # Equal chains from each head to each tail
+    set count [llength $flops]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set final [expr {($chain + 1) * $count / $chains - 1}]
+        set shift [lindex $heads $chain]
+        for {set index $first} {$index <= $final} {incr index} {
+            set inst [lindex $flops $index]
+            [$inst findITerm SI] connect $shift
+            set output [$inst findITerm QN]
+            set shift [$output getNet]
+            if {$shift eq "NULL"} {
+                set shift [odb::dbNet_create $block "[$inst getName]_scan_out"]
+                $output connect $shift
+            }
+        }
+        set tail [lindex $tails $chain]
+        set old  [$tail getNet]
+        $tail disconnect
+        $tail connect $shift
+        remove_unread_net $old
+        puts "restitch_scan_chains_by_clock: chain $chain holds [expr {$final - $first + 1}] flops"
+    }
+
+    # Nets made for the old chains that nothing reads now
+    foreach inst $flops {
+        remove_unread_net [[$inst findITerm QN] getNet]
+    }
+    puts "restitch_scan_chains_by_clock: [dict size $leaves] leaves"
+}
+
+# Net that feeds a chain's first flop: the scan input's net, behind its port buffers
+proc scan_chain_head {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $net
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+# Pin that a chain's last flop drives: the scan output, or its first port buffer's input
+proc scan_chain_tail {port} {
+    set tail $port
+    set net  [$port getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $tail
+        }
+        set tail [$driver findITerm A]
+        set net  [$tail getNet]
+    }
+}
+
+# A net left with its driver alone goes
+proc remove_unread_net {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+}
