@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Ostracod-ARB from RTL to placed layout and views
+# Makefile  Ostracod-ARB from RTL to layout, GDS and views
 # ============================================================================
 
 include tools/tools.mk
@@ -11,9 +11,16 @@ export FLOW_HOME
 # Implementation period in ps; sign-off times each mode at its SDC's own period
 FLOW_PERIOD     ?= 833
 
+# Kit views for the GDS merge
+KIT             := $(FLOW_HOME)/platforms/asap7
+KIT_LYT         := $(KIT)/KLayout/asap7.lyt
+KIT_LEFS        := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef
+KIT_GDS         := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 .DELETE_ON_ERROR:
-.PHONY: all ring_stop synth-ring_stop floorplan-ring_stop place-ring_stop views-ring_stop \
-        early-ring_stop picture-ring_stop timing-ring_stop FORCE
+.PHONY: all ring_stop synth-ring_stop floorplan-ring_stop place-ring_stop clock-ring_stop route-ring_stop \
+        finish-ring_stop gds-ring_stop views-ring_stop early-ring_stop picture-ring_stop timing-ring_stop FORCE
 all: ring_stop
 
 # ============================================================================
@@ -45,14 +52,19 @@ STOP_SHIFT_SDC  := constraints/ring_stop_shift.sdc
 STOP_SETUP      := flow/ring_stop/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(STOP_FUNC_SDC)
 STOP_ENV         = export LEVEL_BUILD=$(STOP) CLOCK_PERIOD=$(FLOW_PERIOD);
 
-ring_stop: place-ring_stop views-ring_stop
+ring_stop: gds-ring_stop views-ring_stop
 
 synth-ring_stop: $(STOP)/synth.v
 floorplan-ring_stop: $(STOP)/floorplan.odb
 place-ring_stop: $(STOP)/place.odb
+clock-ring_stop: $(STOP)/clock.odb
+route-ring_stop: $(STOP)/route.odb
+finish-ring_stop: $(STOP)/final.odb
+gds-ring_stop: $(STOP)/ring_stop.gds
 views-ring_stop: $(STOP)/views/ring_stop.lef
-picture-ring_stop: $(STOP)/place.png
-timing-ring_stop: $(STOP)/place_833.figures $(STOP)/place_869.5.figures
+picture-ring_stop: $(STOP)/place.png doc/images/ring_stop.png
+timing-ring_stop: $(STOP)/place_833.figures $(STOP)/place_869.5.figures \
+                  $(STOP)/final_833.figures $(STOP)/final_869.5.figures
 early-ring_stop: $(STOP)/early/report.json
 
 # Synthesis
@@ -83,8 +95,38 @@ $(STOP)/place.odb: $(STOP)/place.sum
 
 $(STOP)/place.def: $(STOP)/place.odb
 
+# Clock tree, chains by leaf, timing repair at both corners
+$(STOP)/clock.sum: $(STOP)/place.odb $(STOP_SETUP) flow/ring_stop/clock.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+
+$(STOP)/clock.odb: $(STOP)/clock.sum
+	@mkdir -p $(STOP)/logs
+	$(STOP_ENV) $(call layout,flow/ring_stop/clock.tcl,$(STOP)/logs/clock.log)
+
+# Global route, repair on its wires, detailed route
+$(STOP)/route.sum: $(STOP)/clock.odb $(STOP_SETUP) flow/ring_stop/route.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+
+$(STOP)/route.odb: $(STOP)/route.sum
+	@mkdir -p $(STOP)/logs
+	$(STOP_ENV) $(call layout,flow/ring_stop/route.tcl,$(STOP)/logs/route.log)
+
+# Fill, extraction, final database, DEF and netlist
+$(STOP)/final.sum: $(STOP)/route.odb $(STOP_SETUP) flow/ring_stop/finish.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
+
+$(STOP)/final.odb: $(STOP)/final.sum
+	@mkdir -p $(STOP)/logs
+	$(STOP_ENV) $(call layout,flow/ring_stop/finish.tcl,$(STOP)/logs/finish.log)
+
+$(STOP)/final.def $(STOP)/final.v $(STOP)/final.spef: $(STOP)/final.odb
+
+# GDS of the finished stop; the SRAM macro has an abstract only and stays an empty cell
+$(STOP)/ring_stop.gds: $(STOP)/final.def flow/lib/merge_gds.py
+	$(call merge_gds,$<,$@,fakeregfile_.*,$(STOP)/logs/gds.log)
+
 # Abstract and one timing view per corner, each in a session of its own
-$(STOP)/views.sum: $(STOP)/place.odb $(STOP_SETUP) flow/ring_stop/views.tcl FORCE
+$(STOP)/views.sum: $(STOP)/final.odb $(STOP_SETUP) flow/ring_stop/views.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
 
 $(STOP)/views/ring_stop.lef: $(STOP)/views.sum
@@ -93,15 +135,26 @@ $(STOP)/views/ring_stop.lef: $(STOP)/views.sum
 	  $(STOP_ENV) export CORNER=$$corner; $(call layout,flow/ring_stop/views.tcl,$(STOP)/logs/views_$$corner.log); \
 	done
 
-# Placed timing at the ECO and base periods
+# Timing at the ECO and base periods, placed and finished
 $(STOP)/place_%.figures: $(STOP)/place.odb $(STOP_SETUP) flow/ring_stop/timing.tcl
 	@mkdir -p $(STOP)/logs
-	export LEVEL_BUILD=$(STOP) CLOCK_PERIOD=$*; $(call layout,flow/ring_stop/timing.tcl,$(STOP)/logs/timing_$*.log)
+	export LEVEL_BUILD=$(STOP) CLOCK_PERIOD=$* TIMING_STAGE=place; \
+	$(call layout,flow/ring_stop/timing.tcl,$(STOP)/logs/timing_place_$*.log)
 
-# Picture of the placement
+$(STOP)/final_%.figures: $(STOP)/final.odb $(STOP_SETUP) flow/ring_stop/timing.tcl
+	@mkdir -p $(STOP)/logs
+	export LEVEL_BUILD=$(STOP) CLOCK_PERIOD=$* TIMING_STAGE=final; \
+	$(call layout,flow/ring_stop/timing.tcl,$(STOP)/logs/timing_final_$*.log)
+
+# Pictures of the placement and of the finished stop; the second is committed
+# as doc/images/ring_stop.png and made again by this rule
 $(STOP)/place.png: $(STOP)/place.def flow/lib/picture.tcl
 	@mkdir -p $(STOP)/logs
 	PICTURE_DEF=$< PICTURE_IMAGE=$@ $(call picture,flow/lib/picture.tcl,$(STOP)/logs/picture.log)
+
+doc/images/ring_stop.png: $(STOP)/final.def flow/lib/picture.tcl
+	@mkdir -p $(dir $@) $(STOP)/logs
+	PICTURE_DEF=$< PICTURE_IMAGE=$@ PICTURE_WIDTH=700 $(call picture,flow/lib/picture.tcl,$(STOP)/logs/picture_final.log)
 
 # Sign-off of constraints and taps on the placed layout
 $(STOP)/early/report.json: $(STOP)/place.def signoff/ring_stop.toml $(STOP_FUNC_SDC) $(STOP_SHIFT_SDC)

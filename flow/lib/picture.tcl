@@ -13,5 +13,6 @@ foreach lef [split [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEF
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only
-save_image -width 1600 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Layers/* false} -display_option {Misc/Instances/Names false} \
            $::env(PICTURE_IMAGE)

@@ -1,17 +1,18 @@
 # ============================================================================
-# views.tcl  Abstract and one corner's timing view of the placed stop
+# views.tcl  Abstract and one corner's timing view of the finished stop
 # ============================================================================
 
 source flow/ring_stop/setup.tcl
 
-read_db $build/place.odb
+read_db $build/final.odb
 
 # The timing model would count a port driver into every arc
 set port_drivers 0
-read_sdc $func_sdc
 set_kit_rc
-estimate_parasitics -placement
+read_tree_constraints $func_sdc [list read_spef $build/final.spef]
 
 file mkdir $build/views
 write_timing_model -library_name ring_stop_$corner $build/views/ring_stop_$corner.lib
-write_abstract_lef -bloat_occupied_layers $build/views/ring_stop.lef
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/ring_stop.lef
+}
