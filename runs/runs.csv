@@ -3,3 +3,16 @@ ring_stop-01a,856e432,ring_stop,place,-35.4,-225.0,6.1,-,-,7499.0,41067,SRAM row
 ring_stop-01b,65b4fe4,ring_stop,place,-22.9,-296.5,6.1,-,-,7492.4,40796,SRAM row with response queues west; same netlist as 01a; kept
 ring_stop-02,01cf160,ring_stop,place,-33.0,-214.7,6.1,0,-,7540.3,41099,committed RTL at depth 6; trial gate passes; at 869.5 ps -25.7 and -101.3; early sign-off partial pass
 ostracod_arb-01,c9fac8e,ostracod_arb,place,-31.6,-1504.1,25.8,91441,-,6937.8,44948,stops from their committed views; 833 ps; ideal clocks; logic held in W2 during global placement then timing repair; 10.6% of the die over routing capacity; early sign-off partial pass
+ring_stop-03a,127c7de,ring_stop,clock,-54.9,-7898.9,-7.6,-,-,8507.5,51215,SRAM clock pins hung on nearest leaves; chains by place; hold repair stopped at its buffer limit; 833 ps
+ring_stop-03b,127c7de,ring_stop,clock,-61.5,-9618.7,2.3,-,-,8051.7,45890,SRAMs kept as tree sinks; chains stitched again by leaf; kept
+ring_stop-04a,127c7de,ring_stop,clock,-60.3,-5371.8,5.3,-,-,8039.1,45692,pins clear of straps; ring input gate enables 110 ps short of the tree (48 ends)
+ring_stop-04b,127c7de,ring_stop,clock,-43.0,-5241.8,5.1,-,-,7994.6,45110,SLVT clock gates; kept
+ring_stop-04c,127c7de,ring_stop,clock,-28.6,-976.2,5.1,-,-,8029.1,45600,SLVT gates and one buffer ahead of each ring input gate; dropped after routing (registers 37.5 ps past the mean)
+ring_stop-05a,127c7de,ring_stop,route,-77.2,-13584.7,6.5,0,870,8147.9,46777,SRAM pins entered from above over the westmost SRAM; global route figures
+ring_stop-05b,127c7de,ring_stop,route,-95.3,-3702.5,8.0,0,3,8187.2,46783,M5 kept off SRAM pin edges; pins clear of straps; rclk above the strip end
+ring_stop-05c,127c7de,ring_stop,final,-71.5,-3840.7,6.5,0,0,-,-,strips to 0.5 um below the edge; first GDS and views; constraints read before parasitics
+ring_stop-06a,127c7de,ring_stop,final,-59.7,-5718.0,8.3,0,0,-,46347,run 04c routed; reference register chosen without wires
+ring_stop-06b,127c7de,ring_stop,final,-111.6,-9205.3,4.7,0,0,-,46031,constraints read on each stage's parasitics; SLVT gates; hold buffers chained on input flit bits
+ring_stop-06c,127c7de,ring_stop,final,-50.5,-6398.5,5.9,0,0,-,45699,one hold buffer behind each input port buffer (598 inputs)
+ring_stop-06d,83bb92d,ring_stop,route,-0.9,-1.3,8.3,0,1633,8235.8,46932,registered ring inputs; congestion under the SRAM row; global route figures
+ring_stop-06e,5cc2d4f,ring_stop,final,-7.8,-28.7,7.2,0,0,8237.3,47032,density limits at the SRAM gaps and under the row; at 869.5 ps -0.5 and -0.5; kept
