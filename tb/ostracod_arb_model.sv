@@ -306,8 +306,9 @@ package ostracod_arb_model;
   endfunction
 
   // Share of a flow among saturated flows: the product, over its allocators,
-  // of the lottery share of its input, weighted by the flows behind each input
-  function automatic real flow_share(flow_path paths [4], int count, int which);
+  // of the share of its input. The lottery weighs each input by the flows
+  // behind it; with a starvation threshold of 0 the inputs take turns.
+  function automatic real flow_share(flow_path paths [4], int count, int which, bit turns = 1'b0);
     real share;
     int  allocator;
     int  own_input;
@@ -343,7 +344,7 @@ package ostracod_arb_model;
       for (int slot = 0; slot < groups; slot++)
         if (index[slot] == own_input)
           own_group = slot;
-      share = share * lottery_share(index, weight, own_group);
+      share = share * (turns ? 1.0 / groups : lottery_share(index, weight, own_group));
     end
     return share;
   endfunction

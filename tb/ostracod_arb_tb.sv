@@ -1972,12 +1972,16 @@ module ostracod_arb_tb;
     '{2, 4, 5, 6}
   };
 
+  // The two cases of the design review, and four links at vault 6, print
+  // their shares as figures
   function automatic void check_share(string name, int flits, int total, real expected);
     int measured;
     int wanted;
     measured = total == 0 ? 0 : int'(100.0 * flits / total);
     wanted   = int'(100.0 * expected);
-    $display("FIGURE %s %0d", name, measured);
+    if (name.substr(0, 11) == "vault6_share" || name.substr(0, 10) == "link0_share" ||
+        name.substr(0, 17) == "links_vault6_share")
+      $display("FIGURE %s %0d", name, measured);
     $display("fairness: %s %0d%%, the specification gives %0d%%", name, measured, wanted);
     if (measured < wanted - SHARE_TOLERANCE || measured > wanted + SHARE_TOLERANCE)
       report_error($sformatf("%s is %0d%%, expected %0d%% within %0d", name, measured, wanted, SHARE_TOLERANCE));
@@ -2058,6 +2062,8 @@ module ostracod_arb_tb;
       report_error($sformatf("bench: the flows to vault %0d part after meeting", vault));
     clear_logs();
     saturate_links(active, vault);
+    if (threshold != 32)
+      write_register(ADDRESS_STARVE_THRESHOLD, 32'(threshold));
     wait_cycles(SHARE_WARMUP);
     from_cycle = cycle;
     wait_cycles(SHARE_WINDOW);
@@ -2068,8 +2074,11 @@ module ostracod_arb_tb;
       total += flits[flow];
     end
     for (int flow = 0; flow < count; flow++)
-      check_share($sformatf("%s_link%0d_pct", name, links[flow]), flits[flow], total, flow_share(paths, count, flow));
+      check_share($sformatf("%s_link%0d_pct", name, links[flow]), flits[flow], total,
+                  flow_share(paths, count, flow, threshold == 0));
     check_starvation_bound(paths, links, count, vault, from_cycle, threshold);
+    if (threshold != 32)
+      write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
     drain(name);
     wait_cycles(WEIGHT_MEMORY);
   endtask
@@ -2118,11 +2127,7 @@ module ostracod_arb_tb;
   endtask
 
   task automatic test_fairness();
-    logic [3:0] mask;
-    int       dr8_vaults [4] = '{0, 4, 6, 8};
-    flow_path paths      [4];
-    int       links      [4];
-    longint   from_cycle;
+    int dr8_vaults [4] = '{0, 4, 6, 8};
 
     // Weights forget a source after two windows, so a short window keeps one
     // case's sources out of the next
@@ -2139,32 +2144,14 @@ module ostracod_arb_tb;
     request_shares(4'b0011, 6, "vault6_share");
 
     step("every vault, from as many links as merge cleanly");
-    for (int vault = 0; vault < VAULTS; vault++) begin
-      mask = clean_links(vault);
-      request_shares(mask, vault, $sformatf("links_vault%0d_share", vault));
-    end
+    for (int vault = 0; vault < VAULTS; vault++)
+      request_shares(clean_links(vault), vault, $sformatf("links_vault%0d_share", vault));
 
     // With a threshold of 0 every loser is starved after one loss, so the
     // saturated inputs of an output take turns
-    step("four links at vault 6 with starvation threshold 0");
-    for (int link = 0; link < LINKS; link++) begin
-      paths[link] = request_path(link, 6);
-      links[link] = link;
-    end
-    write_register(ADDRESS_STARVE_THRESHOLD, 32'd0);
-    saturate_links(4'b1111, 6);
-    wait_cycles(SHARE_WARMUP);
-    clear_logs();
-    from_cycle = cycle;
-    wait_cycles(SHARE_WINDOW);
-    for (int link = 0; link < LINKS; link++)
-      check_share($sformatf("starved_share_link%0d_pct", link),
-                  count_from_source(vault_request_log[6], vault_request_source[6], link, from_cycle, cycle),
-                  vault_request_log[6].size(), link < 2 ? 1.0 / 3.0 : 1.0 / 6.0);
-    check_starvation_bound(paths, links, 4, 6, from_cycle, 0);
-    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
-    drain("starvation threshold 0");
-    wait_cycles(WEIGHT_MEMORY);
+    step("every vault with starvation threshold 0");
+    for (int vault = 0; vault < VAULTS; vault++)
+      request_shares(clean_links(vault), vault, $sformatf("starved_vault%0d_share", vault), 0);
 
     step("local vault 0 against vaults 4, 6 and 8 at link 0");
     preload(0, dr8_vaults);
