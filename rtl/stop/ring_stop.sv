@@ -58,11 +58,10 @@ module ring_stop #(
   output logic         vault1_rsp_ready,
   input  logic [127:0] vault1_rsp_flit,
 
-  // Scan chains are stitched in the netlist. The clock gates take scan_en as
-  // their test enable, so test_mode and scan_in have no load in the RTL.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan chains are stitched in the netlist, so scan_in has no load in the RTL
   input  logic         test_mode,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out
@@ -79,6 +78,7 @@ module ring_stop #(
 
   logic                                  reset_n;
   logic                                  reset;
+  logic                                  test_enable;
   logic [2:0]                            stop;
   logic [7:0]                            starve_threshold;
   logic [15:0]                           weight_window;
@@ -158,6 +158,9 @@ module ring_stop #(
   // ==========================================================================
   // Boundary
   // ==========================================================================
+
+  // Clock gates open in scan shift and in test mode
+  assign test_enable = scan_en | test_mode;
 
   // Second reset stage
   reset_stage u_reset_stage (
@@ -243,7 +246,7 @@ module ring_stop #(
       .clk          (clk),
       .reset        (reset),
       .reset_n_next (rst_n),
-      .test_enable  (scan_en),
+      .test_enable  (test_enable),
       .stop         (stop),
       .in_valid     (ring_in_valid[d]),
       .in_vc        (ring_in_vc[d]),
@@ -269,7 +272,7 @@ module ring_stop #(
     .clk               (clk),
     .reset             (reset),
     .reset_n_next      (rst_n),
-    .test_enable       (scan_en),
+    .test_enable       (test_enable),
     .request_local     (request_local),
     .request_clockwise (request_clockwise),
     .request_valid     (host_req_valid),
@@ -296,7 +299,7 @@ module ring_stop #(
       .clk          (clk),
       .reset        (reset),
       .reset_n_next (rst_n),
-      .test_enable  (scan_en),
+      .test_enable  (test_enable),
       .write_valid  (vault_rsp_valid[p] && vault_rsp_ready[p]),
       .write_data   (vault_rsp_flit[p]),
       .space        (vault_rsp_ready[p]),
@@ -341,7 +344,7 @@ module ring_stop #(
       .clk          (clk),
       .reset        (reset),
       .reset_n_next (rst_n),
-      .test_enable  (scan_en),
+      .test_enable  (test_enable),
       .write_valid  (|vault_grant[p]),
       .write_data   (selected),
       .space        (request_space[p]),
@@ -360,7 +363,7 @@ module ring_stop #(
       .clk          (clk),
       .reset        (reset),
       .reset_n_next (rst_n),
-      .test_enable  (scan_en),
+      .test_enable  (test_enable),
       .write_valid  (request_read[p]),
       .write_data   (request_head_flit[p]),
       .space        (vault_out_space[p]),
@@ -457,7 +460,7 @@ module ring_stop #(
       .clk              (clk),
       .reset            (reset),
       .reset_n_next     (rst_n),
-      .test_enable      (scan_en),
+      .test_enable      (test_enable),
       .grant            (ring_grant[d]),
       .candidate_vc     (candidate_vc),
       .candidate_route  (candidate_route),
@@ -579,7 +582,7 @@ module ring_stop #(
     .clk          (clk),
     .reset        (reset),
     .reset_n_next (rst_n),
-    .test_enable  (scan_en),
+    .test_enable  (test_enable),
     .write_valid  (|host_out_grant),
     .write_data   (host_out_selected),
     .space        (host_out_space),
