@@ -40,6 +40,7 @@ module link_ingress #(
   logic         head_ready;
   logic [125:0] head_flit;
   logic [5:0]   head_index;
+  logic [5:0]   held_index;
   logic         index_valid;
   logic         index_load;
   logic [125:0] index_flit;
@@ -75,6 +76,7 @@ module link_ingress #(
   always_comb begin
     for (int position = 0; position < 6; position++) begin
       head_index[position] = |(shift_select & (head_flit[63:0] >> position));
+      held_index[position] = |(shift_select & (index_flit[63:0] >> position));
     end
   end
 
@@ -89,10 +91,17 @@ module link_ingress #(
     end
   end
 
+  // A request held in this stage is indexed again in every cycle, so that
+  // its index always comes from the shift of the cycle before, as the table
+  // does, even when a commit falls while the request waits.
   always_ff @(posedge clk) begin
-    if (index_load && head_valid) begin
-      index_flit <= head_flit;
-      index      <= head_index;
+    if (index_load) begin
+      if (head_valid) begin
+        index_flit <= head_flit;
+        index      <= head_index;
+      end
+    end else begin
+      index <= held_index;
     end
   end
 
