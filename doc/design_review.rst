@@ -9,12 +9,11 @@ Ostracod-ARB design review
 1 Review
 ========
 
-The plan of Ostracod-ARB was reviewed before design work by engineers who had
-no part in it and read only the requirements and the plan. They worked
-concrete cases through it step by step (area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards) and reported only faults that they could
-show. Each finding below was accepted and the plan was fixed. Cases SR-1 to
+The plan of Ostracod-ARB was reviewed before design work against the
+requirements alone. Concrete cases were worked through it step by step (area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards), and only
+faults that a case could show were reported. Each finding below was accepted and the plan was fixed. Cases SR-1 to
 SR-4 come from a second pass over the allocator and reset rules. The interface
 specification already fixes each of them.
 
