@@ -9,7 +9,7 @@ include tools/equiv.mk
 # Last stage of each level
 # synth compares the synthesized netlist. Later stages write only a database,
 # so their netlist is written here from that database.
-EQUIV_STOP_STAGE ?= place
+EQUIV_STOP_STAGE ?= final
 EQUIV_ARB_STAGE  ?= place
 
 EQUIV            := build/equiv

@@ -226,18 +226,23 @@ proc scan_chain_head {net} {
     }
 }
 
-# Pin that a chain's last flop drives: the scan output, or its first port buffer's input
+# Pin that a chain's last flop drives: the scan output, or the input of the
+# port buffers behind it. A buffer whose output has other loads also serves the
+# logic (repair splits a flop's fanout so), and moving it would move them too.
 proc scan_chain_tail {port} {
     set tail $port
     set net  [$port getNet]
     while {1} {
         set driver ""
+        set loads  [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] eq "OUTPUT"} {
                 set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$loads != 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             return $tail
         }
         set tail [$driver findITerm A]
