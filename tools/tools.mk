@@ -18,8 +18,9 @@ TOOL_VERSIONS   := $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(LAYOUT) --ve
 # Synthesis: $(call synthesize,LOG), with SYNTH_* exported by the caller
 synthesize       = TMPDIR=/tmp THREADS=$(THREADS) $(SYNTHESIS) --run-record $(1:.log=.json) tools/synth.tcl >$(1) 2>&1
 
-# Layout stage: $(call layout,SCRIPT,LOG)
-layout           = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) >/dev/null 2>&1 \
+# Layout stage: $(call layout,SCRIPT,LOG); the route stage sources the repair on extracted routes
+layout           = ROUTED_REPAIR=tools/routed_repair.tcl \
+                   $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) >/dev/null 2>&1 \
                    || { tail -n 30 $(2); exit 1; }
 
 # Placement picture: $(call picture,SCRIPT,LOG)
