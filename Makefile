@@ -104,7 +104,7 @@ $(STOP)/clock.odb: $(STOP)/clock.sum
 	$(STOP_ENV) $(call layout,flow/ring_stop/clock.tcl,$(STOP)/logs/clock.log)
 
 # Global route, repair on its wires, detailed route
-$(STOP)/route.sum: $(STOP)/clock.odb $(STOP_SETUP) flow/ring_stop/route.tcl FORCE
+$(STOP)/route.sum: $(STOP)/clock.odb $(STOP_SETUP) flow/ring_stop/route.tcl tools/routed_repair.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS) $(FLOW_PERIOD))
 
 $(STOP)/route.odb: $(STOP)/route.sum

@@ -37,3 +37,11 @@ report_clock_tree finish $build/finish_clock.rpt
 report_checks -path_delay max -group_path_count 50 -fields {slew cap fanout} -digits 1 > $build/finish_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1                          > $build/finish_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators                  > $build/finish_electrical.rpt
+
+set report     [open $build/finish_electrical.rpt]
+set violations [regexp -all {VIOLATED} [read $report]]
+close $report
+set figures [open $build/finish.figures a]
+puts $figures "finish electrical_violations $violations"
+close $figures
+puts "finish electrical_violations $violations"

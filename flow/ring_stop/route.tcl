@@ -63,6 +63,13 @@ check_antennas -report_file $build/route_antenna_global.rpt
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 check_antennas -report_file $build/route_antenna.rpt
 
+# Repair of timing, slew and load on the extracted routes, where the layout tool
+# brings a command of its own for it (tools/); it routes its changes again and
+# writes the router's report anew.
+if {[info exists ::env(ROUTED_REPAIR)]} {
+    source $::env(ROUTED_REPAIR)
+}
+
 foreach obstruction $strips {
     odb::dbObstruction_destroy $obstruction
 }
