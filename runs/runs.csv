@@ -15,6 +15,7 @@ ring_stop-06a,127c7de,ring_stop,final,-59.7,-5718.0,8.3,0,0,-,46347,run 04c rout
 ring_stop-06b,127c7de,ring_stop,final,-111.6,-9205.3,4.7,0,0,-,46031,constraints read on each stage's parasitics; SLVT gates; hold buffers chained on input flit bits
 ring_stop-06c,127c7de,ring_stop,final,-50.5,-6398.5,5.9,0,0,-,45699,one hold buffer behind each input port buffer (598 inputs)
 ring_stop-06d,83bb92d,ring_stop,route,-0.9,-1.3,8.3,0,1633,8235.8,46932,registered ring inputs; congestion under the SRAM row; global route figures
-ring_stop-06e,5cc2d4f,ring_stop,final,-7.8,-28.7,7.2,0,0,8237.3,47032,density limits at the SRAM gaps and under the row; at 869.5 ps -0.5 and -0.5; kept
+ring_stop-06e,5cc2d4f,ring_stop,final,-7.8,-28.7,7.2,0,0,8237.3,47032,density limits at the SRAM gaps and under the row; at 869.5 ps -0.5; sign-off slack and clocks pass (setup 21.2 ps at 869.5 SS) but 11 pins over the slew limit
 ring_stop-07a,11d9596,ring_stop,final,-35.7,-156.1,1.3,0,0,8204.9,46985,RTL and flow of 06e with chain tails that keep functional buffers; netlist proved equal to RTL (06e was not); at 869.5 ps -23.0 and -30.9; 10 slew and load violators
 ring_stop-07b,11d9596,ring_stop,final,-127.8,-292.7,7.3,0,0,8276.9,47020,committed RTL with clock gate test enable; netlist proved equal; at 869.5 ps -115.1 and -197.8; hold buffers of the route stage on long input nets at 450 ps slew; 24 slew and load violators
+ring_stop-08,11d9596,ring_stop,final,-13.5,-33.6,7.3,0,0,8279.4,47028,repair on extracted routes mends 21 slew violators; at 869.5 ps -0.7; sign-off slack and electrical pass (setup 5.2 ps at 869.5 SS); final netlist proved equal to RTL; kept
