@@ -11,6 +11,7 @@ module link_egress #(
   input  logic [15:0]       lfsr_seed,
   input  logic              seed_load,
   input  logic [7:0]        starve_threshold,
+  input  logic [15:0]       weight_window,
 
   input  logic [1:0]        host_valid,
   output logic [1:0]        host_ready,
@@ -27,6 +28,12 @@ module link_egress #(
   logic [1:0]        eligible;
   logic [1:0]        fresh;
   logic [1:0][3:0]   weight;
+  logic [15:0]       window_remaining;
+  logic              window_tick;
+  logic [1:0]        arrived;
+  logic [1:0]        arrived_current;
+  logic [1:0]        arrived_previous;
+  logic [1:0]        active;
   logic [1:0]        grant;
   logic [127:0]      granted_flit;
   logic              output_ready;
@@ -59,14 +66,47 @@ module link_egress #(
     .out_data  (head_flit[1])
   );
 
+  // Weight window, timed as in the stops
+  assign window_tick = (window_remaining <= 16'd1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_remaining <= '0;
+    end else if (window_tick) begin
+      window_remaining <= weight_window;
+    end else begin
+      window_remaining <= window_remaining - 16'd1;
+    end
+  end
+
+  // Inputs with a flit in the current or previous window
+  // A stop's host_rsp_weight never falls below 1, so without this an idle
+  // input would bank credit on every uncontested grant of the other input.
+  assign arrived = host_valid & host_ready;
+  assign active  = arrived_current | arrived_previous;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arrived_current  <= 2'b00;
+      arrived_previous <= 2'b00;
+    end else if (window_tick) begin
+      arrived_current  <= 2'b00;
+      arrived_previous <= arrived_current | arrived;
+    end else begin
+      arrived_current  <= arrived_current | arrived;
+    end
+  end
+
   // Flow weights and fresh heads
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      weight <= {4'd1, 4'd1};
+      weight <= '0;
       fresh  <= 2'b00;
     end else begin
-      weight <= host_weight;
-      fresh  <= host_valid & host_ready & ~head_valid;
+      for (int i = 0; i < 2; i++) begin
+        weight[i] <= active[i] ? host_weight[i] : 4'd0;
+      end
+      fresh <= arrived & ~head_valid;
     end
   end
 
