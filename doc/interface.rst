@@ -468,7 +468,11 @@ The ingress of link ``L`` registers each accepted request, writes ``L`` into
 its link field, looks up its vault and passes it with the vault number to the
 chosen stop's host request port. The egress of link ``L`` merges the host
 response ports of stops ``2L`` and ``2L+1`` with a two-input allocator of the
-same design, whose flow weights are the stops' ``host_rsp_weight``.
+same design, whose flow weights are the stops' ``host_rsp_weight``, taken as
+0 for an input whose host response port delivered no flit in the current and
+the previous weight window, so that an idle input earns no credit, as in
+section 6.4. Each egress times its own weight windows from
+``WEIGHT_WINDOW``.
 
 7.2 Ordering
 ------------
