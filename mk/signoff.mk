@@ -1,0 +1,20 @@
+# ============================================================================
+# signoff.mk  Whole sign-off of every level and the project's own checks
+# ============================================================================
+
+.PHONY: signoff signoff-ring_stop signoff-ostracod_arb own-checks
+
+# One whole sign-off at a time: the stop first, since the top reads its views
+signoff: ring_stop ostracod_arb
+	$(MAKE) --no-print-directory signoff-ring_stop
+	$(MAKE) --no-print-directory signoff-ostracod_arb
+	$(MAKE) --no-print-directory own-checks
+
+signoff-ring_stop:
+	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS)
+
+signoff-ostracod_arb:
+	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS)
+
+own-checks:
+	$(MAKE) --no-print-directory equiv check-floorplan-ring_stop check-floorplan-ostracod_arb checks
