@@ -13,12 +13,19 @@ The plan of Ostracod-ARB was reviewed before design work against the
 requirements alone. Concrete cases were worked through it step by step (area
 and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards), and only
-faults that a case could show were reported. Each finding below was accepted and the plan was fixed. Cases SR-1 to
-SR-4 come from a second pass over the allocator and reset rules. The interface
-specification already fixes each of them.
+faults that a case could show were reported. Each finding below was accepted
+and the plan was fixed. Cases SR-1 to SR-4 come from a second pass over the
+allocator and reset rules, which the interface specification already fixes.
+Cases IM-1 and IM-2 were found later, by the routed stop and by the
+testbench.
 
-A cover stays marked as planned until its run has passed and been recorded.
-Bench runs are named by their ``test`` argument.
+A cover is marked as passed once its run has passed and been recorded, and
+stays marked as planned until then. Bench runs are named by their ``test``
+argument, and their results are those of the latest bench run, made within
+the sign-off run of the routed stop (``build/signoff/ring_stop/bench``). Its
+sign-off checks are those that passed in that run
+(``build/signoff_ring_stop_whole2.log``), and layout runs are named as in the
+table of runs.
 
 2 Findings
 ==========
@@ -28,15 +35,15 @@ The findings, their fixes and their cover are below.
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | Case  | Failing case                                 | Severity | Fix or reason for none                 | Cover                            |
 +=======+==============================================+==========+========================================+==================================+
-| DR-1  | The divider was reset by ``rst_n``, so       | serious  | The divider is held only while both    | planned: ``test=reset_cfg`` with |
-|       | ``cfg_clk`` had no edges while ``rst_n`` was |          | resets are low. The ``cfg_clk``        | both release orders and the      |
-|       | low. Releasing both resets together left the |          | domain's reset is extended after the   | four-state reset simulation, and |
-|       | AXI4-Lite slave unreset (X in four-state     |          | divider restarts (SR-4), so the resets | ``test=reset_main`` with         |
-|       | simulation), and ``rst_n`` alone froze its   |          | may be released in either order.       | ``rst_n`` alone during AXI4-Lite |
-|       | handshakes while the master's clock ran, so  |          |                                        | traffic                          |
+| DR-1  | The divider was reset by ``rst_n``, so       | serious  | The divider is held only while both    | passed: ``test=reset_cfg`` with  |
+|       | ``cfg_clk`` had no edges while ``rst_n`` was |          | resets are low. The ``cfg_clk``        | both release orders, and         |
+|       | low. Releasing both resets together left the |          | domain's reset is extended after the   | ``test=reset_main`` with         |
+|       | AXI4-Lite slave unreset (X in four-state     |          | divider restarts (SR-4), so the resets | ``rst_n`` alone during AXI4-Lite |
+|       | simulation), and ``rst_n`` alone froze its   |          | may be released in either order.       | traffic. planned: the four-state |
+|       | handshakes while the master's clock ran, so  |          |                                        | reset simulation                 |
 |       | read responses were repeated.                |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-2  | The interleave table was a ``cfg_clk``       | serious  | Every setting is a ``clk``-domain      | planned: ``test=reset_cfg`` with |
+| DR-2  | The interleave table was a ``cfg_clk``       | serious  | Every setting is a ``clk``-domain      | passed: ``test=reset_cfg`` with  |
 |       | register, so ``cfg_rst_n`` alone reset it    |          | register reset by ``rst_n``, and the   | routing checked,                 |
 |       | under live traffic and a read of one address |          | ``cfg_clk`` domain holds only the      | ``test=registers`` with a        |
 |       | reached another vault than its write. A      |          | AXI4-Lite slave. Interleave writes go  | rewrite and commit in            |
@@ -44,12 +51,12 @@ The findings, their fixes and their cover are below.
 |       | traffic through seven mixed tables.          |          | ``COMMIT`` makes active.               | ``test=ordering`` across a       |
 |       |                                              |          |                                        | commit                           |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-3  | The phase output toggles every ``clk`` cycle | serious  | The output is ``div_phase``, a         | planned: sign-off timing, port   |
-|       | but was budgeted as an AXI4-Lite port at 45% |          | ``clk``-domain register under the      | budget on ``div_phase``          |
-|       | of the ``cfg_clk`` period, which left about  |          | 40%-of-``clk`` budget.                 |                                  |
+| DR-3  | The phase output toggles every ``clk`` cycle | serious  | The output is ``div_phase``, a         | planned: sign-off timing of the  |
+|       | but was budgeted as an AXI4-Lite port at 45% |          | ``clk``-domain register under the      | top, port budget on              |
+|       | of the ``cfg_clk`` period, which left about  |          | 40%-of-``clk`` budget.                 | ``div_phase``                    |
 |       | 58 ps inside the block at 833 ps.            |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-4  | The reset reached the ready registers one    | serious  | Every ready and valid is gated by the  | planned: ``test=reset_main`` and |
+| DR-4  | The reset reached the ready registers one    | serious  | Every ready and valid is gated by the  | passed: ``test=reset_main`` and  |
 |       | edge after the logic behind them, so link    |          | registered reset of the logic behind   | ``test=reset_cfg``, each with    |
 |       | request and vault response ports accepted    |          | its port. The reset stages are         | every port checked during reset, |
 |       | flits during reset. After a one-cycle pulse  |          | balanced so that every stop leaves     | a minimum-width pulse, credits   |
@@ -57,87 +64,107 @@ The findings, their fixes and their cover are below.
 |       | the stops and delivered an old flit into a   |          | retiming register, and minimum reset   | access in the first cycle after  |
 |       | cleared buffer, with an extra credit.        |          | widths are specified.                  | reset                            |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-5  | Both vaults of a stop wrote their responses  | serious  | Each vault has its own response queue, | planned: ``test=vault_streams``  |
+| DR-5  | Both vaults of a stop wrote their responses  | serious  | Each vault has its own response queue, | passed: ``test=vault_streams``   |
 |       | into one two-port SRAM queue at one write    |          | which is its ring injection queue.     | with both vaults of a stop       |
-|       | per cycle, so each vault response port ran   |          | Host requests enter through a flop     | streaming, measured as           |
-|       | at half a flit per cycle.                    |          | FIFO.                                  | ``vault_rate_pct``, and          |
-|       |                                              |          |                                        | ``test=workload``                |
+|       | per cycle, so each vault response port ran   |          | Host requests enter through a flop     | streaming, ``vault_rate_pct``    |
+|       | at half a flit per cycle.                    |          | FIFO.                                  | 100, and ``test=workload``       |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-6  | A request waiting behind a blocked head was  | serious  | Host requests enter a 4-entry flop     | planned: ``test=blocked_head``,  |
-|       | written into the 128-bit SRAM queue, which   |          | FIFO of 132 bits, flit and vault       | each link to every vault behind  |
-|       | has no room for its 4-bit vault number, so   |          | number.                                | a blocked head, routing checked  |
-|       | it could not be routed.                      |          |                                        |                                  |
+|       | written into the 128-bit SRAM queue, which   |          | FIFO of 134 bits, holding the flit,    | each link to every vault behind  |
+|       | has no room for its 4-bit vault number, so   |          | the vault number and the two route     | a blocked head, routing checked. |
+|       | it could not be routed.                      |          | bits looked up at the write.           | It fails in the latest bench     |
+|       |                                              |          |                                        | run, on a count of -144 requests |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-7  | An input waiting for a full downstream       | serious  | The starvation counter counts only     | planned: ``test=starvation``, a  |
 |       | buffer starved. A forced grant either sent   |          | cycles in which the input was eligible | vault ready held low with a      |
 |       | its flit into the full buffer or held the    |          | and lost. A forced grant goes to an    | small threshold, checked for     |
 |       | output, so responses queued behind it and    |          | eligible input, and no output is       | loss and progress, with the      |
-|       | two vaults could wait on each other.         |          | reserved.                              | allocator assertions             |
+|       | two vaults could wait on each other.         |          | reserved.                              | allocator assertions. It fails   |
+|       |                                              |          |                                        | in the latest bench run at the   |
+|       |                                              |          |                                        | vault request queues             |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-8  | Requests and responses shared one flow       | serious  | Each output keeps a flow weight per    | planned: ``test=fairness``, both |
+| DR-8  | Requests and responses shared one flow       | serious  | Each output keeps a flow weight per    | passed: ``test=fairness``, both  |
 |       | weight at a ring output, so link 0's         |          | class, and ``host_rsp_weight`` carries | cases with measured shares       |
-|       | requests took two thirds of vault 6 against  |          | the host response output's weight to a |                                  |
+|       | requests took two thirds of vault 6 against  |          | the host response output's weight to a | (vault 6 at 50% for each link)   |
 |       | link 1. The link egress had no weights, so   |          | weighted link egress allocator. SR-1   |                                  |
 |       | one local vault took half of a link's        |          | later changed what the weight counts.  |                                  |
 |       | responses against three remote ones.         |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-9  | With the die 320 um wide, a stop in the east | serious  | The outline is derived from the east   | planned: floorplan check of      |
-|       | column is at most 148 x 69 um and holds its  |          | column, about 345 um wide and 143,000  | utilization and channel widths   |
-|       | cells and SRAMs at 72% utilization, against  |          | um2 at the planned size, and fixed at  |                                  |
-|       | 62%.                                         |          | RTL freeze from the measured stop      |                                  |
+| DR-9  | With the die 320 um wide, a stop in the east | serious  | The outline is derived from the east   | passed: the stop at 61.5% at its |
+|       | column is at most 148 x 69 um and holds its  |          | column, about 345 um wide and 143,000  | floorplan. planned: floorplan    |
+|       | cells and SRAMs at 72% utilization, against  |          | um2 at the planned size, and fixed at  | check of the top's utilization   |
+|       | 62%.                                         |          | RTL freeze from the measured stop      | and channel widths               |
 |       |                                              |          | area.                                  |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-10 | The east-edge vault order did not follow     | serious  | The pin order along each edge follows  | planned: pin-order check and     |
+| DR-10 | The east-edge vault order did not follow     | serious  | The pin order along each edge follows  | planned: pin-order check, and    |
 |       | W1's port order under its orientation, so    |          | the stops' port order. The east edge   | global-route congestion at the   |
-|       | W1's two vault buses crossed beside E1 and   |          | runs 15, 14, 2, 13, 12, 3, 11, 10 from | W1 channels                      |
-|       | needed about 780 tracks where a channel      |          | south to north, and each W1 bus takes  |                                  |
-|       | holds 437.                                   |          | its own channel.                       |                                  |
+|       | W1's two vault buses crossed beside E1 and   |          | runs 15, 14, 2, 13, 12, 3, 11, 10 from | W1 channels on the routed top.   |
+|       | needed about 780 tracks where a channel      |          | south to north, and each W1 bus takes  | The placed top's global route    |
+|       | holds 437.                                   |          | its own channel.                       | had no overflow                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-11 | A retiming register on the notch hop made    | serious  | No retiming register. The notch hop is | planned: routed timing of the    |
-|       | its credit loop six cycles and the credit    |          | one register-to-register cycle with    | notch hop at the slow corner,    |
-|       | return two cycles against one, and W5's ring |          | repeaters, and a channel runs north of | and ``test=latency`` for         |
-|       | pins had no channel to leave by.             |          | W5.                                    | ``hop_latency_cycles``           |
+| DR-11 | A retiming register on the notch hop made    | serious  | No retiming register. The notch hop is | passed: ``test=latency``,        |
+|       | its credit loop six cycles and the credit    |          | one register-to-register cycle with    | ``hop_latency_cycles`` 3.        |
+|       | return two cycles against one, and W5's ring |          | repeaters, and a channel runs north of | planned: routed timing of the    |
+|       | pins had no channel to leave by.             |          | W5. The boundary register of IM-1 sits | notch hop at the slow corner     |
+|       |                                              |          | inside the receiving stop, off the     |                                  |
+|       |                                              |          | wire.                                  |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-12 | The trial gate (placed setup within 5% of    | serious  | The gate stays, and the base flow is   | planned: placed timing at 833 ps |
-|       | 833 ps) admits an 874 ps placed path, which  |          | implemented at 833 ps and signed off   | at the trial, and the routed     |
-|       | misses even 869.5 ps. Closing 42 ps plus the |          | at 869.5 ps, so that the routed base   | base WNS at 833 ps recorded      |
-|       | routing loss would take thousands of changes |          | is within 2% of 833 ps before the      | before the first ECO round       |
-|       | against the 4% limit.                        |          | first ECO round.                       |                                  |
+| DR-12 | The trial gate (placed setup within 5% of    | serious  | The gate stays, and the base flow is   | passed: placed timing at 833 ps  |
+|       | 833 ps) admits an 874 ps placed path, which  |          | implemented at 833 ps and signed off   | at the trial (runs ring_stop-02  |
+|       | misses even 869.5 ps. Closing 42 ps plus the |          | at 869.5 ps, so that the routed base   | and ostracod_arb-01), and the    |
+|       | routing loss would take thousands of changes |          | is within 2% of 833 ps before the      | routed stop's WNS of -13.5 ps at |
+|       | against the 4% limit.                        |          | first ECO round.                       | 833 ps (run ring_stop-08).       |
+|       |                                              |          |                                        | planned: the routed top's WNS    |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-13 | Per-link flit counters on ``cfg_clk``        | minor    | The counters are ``clk``-domain        | planned: ``test=registers``,     |
+| DR-13 | Per-link flit counters on ``cfg_clk``        | minor    | The counters are ``clk``-domain        | passed: ``test=registers``,      |
 |       | sampled every other ``clk`` cycle and        |          | registers.                             | counter reads against the        |
 |       | counted half the flits.                      |          |                                        | bench's count                    |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-14 | An LFSR loaded from ``stop_id`` alone stays  | minor    | The load value mixes the programmed    | planned: ``test=registers`` with |
+| DR-14 | An LFSR loaded from ``stop_id`` alone stays  | minor    | The load value mixes the programmed    | passed: ``test=registers`` with  |
 |       | at zero in stop 0, and the allocators of one |          | seed, ``stop_id`` and the allocator    | seed writes that zero the mix,   |
 |       | stop draw the same numbers.                  |          | index, with 1 in place of zero.        | and the bench's assertion that   |
 |       |                                              |          |                                        | no LFSR is zero                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-15 | The top's grid had no standard-cell rails    | minor    | M1 and M2 rails in the top region and  | planned: sign-off grid check at  |
-|       | for the top's own cells and repeaters.       |          | the channels.                          | the top                          |
+| DR-15 | The top's grid had no standard-cell rails    | minor    | M1 and M2 rails in the top region and  | planned: sign-off grid check of  |
+|       | for the top's own cells and repeaters.       |          | the channels.                          | the top. The stop's grid check   |
+|       |                                              |          |                                        | passed                           |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-16 | Two columns of four SRAMs are 134 um tall,   | minor    | One row of eight along the stop's long | planned: floorplan check of the  |
-|       | more than the stop.                          |          | side, mirrored in pairs.               | stop's macro placement           |
+| DR-16 | Two columns of four SRAMs are 134 um tall,   | minor    | One row of eight along the stop's long | passed: the stop's sign-off      |
+|       | more than the stop.                          |          | side, mirrored in pairs.               | macro and placement checks       |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| SR-1  | Flow weights summed the inputs' weights, and | serious  | Flits carry their source in the route  | planned: ``test=fairness`` with  |
+| SR-1  | Flow weights summed the inputs' weights, and | serious  | Flits carry their source in the route  | passed: ``test=fairness`` with   |
 |       | the clockwise outputs feed each other around |          | field, and an input's weight is the    | measured shares. The allocator   |
 |       | the ring, so every weight saturated at 15    |          | number of distinct sources that it     | rule is fixed in the interface   |
 |       | and a host request got 1/16 of a lottery     |          | sent to that output within the window. | specification, section 6.4       |
 |       | where it should get 1/2.                     |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| SR-2  | Priority credit could fall below zero, so    | serious  | Credit stops at zero, so contenders    | planned: ``test=fairness`` with  |
+| SR-2  | Priority credit could fall below zero, so    | serious  | Credit stops at zero, so contenders    | passed: ``test=fairness`` with   |
 |       | under constant contention a weight-3 flow    |          | without credit tie and the lottery     | measured shares                  |
 |       | got one grant in four against a weight-1     |          | decides.                               |                                  |
 |       | flow.                                        |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| SR-3  | AXI4-Lite writes were accepted and lost      | serious  | The slave holds its request readies    | planned: ``test=reset_main``     |
+| SR-3  | AXI4-Lite writes were accepted and lost      | serious  | The slave holds its request readies    | passed: ``test=reset_main``      |
 |       | while ``rst_n`` alone was low, because       |          | low while the ``clk`` domain is in     |                                  |
 |       | ``rst_n`` holds the settings at their        |          | reset, and keeps an access accepted    |                                  |
 |       | defaults.                                    |          | earlier pending until that reset ends. |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| SR-4  | A warm reset of both domains never reset the | serious  | A ``clk``-domain counter extends the   | planned: ``test=reset_cfg``      |
+| SR-4  | A warm reset of both domains never reset the | serious  | A ``clk``-domain counter extends the   | passed: ``test=reset_cfg``       |
 |       | AXI4-Lite slave, because the divider is      |          | ``cfg_clk`` domain's reset for four    |                                  |
 |       | stopped while both resets are low and        |          | ``clk`` cycles after the divider       |                                  |
 |       | ``cfg_clk`` has no edge in reset. A stale    |          | restarts.                              |                                  |
 |       | ``cfg_bvalid`` remained.                     |          |                                        |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| IM-1  | The routed stop missed 833 ps by 112 ps at   | serious  | Each hop is registered at the          | passed: ``test=latency``,        |
+|       | its ring input ports (run ring_stop-06b).    |          | receiving stop's boundary before its   | ``hop_latency_cycles`` 3, and    |
+|       | Each port fanned out to the 24 entries of    |          | buffers, so a hop takes three cycles   | the routed stop's timing from    |
+|       | its buffers and to their clock gate enables. |          | and the credit loop five. Depth 6      | run ring_stop-06e on (-13.5 ps   |
+|       |                                              |          | still covers the loop.                 | at 833 ps and sign-off slack     |
+|       |                                              |          |                                        | passed at 869.5 ps in run        |
+|       |                                              |          |                                        | ring_stop-08)                    |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| IM-2  | ``test=fairness`` found that a link egress   | serious  | An egress input whose host response    | passed: ``test=fairness`` with   |
+|       | input whose stop sent nothing kept earning   |          | port delivered no flit in the current  | measured shares                  |
+|       | priority credit up to 255, so a link's lone  |          | and the previous weight window takes   |                                  |
+|       | local vault took 3 of 4 grants for the first |          | weight 0 and earns no credit.          |                                  |
+|       | 340 contested cycles.                        |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+

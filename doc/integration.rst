@@ -28,17 +28,23 @@ base revision runs ``clk`` at 1.15 GHz and the ECO revision at 1.2 GHz.
 
 The block is a rectangle ``W`` wide and ``1.6W`` tall with its northeast
 quarter notched out, which leaves room for the cube's test and repair
-controller. ``W`` is fixed at RTL freeze from the measured stop area. The
-figures below give the planning estimate and the measured outline.
+controller. ``W`` follows from the measured stop outline and the channels of
+the east column. The figures below give the planning estimate and the outline
+that the top's floorplan builds (``build/ostracod_arb/logs/floorplan.log``).
 
-=====================  =================  ============
+=====================  =================  ======================
 Figure                 Planning estimate  Measured
-=====================  =================  ============
-Width ``W``            345 um             to be filled
-Height ``1.6W``        552 um             to be filled
-Notch, width x height  172.5 x 276 um     to be filled
-Area                   142,830 um2        to be filled
-=====================  =================  ============
+=====================  =================  ======================
+Width ``W``            345 um             404.028 um
+Height ``1.6W``        552 um             646.380 um
+Notch, width x height  172.5 x 276 um     202.014 x 323.190 um
+Area                   142,830 um2        195,866.7 um2
+=====================  =================  ======================
+
+The block is 59 um wider than planned, because each ring stop came out 37%
+larger in cell area than estimated and because the channel under the notch
+was widened to 28 um to carry the ring and host buses into the east column.
+The outline may still change with the stop's area until the RTL is frozen.
 
 The block uses every routing layer from M1 to M7 over its whole area, so
 chip-level wires may cross it on M8 and M9 only.
@@ -86,14 +92,15 @@ Clock                  Base                 ECO               Use
 The port budgets in section 5 count from the mean arrival of ``clk`` at the
 block's port registers. The chip's clock tree should deliver ``clk`` to the
 link layers, the vault controllers and the AXI4-Lite master with the same
-arrival. The insertion delays below are to be filled from the routed databases.
+arrival. The insertion delays below are not measured yet, because no routed
+top has been recorded; the first routed run of the top will measure them.
 
-===================================================  ============  ============
-Figure                                               Base          ECO
-===================================================  ============  ============
-``clk`` pin to the port registers, mean (ps)         to be filled  to be filled
-``clk`` pin to the ``cfg_clk`` registers, mean (ps)  to be filled  to be filled
-===================================================  ============  ============
+===================================================  ================  ============
+Figure                                               Base              ECO
+===================================================  ================  ============
+``clk`` pin to the port registers, mean (ps)         not measured yet  not run
+``clk`` pin to the ``cfg_clk`` registers, mean (ps)  not measured yet  not run
+===================================================  ================  ============
 
 3.2 Phase output
 ----------------
@@ -176,26 +183,29 @@ crossing. Nothing inside the block is fed otherwise.
 
 The block's static drop limit of 3% per rail is measured from its M7 straps,
 with 2% inside each ring stop and 1% in the top's grid. The chip grid's own
-drop down to the M7 straps comes on top of it. The figures below are to be
-filled from the workload run. The SRAM part is an estimate at 4 mW per SRAM,
-from a model with a typical view only.
+drop down to the M7 straps comes on top of it. The SRAM part is an estimate at
+4 mW per SRAM, from a model with a typical view only. The block's power and
+drop are not measured yet; the sign-off run of the routed top will measure
+them. One routed ring stop draws 98.9 mW with a static drop of 0.97% on VDD
+and 1.08% on VSS inside its 2% share, estimates from its sign-off run
+(``build/signoff_ring_stop_whole2.log``).
 
-=====================================  ============
+=====================================  ================
 Figure                                 Value
-=====================================  ============
+=====================================  ================
 SRAM power, 64 x 4 mW (estimate)       256 mW
-Block power (mW)                       to be filled
-Static drop inside the block, VDD (%)  to be filled
-Static drop inside the block, VSS (%)  to be filled
-=====================================  ============
+Block power (mW)                       not measured yet
+Static drop inside the block, VDD (%)  not measured yet
+Static drop inside the block, VSS (%)  not measured yet
+=====================================  ================
 
 7 Scan
 ======
 
 Every register is a scan flop, and the block has 16 chains. Chain ``c`` runs
-from ``scan_in[c]`` to ``scan_out[c]`` through a share of the top's own flops
-and two chains of ring stop ``c >> 1``. The test controller drives the ports as
-below.
+from ``scan_in[c]`` through two chains of ring stop ``c >> 1`` first and then
+through a share of the top's own flops to ``scan_out[c]``. The test controller
+drives the ports as below.
 
 ==========  =============  ===========  ================================
 Mode        ``test_mode``  ``scan_en``  ``clk``
@@ -206,21 +216,26 @@ Scan shift  1              1            10 ns
 
 In scan shift ``clk`` also clocks the ``cfg_clk`` domain, through the test
 clock mux. No capture mode is signed off. Capture is expected at the shift
-period, and hold on functional paths with ``test_mode`` at 1 is not checked. The chain lengths are to be filled from the first scan
-netlist.
+period, and hold on functional paths with ``test_mode`` at 1 is not checked. The chain
+lengths below are those stitched at the top's placement
+(``build/ostracod_arb/logs/place.log``), with each ring stop's chains of 3,168
+and 3,169 flops from its routed database (run ring_stop-08). The scan shift
+simulation of the whole block has not been run yet.
 
-====================================  ============
+====================================  =====
 Figure                                Value
-====================================  ============
-Longest chain (flops)                 to be filled
-Shift time of one load at 10 ns (us)  to be filled
-====================================  ============
+====================================  =====
+Longest chain (flops)                 6,741
+Shift time of one load at 10 ns (us)  67.4
+====================================  =====
 
 8 Hand-off views
 ================
 
 The project's Makefile builds the views below for both revisions, from the
-routed databases. None has been built yet.
+routed databases. The ring stop's GDS, LEF, netlist, parasitics and Liberty views
+of the base revision are built from its routed database (run ring_stop-08).
+Those of ``ostracod_arb`` are not built yet, and no ECO revision exists yet.
 
 =======  =======================================================  ===================================================
 View     Content                                                  Corners or modes

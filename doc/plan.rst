@@ -41,9 +41,10 @@ Top        ``ostracod_arb``  1           27,000 of its own  none
 ----------------
 
 ``BUFFER_DEPTH`` sets the entries of each ring input buffer and moves the
-stop's size most. It is planned at 6 and may be set from 2 to 8. Depth 6 keeps
-every hop at one flit per cycle with two entries to spare over the credit loop
-(section 7.1). Each entry of depth costs 8 x 139 = 1,112 flops in a stop.
+stop's size most. It is set at 6 and may be set from 2 to 8. Depth 6 keeps
+every hop at one flit per cycle with one entry to spare over the five-cycle
+credit loop (section 7.1). Each entry of depth holds 8 x 138 = 1,104 bits in a
+stop, and synthesis measured 1,128 registers per entry (run ring_stop-02).
 
 The storage that the interface specification names sets a floor on the
 stop's flop count. At depth 6 it is as follows, before output registers and
@@ -52,25 +53,44 @@ control.
 ===========================  =======  ====  =====
 Storage                      Entries  Bits  Flops
 ===========================  =======  ====  =====
-Ring input buffers           8 x 6    139   6,672
-Host request FIFO            4        132   528
+Ring input buffers           8 x 6    138   6,624
+Ring boundary registers      2        140   280
+Host request FIFO            4        134   536
 SRAM queue prefetch buffers  4 x 2    128   1,024
-Total                                       8,224
+Total                                       8,464
 ===========================  =======  ====  =====
 
-The depth is chosen after the first synthesis, as the one that brings the
-stop nearest 37,000 cells. The figures below are to be filled from that
-synthesis.
+The depth was chosen after the first synthesis as the one that brings the
+stop nearest 37,000 cells. That synthesis gave the counts below (run
+ring_stop-02), with the eight SRAMs counted as cells and their 2,201.5 um2 of
+Liberty area included.
 
-========================  =============  ============================
-Figure                    ``ring_stop``  ``ostracod_arb`` (own logic)
-========================  =============  ============================
-``BUFFER_DEPTH``          to be filled   not used
-Cells                     to be filled   to be filled
-Standard-cell area (um2)  to be filled   to be filled
-Flops                     to be filled   to be filled
-SLVT cells (%)            to be filled   to be filled
-========================  =============  ============================
+======  ======  =========  ==========  ========
+Depth   Cells   Registers  Area (um2)  SLVT (%)
+======  ======  =========  ==========  ========
+4       32,873  10,137     7,601.8     8.9
+6       36,634  12,393     8,448.3     8.3
+8       39,904  14,649     9,255.5     8.1
+======  ======  =========  ==========  ========
+
+Depth 6 was kept. The current synthesis of each level gives the figures
+below, standard cells only (``build/ring_stop/synth`` and
+``build/ostracod_arb/synth`` reports). The stop's 280 more registers than at
+the first synthesis are its two boundary registers.
+
+========================  ====================  ============================
+Figure                    ``ring_stop``         ``ostracod_arb`` (own logic)
+========================  ====================  ============================
+``BUFFER_DEPTH``          6                     not used
+Cells                     37,388 and 8 SRAMs    23,167
+Standard-cell area (um2)  6,334.5               3,528.7
+Flops                     12,673                6,449
+SLVT cells (%)            8.4                   1.5
+========================  ====================  ============================
+
+The first synthesis of the top gave 22,128 cells and 6,369 registers (run
+ostracod_arb-01). Both levels stay below their planned 37,000 and 27,000
+cells.
 
 3 Outline
 =========
@@ -99,8 +119,8 @@ therefore have the area ``A_stop = (A_cells + 2,247) / 0.62``. Setting
 
 ``W = 42 + sqrt(324 + 7.5 * A_stop)``
 
-The outline is fixed at RTL freeze from the measured cell area after the scan
-swap. The stop's width is rounded to a multiple of 0.432 um (8 sites and
+The outline is set by the stop's floorplan from the measured cell area after
+the scan swap. The stop's width is rounded to a multiple of 0.432 um (8 sites and
 9 M5 tracks) and its height to a multiple of 2.16 um (8 rows and 45 M4 tracks),
 so that it spans whole sites, rows and tracks.
 
@@ -141,18 +161,34 @@ half in base orientation, so that their pins (all on one edge, on M4) face a
 3.5 Measured outline
 --------------------
 
-The figures below are to be filled from the first synthesis and floorplan.
+The stop's floorplan applies the formula of section 3.2 to its cells after
+the scan swap (``build/ring_stop/logs/floorplan.log``). The stop's cells
+came out 37% larger than the planning estimate, so the formula gives a wider
+die than 345 um. The top's floorplan then widens the strip under the notch
+from 12 um to 28 um, because that strip is the only way into the east column
+for the notch hop and the host sides of E0 to E2 (1,160 wires, section 6.3).
+The east column's height ``0.8W`` is therefore the strip along the south edge,
+three stops, two 12 um channels and the 28 um strip, which sets ``W``
+(``build/ostracod_arb/logs/floorplan.log``).
 
-=================================  =====================================
-Quantity                           Value
-=================================  =====================================
-``A_cells`` after the scan swap    to be filled from the first synthesis
-``A_stop``                         to be filled from the first synthesis
-``W``                              to be filled from the first synthesis
-Stop ``w`` x ``h`` after rounding  to be filled from the first floorplan
-Die area                           to be filled from the first floorplan
-Placed utilization of the stop     to be filled from the first placement
-=================================  =====================================
+=================================  ============================  ======================
+Quantity                           Value                         Source
+=================================  ============================  ======================
+``A_cells`` after the scan swap    7,258.3 um2                   stop floorplan
+``A_stop``                         15,331 um2                    stop floorplan
+``W`` from section 3.2             381.6 um                      stop floorplan
+Stop ``w`` x ``h`` after rounding  178.848 x 86.400 um           stop floorplan
+Stop utilization at the floorplan  61.5%                         stop floorplan
+Stop utilization placed, routed    64.8%, 68.6%                  run ring_stop-08
+``0.8W`` of the east column        323.190 um                    top floorplan
+Die ``W`` x height                 404.028 x 646.380 um          top floorplan
+Notch                              202.014 x 323.190 um          top floorplan
+Die area                           195,866.7 um2                 top floorplan
+=================================  ============================  ======================
+
+The die is 59.0 um wider than the planning estimate. About 37 um of that comes
+from the stop's measured area and 22 um from the wider strip under the
+notch.
 
 4 Slots and ring
 ================
@@ -163,49 +199,58 @@ Placed utilization of the stop     to be filled from the first placement
 The west column holds slots W0 (south) to W5 (north). The east column holds
 E0 to E2 below the notch. W2 is the top region, at the inner corner of the
 notch, where the top's own logic sits, so every host bus is at most two slots
-long. The positions below are at the planning estimate, with ``x`` from the
-west edge and ``y`` from the south edge.
+long. The positions below are those that the top's floorplan builds
+(``build/ostracod_arb/logs/floorplan.log``), with ``x`` from the west edge and
+``y`` from the south edge.
 
-====  ===========  =============  ===========  ================  ==========  ======  ==========
-Slot  Instance     Ring position  Orientation  x (um)            y (um)      Vaults  Vault pins
-====  ===========  =============  ===========  ================  ==========  ======  ==========
-W0    ``u_stop0``  0              R0           2.16 to 162.66    12 to 88    0, 1    west edge
-W1    ``u_stop1``  1              MY           2.16 to 162.66    100 to 176  2, 3    east edge
-W2    top region                               2.16 to 162.66    188 to 288
-W3    ``u_stop2``  2              R0           2.16 to 162.66    288 to 364  4, 5    west edge
-W4    ``u_stop3``  3              R0           2.16 to 162.66    376 to 452  6, 7    west edge
-W5    ``u_stop4``  4              R0           2.16 to 162.66    464 to 540  8, 9    west edge
-E2    ``u_stop5``  5              R180         174.66 to 335.16  188 to 264  10, 11  east edge
-E1    ``u_stop6``  6              R180         174.66 to 335.16  100 to 176  12, 13  east edge
-E0    ``u_stop7``  7              R180         174.66 to 335.16  12 to 88    14, 15  east edge
-====  ===========  =============  ===========  ================  ==========  ======  ==========
+====  ===========  =============  ===========  ==================  ==================  ======  ==========
+Slot  Instance     Ring position  Orientation  x (um)              y (um)              Vaults  Vault pins
+====  ===========  =============  ===========  ==================  ==================  ======  ==========
+W0    ``u_stop0``  0              R0           11.232 to 190.080   12.000 to 98.400    0, 1    west edge
+W1    ``u_stop1``  1              MY           11.256 to 190.104   110.400 to 196.800  2, 3    east edge
+W2    top region                               11.232 to 190.104   196.800 to 351.216
+W3    ``u_stop2``  2              R0           11.232 to 190.080   351.216 to 437.616  4, 5    west edge
+W4    ``u_stop3``  3              R0           11.232 to 190.080   449.616 to 536.016  6, 7    west edge
+W5    ``u_stop4``  4              R0           11.232 to 190.080   548.016 to 634.416  8, 9    west edge
+E2    ``u_stop5``  5              R180         202.056 to 380.904  208.776 to 295.176  10, 11  east edge
+E1    ``u_stop6``  6              R180         202.056 to 380.904  110.376 to 196.776  12, 13  east edge
+E0    ``u_stop7``  7              R180         202.056 to 380.904  11.976 to 98.376    14, 15  east edge
+====  ===========  =============  ===========  ==================  ==================  ======  ==========
 
 R0 is the base orientation, MY is mirrored east to west and R180 is rotated by
-180 degrees. Both columns start 2.16 um (40 sites) east of their west boundary.
-Along the die's west edge this strip holds the buffers of the west vault
-ports. The channel between the columns is then 12 um wide, and the channel
-along the notch's west edge and the strip along the east edge are 9.84 um
-each.
+180 degrees. Every stop sits on the top's M4 and M5 tracks, so MY and R180
+are offset by 24 nm from R0. The east column starts at the notch's west edge
+and the west column one 12 um channel west of it, so the channel between the
+columns and the one along the notch's west edge are both at the limit. The
+strip that this leaves along the die's west edge, 11.232 um, holds the buffers
+of the west vault ports, and the 23.124 um strip along the east edge those of
+the east vault ports.
 
 4.2 Channels
 ------------
 
-The channels at the planning estimate are below.
+The channels and strips as built are below (``build/ostracod_arb/logs/floorplan.log``).
 
-===========================  ================  ==========  ==========  ==============
-Channel                      x (um)            y (um)      Width (um)  Runs
-===========================  ================  ==========  ==========  ==============
-South edge                   0 to 345          0 to 12     12          east to west
-W0 to W1, below E1           0 to 345          88 to 100   12          east to west
-W1 to W2, above E1           0 to 345          176 to 188  12          east to west
-Under the notch              162.66 to 345     264 to 276  12          east to west
-W3 to W4                     0 to 162.66       364 to 376  12          east to west
-W4 to W5                     0 to 162.66       452 to 464  12          east to west
-North, above W5              0 to 172.5        540 to 552  12          east to west
-Between the columns          162.66 to 174.66  12 to 264   12          north to south
-Along the notch's west edge  162.66 to 172.5   264 to 552  9.84        north to south
-Along the east edge          335.16 to 345     0 to 276    9.84        north to south
-===========================  ================  ==========  ==========  ==============
+===========================  ==================  ==================  ==========  ==============
+Channel                      x (um)              y (um)              Width (um)  Runs
+===========================  ==================  ==================  ==========  ==============
+South edge                   0 to 404.028        0 to 11.976         11.976      east to west
+W0 to W1, below E1           0 to 404.028        98.400 to 110.400   12.000      east to west
+Above E1                     202.014 to 404.028  196.776 to 208.776  12.000      east to west
+Under the notch              202.014 to 404.028  295.176 to 323.190  28.014      east to west
+W3 to W4                     0 to 202.014        437.616 to 449.616  12.000      east to west
+W4 to W5                     0 to 202.014        536.016 to 548.016  12.000      east to west
+North, above W5              0 to 202.014        634.416 to 646.380  11.964      east to west
+Between the columns          190.104 to 202.056  11.976 to 295.176   11.952      north to south
+Along the notch's west edge  190.080 to 202.014  323.190 to 646.380  11.934      north to south
+Along the east edge          380.904 to 404.028  0 to 323.190        23.124      north to south
+Along the west edge          0 to 11.232         0 to 646.380        11.232      north to south
+===========================  ==================  ==================  ==========  ==============
+
+The channel between the columns keeps no cell rows beside W0, W1, E0 and E1,
+so that it carries the W1 vault buses alone. The strips at the die's edge
+exceed 12 um where their load asks for it (run record of the top's routable
+floorplan).
 
 4.3 Ring order
 --------------
@@ -215,9 +260,11 @@ region from W1 to W3, turns around the notch from W5 to E2, runs south along the
 east column, and returns west from E0 to W0 along the south channel. The
 dateline is the hop from E0 (stop 7) to W0 (stop 0). The two stops of every
 quadrant are neighbours on the ring: W0 and W1, W3 and W4, W5 and E2, E1 and
-E0. Every hop, the notch hop included, is one register-to-register cycle with
-repeaters in the channels and no retiming register, because a register on the
-credit wire would break the one-cycle credit return.
+E0. Every hop wire, the notch hop included, is one register-to-register cycle
+from the upstream ring output register to the downstream boundary register,
+with repeaters in the channels and no retiming register. The credit wire has
+no register either, since each register on it would lengthen the credit loop
+of section 7.1 by one cycle.
 
 5 Pins
 ======
@@ -344,12 +391,15 @@ Above E1, west end           vault 3 bus, stop 6 host side        583    410    
 Under the notch, west end    notch hop pair, stop 5 host side     611    410     149%
 ===========================  ===================================  =====  ======  ====
 
-The last three rows are open. In R180 the host pins of E0, E1 and E2 face the
-channel above each stop, 1 to 60 um east of the channel between the columns.
-The bus from the top region must run east in that channel beside a vault bus
-or the notch hop, and no layer assignment fits 583 or 611 wires in about 410
-tracks. The channel along the notch's west edge is also tight at 89%. Global
-routing of these channels is the check.
+The last three rows did not fit. In R180 the host pins of E0, E1 and E2 face
+the channel above each stop, 1 to 60 um east of the channel between the
+columns, and the first placed top ended global routing with 91,441 tracks of
+overflow there and along the notch's west edge (run ostracod_arb-01). The
+strip under the notch was then widened to 28 um to take the notch hop and all
+three east host sides, 1,160 wires at about 52 tracks per um on M2, M4 and
+M6, and the channels above E0 and E1 keep the W1 vault buses. With planned
+repeaters on each long bus, the same global route of the placed top had no
+overflow (run record of the top's routable floorplan).
 
 6.4 Hop lengths
 ---------------
@@ -372,7 +422,9 @@ E0 to W0 (dateline)  south edge                                         274     
 The notch hop is the longest, at about 550 um clockwise. Its wire share of the
 cycle is 45% (section 8.2), 375 ps at 833 ps. At the planning rate of about
 0.6 ps per um with repeaters at the slow corner it needs about 330 ps. The
-routed lengths and delays are to be filled from the first routed top.
+lengths above are at the planning estimate. The routed lengths and delays are
+not measured yet, because no routed top has been recorded; the first routed
+run of the top will measure them.
 
 7 Ring and path timing
 ======================
@@ -380,41 +432,54 @@ routed lengths and delays are to be filled from the first routed top.
 7.1 Hop and credit loop
 -----------------------
 
-A hop and its credit take the cycles below, counted from the cycle in which
-the upstream allocator grants the flit. Every step ends in a register.
+Each ring input is registered at the receiving stop's boundary before its
+buffers, as the interface specification, section 6.5, fixes. A hop and its
+credit take the cycles below, counted from the cycle in which the upstream
+allocator grants the flit. Every step ends in a register.
 
 =====  ==================================================================  ==========================================================
 Cycle  Step                                                                Register written at the end of the cycle
 =====  ==================================================================  ==========================================================
 0      upstream allocator grants from registered state, spends one credit  upstream ring output register
-1      flit crosses the hop wire                                           downstream input buffer entry
-2      downstream allocator grants the fresh head and frees the entry      downstream output register or queue, credit pulse register
-3      credit pulse crosses the hop wire                                   upstream credit counter
-4      upstream allocator may spend the returned credit
+1      flit crosses the hop wire                                           downstream boundary register
+2      boundary register writes the buffer                                 downstream input buffer entry
+3      downstream allocator grants the fresh head and frees the entry      downstream output register or queue, credit pulse register
+4      credit pulse crosses the hop wire                                   upstream credit counter
+5      upstream allocator may spend the returned credit
 =====  ==================================================================  ==========================================================
 
-The loop is four cycles, so four credits keep one flit per cycle flowing when
+The loop is five cycles, so five credits keep one flit per cycle flowing when
 each downstream grant comes in the first possible cycle. Six entries keep the
-full rate while a downstream grant is up to two cycles late. The grant and the
-credit return each take one cycle, and neither may gain a register, since
-either would lengthen the loop. A hop takes two cycles without contention
-(cycles 0 and 1), against the bound of five.
+full rate while a downstream grant is up to one cycle late. A hop takes three
+cycles without contention (cycles 0 to 2), and the testbench measures three
+(``test=latency``, ``hop_latency_cycles``).
+
+The boundary register was added because the routed stop missed 833 ps on ring
+input ports that each fanned out to the 24 entries of their buffers and to
+those entries' clock gate enables (runs ring_stop-04a to ring_stop-06c). With
+the register the routed stop came within 2% of 833 ps (run ring_stop-06e and
+later). It costs one cycle of hop latency and one of the credit loop, and
+depth 6 still covers the loop.
 
 7.2 Rate against depth
 ----------------------
 
-At depth ``d`` the loop allows ``d/4`` flits per cycle, up to one. The
+At depth ``d`` the loop allows ``d/5`` flits per cycle, up to one. The
 throughput target is one flit per cycle at depth 6 or more and ``d/6`` below.
 
 ======  ============================  ========================
 Depth   Loop limit (flits per cycle)  Target (flits per cycle)
 ======  ============================  ========================
-2       0.50                          0.33
-3       0.75                          0.50
-4       1                             0.67
+2       0.40                          0.33
+3       0.60                          0.50
+4       0.80                          0.67
 5       1                             0.83
 6 to 8  1                             1
 ======  ============================  ========================
+
+At depth 6 the testbench measures the full rate over three hops and at every
+vault port (``test=workload``, ``hop_rate_pct`` and ``vault_rate_pct`` of
+100). Depths other than 6 have not been simulated.
 
 7.3 Link to local vault
 -----------------------
@@ -426,19 +491,22 @@ chosen stop is the one that serves the vault, so no hop is taken.
 =====  ================================================  ========================================
 Cycle  Step                                              Register written at the end of the cycle
 =====  ================================================  ========================================
-0      link port accepts the flit                        link port register
-1      link field stamp, interleave lookup, stop choice  host request register at the top
-2      wire to the stop                                  host request FIFO entry
-3      vault request allocator grants the fresh head     SRAM queue write register
-4      bypass past the empty SRAM                        prefetch head
-5      head moves to the port                            vault port output register
-6      vault port presents the flit
+0      link port accepts the flit                        link port register (skid buffer)
+1      interleave index from the active shift            index register
+2      table lookup, stop choice                         host request register at the top
+3      wire to the stop, link field stamp                host request FIFO entry
+4      vault request allocator grants the fresh head     SRAM queue write register
+5      bypass past the empty SRAM                        prefetch head
+6      head moves to the port                            vault port output register
+7      vault port presents the flit
 =====  ================================================  ========================================
 
-The flit is presented six cycles after the link port accepts it, three inside
-the bound of nine. The spare cycles can take a register slice on a long vault
-bus if routed timing calls for one. The measured figure is to be filled from
-the latency run.
+The flit is presented seven cycles after the link port accepts it, two inside
+the bound of nine, and the testbench measures seven (``test=latency``,
+``local_latency_cycles``). The index is registered apart from the table
+lookup so that the active table follows the active shift by one cycle
+(interface specification, section 7.3). The two spare cycles can take a
+register slice on a long vault bus if routed timing calls for one.
 
 8 Port budgets
 ==============
@@ -480,15 +548,18 @@ Stop ports                                                                     O
 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``                          40%               60%              the top's scan path
 =============================================================================  ================  ===============  ============================================================
 
-The measured figures are to be filled from the first routed top.
+The routed stop meets these budgets at 869.5 ps in sign-off timing, with
+5.2 ps of setup at the slow corner (run ring_stop-08). The figures of the top
+below are not measured yet, because no routed top has been recorded. The first
+routed run of the top will measure them.
 
 ==================  =====================  ===================  ==========================
 Path                Longest top wire (um)  Top wire delay (ps)  Worst slack at 833 ps (ps)
 ==================  =====================  ===================  ==========================
-Notch hop           to be filled           to be filled         to be filled
-Host ports          to be filled           to be filled         to be filled
-W1 vault ports      to be filled           to be filled         to be filled
-Settings and reset  to be filled           to be filled         to be filled
+Notch hop           not measured yet       not measured yet     not measured yet
+Host ports          not measured yet       not measured yet     not measured yet
+W1 vault ports      not measured yet       not measured yet     not measured yet
+Settings and reset  not measured yet       not measured yet     not measured yet
 ==================  =====================  ===================  ==========================
 
 9 Clocks and modes
@@ -551,16 +622,24 @@ Each stop builds its own tree from its ``clk`` pin, once, for all eight
 placements. The top's tree drives the eight stop clock pins, the top's
 registers and the divider, and balances the stop pins against the top's port
 registers with the insertion delay in the stop's timing view. The figures
-below are to be filled from the routed base.
+below are at the slow corner, midway between early and late arrival. The
+stop's are from its routed base (run ring_stop-08), and the top's are not
+measured yet on routed wires, which the first routed top will give. No ECO has
+been run.
 
-===========================================================  ============  ============
-Figure                                                       Base          ECO
-===========================================================  ============  ============
-Insertion from ``clk`` to the top's port registers (ps)      to be filled  to be filled
-Insertion from the stop's ``clk`` pin to its registers (ps)  to be filled  to be filled
-Insertion to the ``cfg_clk`` registers (ps)                  to be filled  to be filled
-Skew at the top's port registers (ps)                        to be filled  to be filled
-===========================================================  ============  ============
+===========================================================  ================  ============
+Figure                                                       Base              ECO
+===========================================================  ================  ============
+Insertion from ``clk`` to the top's port registers (ps)      not measured yet  not run
+Insertion from the stop's ``clk`` pin to its registers (ps)  289.5 (mean)      not run
+Registers' largest distance from that mean in a stop (ps)    19.9              not run
+Insertion to the ``cfg_clk`` registers (ps)                  not measured yet  not run
+Skew at the top's port registers (ps)                        not measured yet  not run
+===========================================================  ================  ============
+
+The stop's registers lie between 276.6 and 309.4 ps at SS and between 162.3
+and 187.7 ps at FF, and its SRAM clock pins within 8 ps of the registers'
+mean (run ring_stop-08).
 
 10 Power grid and IR drop
 =========================
@@ -596,15 +675,22 @@ Sum               3%     21 mV
 
 Each SRAM is counted at 4 mW. Eight make 32 mW in a stop (46 mA at 0.70 V),
 and the 64 of the die make 256 mW (366 mA), all drawn through the top's M7
-straps. The figures below are to be filled from the workload run.
+straps. The stop's figures below come from the sign-off power and IR checks
+of the routed stop of run ring_stop-08 (``build/signoff_ring_stop_whole2.log``,
+both passed), with the activity of the testbench's workload at the typical
+corner. They rest on the SRAM's typical-only model, so they are
+estimates. The top's figures are not measured yet; the top's sign-off run on
+its routed database will measure them.
 
-====================  =============  ================
-Figure                ``ring_stop``  ``ostracod_arb``
-====================  =============  ================
-Power (mW)            to be filled   to be filled
-Static drop, VDD (%)  to be filled   to be filled
-Static drop, VSS (%)  to be filled   to be filled
-====================  =============  ================
+====================  =========================  ================
+Figure                ``ring_stop``              ``ostracod_arb``
+====================  =========================  ================
+Power (mW)            98.9 (estimate)            not measured yet
+Static drop, VDD (%)  0.97, 6.8 mV (estimate)    not measured yet
+Static drop, VSS (%)  1.08, 7.5 mV (estimate)    not measured yet
+====================  =========================  ================
+
+Both of the stop's drops are within its 2% share.
 
 11 Scan and clock gating
 ========================
@@ -613,10 +699,14 @@ Static drop, VSS (%)  to be filled   to be filled
 -----------
 
 Every register is a scan flop. Flops are swapped for scan flops when the
-floorplan is made and stitched by location after global placement. A stop has 4 chains
-and the top 16. Top chain ``c`` runs through a share of the top's own flops and
-then through two chains of stop ``c >> 1``, as the interface specification
-fixes. A lockup latch sits at every change of clock branch.
+floorplan is made and stitched by location after global placement. The stop's
+chains are stitched again after its clock tree, one leaf net after the other,
+so that neighbours on a chain share their clock path (run ring_stop-03b). A
+stop has 4 chains and the top 16. Top chain ``c`` runs from ``scan_in[c]``
+through chains ``2(c mod 2)`` and ``2(c mod 2) + 1`` of stop ``c >> 1`` first,
+and then through a share of the top's own flops to ``scan_out[c]``, as the
+interface specification, section 9, fixes. A lockup latch sits at every change
+of clock branch, and the divide-by-2 register ends the last chain.
 
 With ``F_stop`` scan flops in a stop and ``F_top`` in the top's own logic, and
 the chains balanced, the lengths are
@@ -624,20 +714,23 @@ the chains balanced, the lengths are
 - ``L_stop = ceil(F_stop / 4)`` for a stop chain, and
 - ``L_top = 2 * L_stop + ceil(F_top / 16)`` for a top chain.
 
-One load takes ``L_top`` shift cycles of 10 ns. The floor of 8,224 flops at
-depth 6 (section 2.2) gives ``L_stop`` of at least 2,056, so a top chain is at
-least 4,112 flops plus its share of the top. The counts are to be filled from
-the first scan netlist.
+One load takes ``L_top`` shift cycles of 10 ns. The figures below are those
+of the scan netlists. The stop's chains are from its routed database, where
+the scan shift simulation passed through all four (runs ring_stop-07b and
+ring_stop-08). The top's are as stitched at its placement
+(``build/ostracod_arb/logs/place.log``); the top's scan shift simulation has
+not been recorded yet, and the first routed top will run it.
 
-===========================  ============
+===========================  ===============================================
 Figure                       Value
-===========================  ============
-``F_stop``                   to be filled
-``F_top``                    to be filled
-``L_stop``                   to be filled
-``L_top``                    to be filled
-Shift time of one load (us)  to be filled
-===========================  ============
+===========================  ===============================================
+``F_stop``                   12,673
+``F_top``                    6,449
+``L_stop``                   3,169 (chains of 3,168 and 3,169)
+Top's flops per top chain    403, and 404 on chain 15
+``L_top``                    6,741
+Shift time of one load (us)  67.4
+===========================  ===============================================
 
 11.2 Clock gating
 -----------------
@@ -679,6 +772,13 @@ The difference, 36.5 ps, is its setup margin. The routed base must be within
 2% of 833 ps, a worst path of at most 849.7 ps and a WNS of at least -16.7 ps at
 833 ps, before the first ECO round.
 
+The trial placements passed the gate, the stop at -33.0 ps (run ring_stop-02)
+and the top at -31.6 ps (run ostracod_arb-01). The routed stop is within 2% of
+833 ps at -13.5 ps, and at 869.5 ps it reads -0.7 ps in the flow's own
+extraction and passes sign-off timing with 5.2 ps of setup (run ring_stop-08).
+Its figures rest on the SRAM's typical-only model and are estimates. The
+routed top is not measured yet.
+
 12.4 ECO limits
 ---------------
 
@@ -689,7 +789,7 @@ Limit                                ``ring_stop``  ``ostracod_arb``
 ===================================  =============  ================
 Instances resized, swapped or added  at most 4%     at most 4%
 At the planned cell counts           1,480          1,080
-At the measured instance counts      to be filled   to be filled
+At the measured instance counts      1,881          not measured yet
 SLVT share of cells after the ECO    at most 32%    at most 32%
 ===================================  =============  ================
 
@@ -697,12 +797,14 @@ RTL, outlines, pins, macros, power grid and clock tree stay frozen. The stop's
 ECO is made once, on the one ``ring_stop`` database, and holds for all eight
 placements, since every placement has the same budgets (section 8.2). Each
 round records WNS, TNS and the instances touched. The final databases are
-proved equivalent to the frozen netlist. The rounds are to be filled from the
-ECO runs.
+proved equivalent to the frozen netlist. The stop's measured count is the
+47,028 cells of its routed base (run ring_stop-08). No ECO round has been run
+yet, so the table holds the base rounds only, and the top's base is not
+measured yet; the first routed top will give it.
 
 =====  ================  ==================  ============  =================
 Round  Level             WNS at 833 ps (ps)  TNS (ps)      Instances touched
 =====  ================  ==================  ============  =================
-Base   ``ring_stop``     to be filled        to be filled  0
-Base   ``ostracod_arb``  to be filled        to be filled  0
+Base   ``ring_stop``     -13.5               -33.6         0
+Base   ``ostracod_arb``  not measured yet    not measured  0
 =====  ================  ==================  ============  =================
