@@ -89,8 +89,8 @@ SLVT cells (%)            8.4                   1.5
 ========================  ====================  ============================
 
 The first synthesis of the top gave 22,128 cells and 6,369 registers (run
-ostracod_arb-01). Both levels stay below their planned 37,000 and 27,000
-cells.
+ostracod_arb-01). At synthesis the stop is 1% above its planned 37,000 cells
+and the top 14% below its planned 27,000.
 
 3 Outline
 =========
@@ -179,7 +179,7 @@ Quantity                           Value                         Source
 ``W`` from section 3.2             381.6 um                      stop floorplan
 Stop ``w`` x ``h`` after rounding  178.848 x 86.400 um           stop floorplan
 Stop utilization at the floorplan  61.5%                         stop floorplan
-Stop utilization placed, routed    64.8%, 68.6%                  run ring_stop-08
+Stop utilization placed, routed    64.8%, 68.6%                  stop build figures
 ``0.8W`` of the east column        323.190 um                    top floorplan
 Die ``W`` x height                 404.028 x 646.380 um          top floorplan
 Notch                              202.014 x 323.190 um          top floorplan
