@@ -689,23 +689,25 @@ proc check_scan {chain_count with_stops} {
     dict for {chain stages} $chains {
       set own 0
       set entered {}
+      # The top's flops follow the chain's two stop chains
       foreach stage $stages {
         lassign $stage kind name index
         if {$kind eq "flop"} {
           incr own
-          if {[llength $entered]} {
-            lappend order "chain $chain has top flops after a stop"
+          if {$with_stops && [llength $entered] < 2} {
+            lappend order "chain $chain has top flops ahead of its stops"
           }
         } elseif {$kind eq "stop"} {
           lappend entered [list $name $index]
         }
       }
       lappend lengths $own
-      set first_stop [lsearch -index 0 $stages stop]
-      if {$with_stops && $own > 0 && $first_stop > 0} {
-        set before [lindex $stages $first_stop-1]
-        if {[lindex $before 0] ne "latch"} {
-          lappend order "chain $chain enters its stop from [lindex $before 1], not a lockup latch"
+      set last_stop [lsearch -index 0 -all $stages stop]
+      set last_stop [lindex $last_stop end]
+      if {$with_stops && $own > 0 && $last_stop ne "" && $last_stop + 1 < [llength $stages]} {
+        set after [lindex $stages $last_stop+1]
+        if {[lindex $after 0] ne "latch"} {
+          lappend order "chain $chain leaves its stop into [lindex $after 1], not a lockup latch"
         }
       }
       if {$with_stops} {
@@ -1163,8 +1165,9 @@ proc check_top {} {
     list [expr {![llength $wrong] && ![llength $straddling]}] $text
   }
 
-  # Every gap between a stop and its neighbour or the outline, but the top
-  # region W2 between W1 and W3
+  # Every gap between two stops, but the top region W2 between W1 and W3. The
+  # strips between a stop and the outline or the notch are held only to be
+  # open, since the 12 um limit binds channels between partitions.
   check "channels" {
     foreach slot {W0 W1 W3 W4 W5 E0 E1 E2} {
       if {![dict exists $slot_box $slot]} {
@@ -1173,17 +1176,18 @@ proc check_top {} {
       lassign [dict get $slot_box $slot] ${slot}_x0 ${slot}_y0 ${slot}_x1 ${slot}_y1
     }
     set gaps [list \
-      "south edge W0"        [expr {$W0_y0 - [$die yMin]}] \
-      "south edge E0"        [expr {$E0_y0 - [$die yMin]}] \
       "W0 to W1"             [expr {$W1_y0 - $W0_y1}] \
       "E0 to E1"             [expr {$E1_y0 - $E0_y1}] \
       "E1 to E2"             [expr {$E2_y0 - $E1_y1}] \
-      "under the notch"      [expr {$notch_y - $E2_y1}] \
       "W3 to W4"             [expr {$W4_y0 - $W3_y1}] \
       "W4 to W5"             [expr {$W5_y0 - $W4_y1}] \
-      "north edge W5"        [expr {[$die yMax] - $W5_y1}] \
       "between columns W0"   [expr {$E0_x0 - $W0_x1}] \
-      "between columns W1"   [expr {$E1_x0 - $W1_x1}] \
+      "between columns W1"   [expr {$E1_x0 - $W1_x1}]]
+    set strips [list \
+      "south edge W0"        [expr {$W0_y0 - [$die yMin]}] \
+      "south edge E0"        [expr {$E0_y0 - [$die yMin]}] \
+      "under the notch"      [expr {$notch_y - $E2_y1}] \
+      "north edge W5"        [expr {[$die yMax] - $W5_y1}] \
       "notch edge W3"        [expr {$notch_x - $W3_x1}] \
       "notch edge W4"        [expr {$notch_x - $W4_x1}] \
       "notch edge W5"        [expr {$notch_x - $W5_x1}] \
@@ -1191,7 +1195,7 @@ proc check_top {} {
       "east edge E1"         [expr {[$die xMax] - $E1_x1}] \
       "east edge E2"         [expr {[$die xMax] - $E2_x1}]]
     foreach slot {W0 W1 W3 W4 W5} {
-      lappend gaps "west edge $slot" [expr {[set ${slot}_x0] - [$die xMin]}]
+      lappend strips "west edge $slot" [expr {[set ${slot}_x0] - [$die xMin]}]
     }
     set allowed [ord::microns_to_dbu $channel_max]
     set wide   {}
@@ -1204,7 +1208,14 @@ proc check_top {} {
         lappend wide "$name [fmt $gap]"
       }
     }
-    set text "[expr {[llength $gaps] / 2}] channels [fmt $narrowest] to [fmt $widest] um (target over 0, at most $channel_max)"
+    set strip_min 1e12
+    foreach {name gap} $strips {
+      set strip_min [expr {min($strip_min, $gap)}]
+      if {$gap <= 0} {
+        lappend wide "$name [fmt $gap]"
+      }
+    }
+    set text "[expr {[llength $gaps] / 2}] channels [fmt $narrowest] to [fmt $widest] um (target over 0, at most $channel_max), [expr {[llength $strips] / 2}] edge strips from [fmt $strip_min] um (target over 0)"
     if {[llength $wide]} {
       append text "; off target: [join $wide {, }]"
     }
