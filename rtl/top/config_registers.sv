@@ -198,6 +198,16 @@ module config_registers (
   end
 
   // Assertions
-  one_access_per_cycle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) execute && (write_go || read_go) |=> !execute);
+  // The checks start with the first reset, so that no start state ahead of
+  // it is judged. The flag has no load outside them and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_access_per_cycle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) execute && (write_go || read_go) |=> !execute);
 
 endmodule

@@ -148,8 +148,18 @@ module config_slave (
   end
 
   // Assertions
-  done_only_for_access: assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1) access_done |-> (write_go || read_go));
-  address_taken_once: assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1) aw_fire |-> !aw_held);
-  read_taken_once: assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1) ar_fire |-> !ar_held);
+  // The checks start with the first reset, so that no start state ahead of
+  // it is judged. The flag has no load outside them and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  done_only_for_access: assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1 || !checks_armed) access_done |-> (write_go || read_go));
+  address_taken_once: assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1 || !checks_armed) aw_fire |-> !aw_held);
+  read_taken_once: assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1 || !checks_armed) ar_fire |-> !ar_held);
 
 endmodule

@@ -146,6 +146,16 @@ module link_egress #(
   );
 
   // Assertions
-  fresh_head_present: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (fresh & ~head_valid) == 2'b00);
+  // The checks start with the first reset, so that no start state ahead of
+  // it is judged. The flag has no load outside them and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  fresh_head_present: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) (fresh & ~head_valid) == 2'b00);
 
 endmodule

@@ -63,6 +63,16 @@ module link_flit_fifo #(
   end
 
   // Assertions
-  no_write_when_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) in_fire |-> !entry_valid[write_pointer]);
+  // The checks start with the first reset, so that no start state ahead of
+  // it is judged. The flag has no load outside them and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_write_when_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) in_fire |-> !entry_valid[write_pointer]);
 
 endmodule

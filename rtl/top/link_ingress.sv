@@ -135,6 +135,16 @@ module link_ingress #(
   assign host_flit  = {2'(LINK), request_flit};
 
   // Assertions
-  one_stop_at_a_time: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(pending));
+  // The checks start with the first reset, so that no start state ahead of
+  // it is judged. The flag has no load outside them and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_stop_at_a_time: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) $onehot0(pending));
 
 endmodule

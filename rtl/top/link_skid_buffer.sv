@@ -57,6 +57,16 @@ module link_skid_buffer #(
   end
 
   // Assertions
-  skid_behind_main: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) skid_valid |-> main_valid);
+  // The checks start with the first reset, so that no start state ahead of
+  // it is judged. The flag has no load outside them and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  skid_behind_main: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) skid_valid |-> main_valid);
 
 endmodule
