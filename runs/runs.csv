@@ -18,4 +18,4 @@ ring_stop-06d,83bb92d,ring_stop,route,-0.9,-1.3,8.3,0,1633,8235.8,46932,register
 ring_stop-06e,5cc2d4f,ring_stop,final,-7.8,-28.7,7.2,0,0,8237.3,47032,density limits at the SRAM gaps and under the row; at 869.5 ps -0.5; sign-off slack and clocks pass (setup 21.2 ps at 869.5 SS) but 11 pins over the slew limit
 ring_stop-07a,11d9596,ring_stop,final,-35.7,-156.1,1.3,0,0,8204.9,46985,RTL and flow of 06e with chain tails that keep functional buffers; netlist proved equal to RTL (06e was not); at 869.5 ps -23.0 and -30.9; 10 slew and load violators
 ring_stop-07b,11d9596,ring_stop,final,-127.8,-292.7,7.3,0,0,8276.9,47020,committed RTL with clock gate test enable; netlist proved equal; at 869.5 ps -115.1 and -197.8; hold buffers of the route stage on long input nets at 450 ps slew; 24 slew and load violators
-ring_stop-08,11d9596,ring_stop,final,-13.5,-33.6,7.3,0,0,8279.4,47028,repair on extracted routes mends 21 slew violators; at 869.5 ps -0.7; sign-off slack and electrical pass (setup 5.2 ps at 869.5 SS); final netlist proved equal to RTL; kept
+ring_stop-08,11d9596,ring_stop,final,-13.5,-33.6,7.3,0,0,8279.4,47028,repair on extracted routes mends 21 slew violators; at 869.5 ps -0.7; sign-off slack, electrical and clocks pass (setup 5.2 ps at 869.5 SS); final netlist proved equal to RTL; kept

@@ -64,8 +64,9 @@ SLVT share of cells (%)              -             13.3
 ===================================  ============  ============
 
 The routed stop is within 2% of 833 ps (a WNS of at least -16.7 ps), as the
-plan asks before the ECO. The sign-off command's slack and electrical checks
-passed on it, and its own extraction gave the figures below.
+plan asks before the ECO. The sign-off command's slack, electrical and clocks
+checks passed on it (clocks in a run of its own, 21 minutes), and its own
+extraction gave the figures below.
 
 =================  ==============  ==============
 Mode and corner    Setup (ps)      Hold (ps)
