@@ -2,10 +2,11 @@
 # ci.mk  Checks run on every landing
 # ============================================================================
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-checks
+.PHONY: ci ci-function ci-flow ci-layout ci-early ci-equiv ci-checks
 
 CI              := build/ci
 CI_FUNCTION     ?= lock,design,bench,mutants
+CI_LAYOUT       := constrained,sdc,placement,macros,grid,routing,slack
 
 # $(call whole_check,TARGET,PREFIX) runs a make target as one item and gates
 # its result on signoff/pending
@@ -15,28 +16,41 @@ whole_check = mkdir -p $(CI); \
   else tail -n 20 $(CI)/$(1).log; echo "FAIL  $(1)  see $(CI)/$(1).log" >$(CI)/$(1).report; fi; \
   scripts/pending_gate.sh $(2) $(CI)/$(1).report $$status
 
-ci: ci-function ci-flow ci-early ci-equiv ci-checks
+# The function checks and the flow run side by side, 6 and 8 threads
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-layout ci-early ci-equiv ci-checks
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Function: bench, mutants and design descriptions
 ci-function:
 	@mkdir -p $(CI)
-	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI)/signoff_ostracod_arb_function
-	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS) --only lock,design --out $(CI)/signoff_ring_stop_function
+	$(SIGNOFF) run signoff/ostracod_arb.toml -j 6 --only $(CI_FUNCTION) --out $(CI)/signoff_ostracod_arb_function
+	$(SIGNOFF) run signoff/ring_stop.toml -j 6 --only lock,design --out $(CI)/signoff_ring_stop_function
 
-# Flow at full size, as far as each level goes
+# Flow at full size: the stop through GDS, the top as far as it goes
 ci-flow:
 	$(MAKE) --no-print-directory ring_stop
-	$(MAKE) --no-print-directory ostracod_arb
+	@$(call whole_check,ostracod_arb,flow)
 
-ci-early: ci-flow
-	$(MAKE) --no-print-directory early-ring_stop early-ostracod_arb
+# Constraints, legality, supplies, routes and slack of each routed level
+ci-layout:
+	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS) --only $(CI_LAYOUT) --out $(CI)/signoff_ring_stop_layout
+	@$(call whole_check,layout-ostracod_arb,flow)
 
-ci-equiv: ci-flow
+layout-ostracod_arb:
+	test -s build/ostracod_arb/final.def
+	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS) --only $(CI_LAYOUT) --out $(CI)/signoff_ostracod_arb_layout
+
+ci-early:
+	$(MAKE) --no-print-directory early-ring_stop
+	@$(call whole_check,early-ostracod_arb,flow)
+
+ci-equiv:
 	@$(call whole_check,equiv-ring_stop,checks)
 	@$(call whole_check,equiv-ostracod_arb,checks)
 
-ci-checks: ci-flow
+ci-checks:
 	@$(MAKE) --no-print-directory check-floorplan-ring_stop >/dev/null 2>&1; \
 	  scripts/pending_gate.sh floorplan-ring_stop build/checks/floorplan/ring_stop/report.txt $$?
 	@$(MAKE) --no-print-directory check-floorplan-ostracod_arb >/dev/null 2>&1; \
