@@ -26,10 +26,10 @@ proc plain_repairs {} {
 }
 
 # Markers left by detailed routing are mended by rerouting their nets, and the
-# report is written again from a fresh check
+# report is written again by the router's own check of the finished routes
 proc mend_routes {report} {
     finish_route
-    drt::check_drc -output_file $report
+    detailed_route -check_only -output_drc $report
 }
 
 # Setup and hold repaired on extracted wires, with the changed nets routed
