@@ -15,6 +15,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # short wires, has 2.7 times the resistance and had every bus buffered for
 # slew, with the buffers pushed off the stops into the channels.
 set_wire_rc -signal -layer M6
+plain_repairs
 
 # ============================================================================
 # Port buffers
@@ -23,7 +24,8 @@ set_wire_rc -signal -layer M6
 # loads a stop's pin directly. Each buffer starts at its pin and holds that
 # place through global placement: a vault buffer in the strip beside its stop,
 # a link buffer in the south strip under its pin, the others at their edge.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_ports -outputs
 
 set block      [ord::get_db_block]
 set die        [$block getDieArea]
@@ -67,8 +69,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Neighbouring pins lie closer than a buffer's size, so the buffers of an
-# edge stand in four staggered lines, 0.9 um apart across a side edge or a
-# row apart along the south edge and the notch.
+# edge stand in staggered lines: four, 0.9 um apart, across a side edge, and
+# ten, a row apart, along the south edge and the notch, where the links' pins
+# stand twice as dense.
 set step_x [ord::microns_to_dbu 0.9]
 set step_y [ord::microns_to_dbu 0.27]
 set inset  [ord::microns_to_dbu 0.6]
@@ -76,7 +79,7 @@ dict for {edge pins} $edges {
   set rank 0
   foreach pin [lsort -integer -index 0 $pins] {
     lassign $pin - buffer x y
-    set depth [expr {$rank % 4}]
+    set depth [expr {$edge in {west east} ? $rank % 4 : $rank % 10}]
     switch $edge {
       west        { set x [expr {[$die xMin] + $inset + $depth * $step_x}] }
       east        { set x [expr {[$die xMax] - 2 * $inset - $depth * $step_x}] }
@@ -182,29 +185,38 @@ foreach buffer $port_cells {
 # Chain c leaves the two chains of stop c >> 1 through a lockup latch on the
 # stop's clock and runs on through an equal share of the top's flops to
 # scan_out[c], as the interface specification fixes. The shares follow a
-# serpentine through bands of the core, the clk flops first. The cfg_clk flops
-# close the last chains behind a second lockup latch, because their branch
-# runs through the divider's test clock mux.
+# serpentine through bands of the core, the clk flops first, then the cfg_clk
+# flops, whose branch runs through the divider's test clock mux. The
+# divide-by-2 register comes last on the last chain: its output is the
+# divided clock, so only the scan output port may read it. A lockup latch on
+# the clock of the flop before it stands at every change of branch.
 set band       [ord::microns_to_dbu 5.4]
-set cfg_flops  {}
+set branch_of  {}
 foreach cell [all_registers -clock cfg_clk -cells] {
-  dict set cfg_flops [get_full_name $cell] 1
+  dict set branch_of [get_full_name $cell] cfg_clk
 }
-set ordered {clk {} cfg_clk {}}
+set ordered {clk {} cfg_clk {} divider {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  if {[string match {u_divider.divider_state*} [$inst getName]]} {
+    dict set branch_of [$inst getName] divider
+  }
   lassign [$inst getLocation] x y
   set row    [expr {$y / $band}]
-  set domain [expr {[dict exists $cfg_flops [$inst getName]] ? "cfg_clk" : "clk"}]
-  dict lappend ordered $domain [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  set branch [expr {[dict exists $branch_of [$inst getName]] ? [dict get $branch_of [$inst getName]] : "clk"}]
+  dict lappend ordered $branch [list $row [expr {$row % 2 ? -$x : $x}] $inst]
 }
 set flops {}
-foreach domain {clk cfg_clk} {
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $ordered $domain]]] {
+foreach branch {clk cfg_clk divider} {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $ordered $branch]]] {
     lappend flops [lindex $entry 2]
   }
+}
+proc branch {inst} {
+  global branch_of
+  expr {[dict exists $branch_of [$inst getName]] ? [dict get $branch_of [$inst getName]] : "clk"}
 }
 
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
@@ -230,14 +242,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last  [expr {($chain + 1) * $count / $chains - 1}]
   $tail disconnect
 
-  set shift  [add_lockup_latch u_scan_lockup_stop$chain $head [[$stop findITerm clk] getNet] [lindex $flops $first]]
-  set domain [expr {[dict exists $cfg_flops [[lindex $flops $first] getName]] ? "cfg_clk" : "clk"}]
+  set shift [add_lockup_latch u_scan_lockup_stop$chain $head [[$stop findITerm clk] getNet] [lindex $flops $first]]
   for {set index $first} {$index <= $last} {incr index} {
     set inst [lindex $flops $index]
-    if {$domain eq "clk" && [dict exists $cfg_flops [$inst getName]]} {
+    if {$index > $first} {
       set previous [lindex $flops [expr {$index - 1}]]
-      set shift    [add_lockup_latch u_scan_lockup_cfg$chain $shift [[$previous findITerm CLK] getNet] $inst]
-      set domain   cfg_clk
+      if {[branch $inst] ne [branch $previous]} {
+        set shift [add_lockup_latch u_scan_lockup_[branch $inst]$chain $shift [[$previous findITerm CLK] getNet] $inst]
+      }
     }
     [$inst findITerm SI] connect $shift
     set output [$inst findITerm QN]
@@ -260,9 +272,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # sides of W0 and W5 likewise in the channel they cross; the host sides of E0
 # and E1 under the notch, from where they drop on M7 over E2 to their pins;
 # and the W1 vault buses at the west end of the channels below and above E1,
-# from where they run east to their pins. Repair sizes these repeaters and
-# adds others along the legs.
-set repeater_cell BUFx4_ASAP7_75t_L
+# from where they run east to their pins; and the notch hop over the west
+# column, clear of the 12 um channel along the notch. Repair sizes these
+# repeaters and adds others along the legs.
+set repeater_cell BUFx12f_ASAP7_75t_L
 proc box_centre {box} {
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -316,6 +329,16 @@ foreach {position y} [list 0 $channel_a 4 $w3_w4 6 $notch_mid 7 $notch_mid] {
   }
 }
 
+# The notch hop runs on M7 over W5, W4 and W3, each wire at its W5 pin's x,
+# and east along the north of W2 into the strip under the notch
+set w2_north [expr {[ord::dbu_to_microns [[stop_box 2] yMin]] - 8.0}]
+foreach iterm [[$block findInst u_stop4] getITerms] {
+  if {[regexp {^ring_(cw_out|ccw_in)_} [[$iterm getMTerm] getName]]} {
+    lassign [box_centre [$iterm getBBox]] x
+    dict incr repeated notch_hop [repeat_stop_pin $iterm $x $w2_north]
+  }
+}
+
 # W1's vault buses at the west end of their channels, each on the y of its pin
 set east_edge [ord::dbu_to_microns [[stop_box 6] xMin]]
 foreach {port vault} {0 2 1 3} {
@@ -353,7 +376,7 @@ foreach bterm [$block getBTerms] {
 puts "bus repeaters: [join [lmap {kind count} $repeated {string cat $kind " " $count}] {, }]"
 
 # Repair would take the planned repeaters out or move them off the planned
-# route; it sizes them only once the routes are known.
+# route, so they keep their place and their size, which drives 250 um of M7.
 foreach inst [$block getInsts] {
   if {[string match bus_repeater* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
@@ -366,7 +389,7 @@ foreach inst [$block getInsts] {
 # The scan enable is held by case analysis in the functional constraints, so
 # its tree is built on request.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 
 # Hops of 200 to 550 um and the host and link buses cross W2 and the channels.
 # The placer could not buffer them while the region held the logic, so their

@@ -28,8 +28,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # ----------------------------------------------------------------------------
 # Stops
 # ----------------------------------------------------------------------------
-# Each stop's M6 supply pins join the M7 straps that cross it.
-define_pdn_grid -name stops -macro -cells ring_stop -halo {0 0 0 0}
+# Each stop's M6 supply pins join the M7 straps that cross it. The core
+# grid's straps and rails keep 0.3 um off the stops, since an M5 strap along
+# a stop's edge and its vias at the stop's corners broke the spacing to the
+# stop's obstruction.
+define_pdn_grid -name stops -macro -cells ring_stop -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid stops -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
