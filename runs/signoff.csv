@@ -1,0 +1,29 @@
+name,figure,value
+ring_stop,bench_activity_from_ns,2006.22
+ring_stop,bench_activity_to_ns,3311.22
+ring_stop,bench_hop_latency_cycles,3
+ring_stop,bench_hop_rate_pct,100
+ring_stop,bench_link0_share_vault0_pct,12
+ring_stop,bench_link0_share_vault4_pct,20
+ring_stop,bench_link0_share_vault6_pct,36
+ring_stop,bench_link0_share_vault8_pct,33
+ring_stop,bench_links_vault6_share_link0_pct,17
+ring_stop,bench_links_vault6_share_link1_pct,16
+ring_stop,bench_links_vault6_share_link2_pct,34
+ring_stop,bench_links_vault6_share_link3_pct,33
+ring_stop,bench_local_latency_cycles,7
+ring_stop,bench_vault6_share_link0_pct,50
+ring_stop,bench_vault6_share_link1_pct,50
+ring_stop,bench_vault_rate_pct,100
+ring_stop,cell_area_um2,8279.38
+ring_stop,core_area_um2,15452.5
+ring_stop,die_area_um2,15452.5
+ring_stop,excepted_endpoints,0
+ring_stop,exceptions,4
+ring_stop,hold_slack_ns,0.007165
+ring_stop,period_ns,0.8695
+ring_stop,power_mw,98.8946
+ring_stop,setup_slack_ns,0.005165
+ring_stop,synth_cells,37388
+ring_stop,timed_endpoints,53476
+ring_stop,wire_length_um,455672
