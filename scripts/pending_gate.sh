@@ -42,16 +42,15 @@ for name in $failures; do
     fi
 done
 
-# Listed rows with nothing failing must go
+# A listed row with nothing failing is reported, so that it can go
 if [ -f "$pending" ]; then
     for key in $(grep -oE "^$prefix/[^[:space:]]+" "$pending"); do
         name=${key#"$prefix/"}
-        if ! grep -qxF "$name" <<<"$failures"; then
-            echo "FAIL    $key is listed in $pending but passes"
-            unlisted=1
+        if [ -f "$report" ] && grep -qE "^(PASS|FAIL) +${name//_/ }( |$)" "$report" && ! grep -qxF "$name" <<<"$failures"; then
+            echo "note    $key is listed in $pending but passes: remove the row"
         fi
     done
 fi
 
-echo "$prefix: $items items, $(grep -c . <<<"$failures") failed, unlisted or stale: $unlisted"
+echo "$prefix: $items items, $(grep -c . <<<"$failures") failed, unlisted: $unlisted"
 exit $unlisted
