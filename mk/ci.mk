@@ -38,9 +38,11 @@ ci-layout:
 	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS) --only $(CI_LAYOUT) --out $(CI)/signoff_ring_stop_layout
 	@$(call whole_check,layout-ostracod_arb,flow)
 
+# The top's routing check on its full DEF is long, so it is bounded to keep CI
+# inside its time; a check cut short fails and stays listed as open
 layout-ostracod_arb:
 	test -s build/ostracod_arb/final.def
-	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS) --only $(CI_LAYOUT) --out $(CI)/signoff_ostracod_arb_layout
+	timeout 2700 $(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS) --only $(CI_LAYOUT) --out $(CI)/signoff_ostracod_arb_layout
 
 ci-early:
 	$(MAKE) --no-print-directory early-ring_stop
