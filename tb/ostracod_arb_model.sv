@@ -156,6 +156,13 @@ package ostracod_arb_model;
     return next;
   endfunction
 
+  // LFSR value that an allocator loads in reset and on a seed write
+  function automatic logic [15:0] lfsr_start(logic [15:0] seed, int stop, int index);
+    logic [15:0] mixed;
+    mixed = seed ^ 16'(stop << 13) ^ 16'(index << 9);
+    return mixed == 16'd0 ? 16'h0001 : mixed;
+  endfunction
+
   logic [15:0] leap_table [65536];
   bit          leap_table_ready = 1'b0;
 
@@ -523,13 +530,14 @@ package ostracod_arb_model;
   // ==========================================================================
 
   // A request leaves its link port with a known vault, or, near a commit, with
-  // one of two vaults and no order against the other requests of its link.
+  // one of the vaults of the mappings active while it waits, and then with no
+  // order against the other requests of its link.
   class request_scoreboard;
 
     typedef struct {
       logic [127:0] flit;
       int           vault;
-      int           other_vault;
+      logic [15:0]  allowed;
       bit           definite;
       int           epoch;
       longint       accepted;
@@ -553,7 +561,7 @@ package ostracod_arb_model;
       entry.flit          = flit;
       entry.flit[127:126] = link[1:0];
       entry.vault         = vault;
-      entry.other_vault   = other_vault;
+      entry.allowed       = (16'(1) << vault) | (16'(1) << other_vault);
       entry.definite      = definite;
       entry.epoch         = epoch;
       entry.accepted      = cycle;
@@ -565,8 +573,8 @@ package ostracod_arb_model;
     function void open_commit();
       for (int link = 0; link < LINKS; link++)
         foreach (pending[link][serial]) begin
-          pending[link][serial].other_vault = registers.shadow_vault(pending[link][serial].flit[63:0]);
-          pending[link][serial].definite    = 1'b0;
+          pending[link][serial].allowed  |= 16'(1) << registers.shadow_vault(pending[link][serial].flit[63:0]);
+          pending[link][serial].definite  = 1'b0;
         end
     endfunction
 
@@ -575,10 +583,10 @@ package ostracod_arb_model;
       for (int link = 0; link < LINKS; link++)
         foreach (pending[link][serial])
           if (pending[link][serial].accepted >= since) begin
-            pending[link][serial].vault       = registers.active_vault(pending[link][serial].flit[63:0]);
-            pending[link][serial].other_vault = pending[link][serial].vault;
-            pending[link][serial].definite    = 1'b1;
-            pending[link][serial].epoch       = epoch;
+            pending[link][serial].vault    = registers.active_vault(pending[link][serial].flit[63:0]);
+            pending[link][serial].allowed  = 16'(1) << pending[link][serial].vault;
+            pending[link][serial].definite = 1'b1;
+            pending[link][serial].epoch    = epoch;
           end
     endfunction
 
@@ -598,11 +606,11 @@ package ostracod_arb_model;
         return $sformatf("vault %0d: request %0d of link %0d is %h, expected %h (link field %0d expected)",
                          vault, serial, link, flit, entry.flit, link);
       end
-      if (vault != entry.vault && vault != entry.other_vault) begin
+      if (!entry.allowed[vault]) begin
         pending[link].delete(serial);
         return $sformatf("vault %0d: request %0d of link %0d (address %h, accepted in cycle %0d) belongs at vault %0d%s; %s",
                          vault, serial, link, flit[63:0], entry.accepted, entry.vault,
-                         entry.definite ? "" : $sformatf(" or %0d", entry.other_vault),
+                         entry.definite ? "" : $sformatf(" (vaults %b)", entry.allowed),
                          registers.mixed_vaults(flit[63:0]));
       end
       if (entry.definite) begin

@@ -252,10 +252,15 @@ module ostracod_arb_tb;
   longint cycle             = 0;
   int     error_count       = 0;
   logic [15:0] reset_history = '0;
+  bit     reset_acted       = 1'b0;
+  bit     cfg_edge_seen     = 1'b0;
+  longint last_reset_cycle  = 0;
   int     routing_epoch     = 0;
   bit     commit_window     = 1'b0;
 
   logic [31:0] link_flits_count [LINKS];
+  longint      link_accept_log  [LINKS][$];  // handshake cycles since the last reset
+  longint      link_last_accept [LINKS];
   int          request_serial   [LINKS];
   int          response_serial  [VAULTS];
 
@@ -265,6 +270,7 @@ module ostracod_arb_tb;
     responses = new();
     for (int link = 0; link < LINKS; link++) begin
       link_flits_count[link] = '0;
+      link_last_accept[link] = 0;
       request_serial[link]   = 0;
     end
     for (int vault = 0; vault < VAULTS; vault++)
@@ -437,6 +443,8 @@ module ostracod_arb_tb;
     other_vault = commit_window ? registers.shadow_vault(flit[63:0]) : vault;
     requests.accept(link, flit, at_cycle, vault, other_vault, !commit_window, routing_epoch);
     link_flits_count[link] = link_flits_count[link] + 32'd1;
+    link_accept_log[link].push_back(at_cycle);
+    link_last_accept[link] = at_cycle;
   endfunction
 
   // ==========================================================================
@@ -746,6 +754,10 @@ module ostracod_arb_tb;
   // edge E are those of cycle E-1. rst_n sampled low by the first stage at
   // edge n reaches the second stage at edge n+1, so the clk domain is in
   // reset in cycle n+1 (reset_history[1] seen at edge n+2).
+  // A gate-level start leaves every register random, so no port is judged
+  // before the end of the first cycle in reset, where the reset acts. The
+  // divider stops while both resets are low, so the AXI4-Lite readies are
+  // judged only from the first cfg_clk edge after that.
   longint link_presented  [LINKS];
   bit     link_waiting    [LINKS];
   logic [127:0] link_held [LINKS];
@@ -772,6 +784,8 @@ module ostracod_arb_tb;
     longint       current;
     bit           in_reset;
     bit           was_in_reset;
+    bit           judged;
+    bit           quiet;
     bit           link_accepted  [LINKS];
     bit           vault_accepted [VAULTS];
     logic [127:0] flit;
@@ -781,6 +795,10 @@ module ostracod_arb_tb;
     current      = cycle - 1;
     in_reset     = reset_history[1];
     was_in_reset = reset_history[2];
+    judged       = reset_acted;
+    quiet        = in_reset || !judged;
+    if (in_reset)
+      reset_acted = 1'b1;
     if (cycle > RUN_LIMIT) begin
       report_error($sformatf("watchdog: run still going after %0d cycles", RUN_LIMIT));
       end_run();
@@ -794,7 +812,7 @@ module ostracod_arb_tb;
     div_phase_last = div_phase;
 
     // Ports while the clk domain is in reset, and in the cycle after it
-    if (in_reset) begin
+    if (judged && in_reset) begin
       for (int link = 0; link < LINKS; link++) begin
         if (link_req_ready[link] !== 1'b0)
           report_error($sformatf("link%0d_req_ready is %b in reset", link, link_req_ready[link]));
@@ -807,10 +825,10 @@ module ostracod_arb_tb;
         if (vault_rsp_ready[vault] !== 1'b0)
           report_error($sformatf("vault%0d_rsp_ready is %b in reset", vault, vault_rsp_ready[vault]));
       end
-      if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0)
+      if (cfg_edge_seen && (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0))
         report_error($sformatf("AXI4-Lite ready while the clk domain is in reset: awready %b wready %b arready %b",
                                cfg_awready, cfg_wready, cfg_arready));
-    end else if (was_in_reset) begin
+    end else if (judged && was_in_reset) begin
       for (int link = 0; link < LINKS; link++)
         if (link_req_ready[link] !== 1'b1)
           report_error($sformatf("link%0d_req_ready is %b in the first cycle after reset", link, link_req_ready[link]));
@@ -821,7 +839,7 @@ module ostracod_arb_tb;
 
     // Link request ports
     for (int link = 0; link < LINKS; link++) begin
-      link_accepted[link] = link_req_valid[link] && link_req_ready[link] === 1'b1 && !in_reset;
+      link_accepted[link] = link_req_valid[link] && link_req_ready[link] === 1'b1 && !quiet;
       if (link_accepted[link])
         record_request(link, link_req_flit[link], current);
     end
@@ -833,14 +851,14 @@ module ostracod_arb_tb;
         report_error($sformatf("link%0d_rsp_valid fell or its flit changed before the transfer", link));
       if (link_rsp_valid[link] === 1'b1 && !link_waiting[link])
         link_presented[link] = current;
-      if (link_rsp_valid[link] === 1'b1 && link_rsp_ready[link] && !in_reset) begin
+      if (link_rsp_valid[link] === 1'b1 && link_rsp_ready[link] && !quiet) begin
         message = responses.arrive(link, link_rsp_flit[link], link_presented[link]);
         if (message != "")
           report_error(message);
         link_response_log[link].push_back(current);
         link_response_source[link].push_back(int'(link_rsp_flit[link][125:122]));
       end
-      link_waiting[link] = link_rsp_valid[link] === 1'b1 && !link_rsp_ready[link] && !in_reset;
+      link_waiting[link] = link_rsp_valid[link] === 1'b1 && !link_rsp_ready[link] && !quiet;
       link_held[link]    = link_rsp_flit[link];
     end
 
@@ -851,15 +869,15 @@ module ostracod_arb_tb;
         report_error($sformatf("vault%0d_req_valid fell or its flit changed before the transfer", vault));
       if (vault_req_valid[vault] === 1'b1 && !vault_waiting[vault])
         vault_presented[vault] = current;
-      if (vault_req_valid[vault] === 1'b1 && vault_req_ready[vault] && !in_reset)
+      if (vault_req_valid[vault] === 1'b1 && vault_req_ready[vault] && !quiet)
         vault_takes(vault, vault_req_flit[vault], current, vault_presented[vault]);
-      vault_waiting[vault] = vault_req_valid[vault] === 1'b1 && !vault_req_ready[vault] && !in_reset;
+      vault_waiting[vault] = vault_req_valid[vault] === 1'b1 && !vault_req_ready[vault] && !quiet;
       vault_held[vault]    = vault_req_flit[vault];
     end
 
     // Vault response ports
     for (int vault = 0; vault < VAULTS; vault++) begin
-      vault_accepted[vault] = vault_rsp_valid[vault] && vault_rsp_ready[vault] === 1'b1 && !in_reset;
+      vault_accepted[vault] = vault_rsp_valid[vault] && vault_rsp_ready[vault] === 1'b1 && !quiet;
       if (vault_accepted[vault]) begin
         responses.accept(vault, vault_rsp_flit[vault], current);
         vault_response_log[vault].push_back(current);
@@ -872,9 +890,12 @@ module ostracod_arb_tb;
       requests.flush();
       responses.flush();
       registers.reset();
-      commit_window = 1'b0;
-      for (int link = 0; link < LINKS; link++)
+      commit_window    = 1'b0;
+      last_reset_cycle = current;
+      for (int link = 0; link < LINKS; link++) begin
         link_flits_count[link] = '0;
+        link_accept_log[link].delete();
+      end
     end
 
     // AXI4-Lite master
@@ -920,6 +941,8 @@ module ostracod_arb_tb;
 
     if (!rst_n || !cfg_rst_n || in_reset)
       last_reset_activity = cycle;
+    if (judged && div_phase === 1'b1)
+      cfg_edge_seen = 1'b1;
     reset_history = {reset_history[14:0], !rst_n};
   end
 
@@ -1107,6 +1130,24 @@ module ostracod_arb_tb;
     for (int entry = 0; entry < 64; entry += 9)
       check_register(ADDRESS_INTERLEAVE + 12'(4 * entry), where);
     check_register(ADDRESS_INTERLEAVE + 12'h0FC, where);
+  endtask
+
+  // A read acts in the first clk cycle of a cfg_clk cycle and the count lags
+  // its handshake by one cycle, so the value holds every handshake up to two
+  // cycles before the read acts
+  task automatic read_flits_in_traffic(int link);
+    logic [31:0] data;
+    longint      acted;
+    int          expected;
+    read_register(ADDRESS_LINK_FLITS + 12'(4 * link), data);
+    acted    = read_rise_edge - 2;
+    expected = 0;
+    foreach (link_accept_log[link][position])
+      if (link_accept_log[link][position] <= acted - 2)
+        expected++;
+    if (data !== 32'(expected))
+      report_error($sformatf("LINK_FLITS[%0d] read in traffic gave %0d; %0d handshakes precede the read's act cycle %0d by two cycles",
+                             link, data, expected, acted));
   endtask
 
   task automatic check_link_flits(string where);
@@ -1687,9 +1728,13 @@ module ostracod_arb_tb;
   // Registers
   // ==========================================================================
 
-  logic [11:0] unmapped_addresses [12] = '{
-    12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h040,
-    12'h0FC, 12'h200, 12'h204, 12'h400, 12'h800, 12'hFFC
+  // Every gap of the map, and the neighbours of each mapped block that one
+  // changed address bit reaches
+  logic [11:0] unmapped_addresses [24] = '{
+    12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h03C,
+    12'h040, 12'h060, 12'h080, 12'h0A0, 12'h0C0, 12'h0FC,
+    12'h200, 12'h204, 12'h220, 12'h300, 12'h400, 12'h420,
+    12'h500, 12'h800, 12'h820, 12'h900, 12'hC00, 12'hFFC
   };
 
   logic [11:0] writable_addresses [7] = '{
@@ -1736,6 +1781,19 @@ module ostracod_arb_tb;
     write_register(ADDRESS_LINK_FLITS + 12'h008, 32'h1234_5678);
     check_link_flits("after a write to LINK_FLITS");
 
+    step("LINK_FLITS read while every link streams");
+    split_percent = 0;
+    random_traffic(100, 100, 100, 100);
+    wait_cycles(50);
+    for (int read_number = 0; read_number < 12; read_number++) begin
+      repeat ($urandom % 3)
+        @(negedge clk);
+      read_flits_in_traffic(read_number % LINKS);
+    end
+    open_ports();
+    drain("after LINK_FLITS in traffic");
+    split_percent = 50;
+
     step("Table rewrite and commit in mid-traffic");
     random_traffic(50, 90, 90, 90);
     program_table(7, 1'b1);
@@ -1769,6 +1827,22 @@ module ostracod_arb_tb;
     wait_cycles(200);
     drain("after the commits");
     check_link_flits("after the commits");
+
+    // Vaults that take one request in twenty back the requests up to the
+    // link ingress, where a request waits in the lookup stage and is indexed
+    // again with each new shift
+    step("Every interleave shift in mid-traffic, with requests held before the lookup");
+    program_table(0, 1'b1);
+    commit_interleave();
+    random_traffic(100, 100, 5, 100);
+    wait_cycles(700);
+    for (int shift = 0; shift < 64; shift++) begin
+      write_register(ADDRESS_INTERLEAVE_SHIFT, 32'(shift));
+      commit_interleave();
+      wait_cycles(10);
+    end
+    open_ports();
+    drain("after every shift");
 
     step("A write and a read together: the write acts first");
     split_percent = 0;
@@ -1889,6 +1963,133 @@ module ostracod_arb_tb;
       vault_ready_percent[blocked] = 100;
       drain($sformatf("vault %0d unblocked", blocked));
     end
+
+    clockwise_ring_filled();
+    response_past_stalled_vault();
+    requests_behind_stalled_vault();
+  endtask
+
+  // ==========================================================================
+  // Cases of the protocol model
+  // ==========================================================================
+
+  // Every listed link offers a request that its port has not taken for
+  // 'idle' cycles, so every queue and buffer on its routes is full
+  task automatic wait_links_blocked(logic [3:0] links, string where, int idle = 40, int limit = 3000);
+    int     waited;
+    bit     blocked;
+    longint from_cycle;
+    waited     = 0;
+    from_cycle = cycle;
+    do begin
+      @(negedge clk);
+      waited++;
+      blocked = 1'b1;
+      for (int link = 0; link < LINKS; link++)
+        if (links[link] && (!link_req_valid[link] || cycle - link_last_accept[link] < idle ||
+                            cycle - from_cycle < idle))
+          blocked = 1'b0;
+      if (waited > limit) begin
+        report_error($sformatf("%s: links %b still move after %0d cycles", where, links, limit));
+        end_run();
+      end
+    end while (!blocked);
+  endtask
+
+  function automatic int pending_requests(int link, int vault);
+    int count;
+    count = 0;
+    foreach (requests.pending[link][serial])
+      if (requests.pending[link][serial].vault == vault)
+        count++;
+    return count;
+  endfunction
+
+  // Each link sends to the vaults three hops clockwise of its quadrant, which
+  // close the clockwise ring of request channels, until every buffer on the
+  // way is full
+  int clockwise_targets [4][2] = '{'{8, 9}, '{12, 13}, '{0, 1}, '{4, 5}};
+
+  task automatic clockwise_ring_filled();
+    step("Clockwise request channels filled behind their stopped vaults, then released");
+    open_ports();
+    for (int link = 0; link < LINKS; link++) begin
+      vault_ready_percent[clockwise_targets[link][0]] = 0;
+      vault_ready_percent[clockwise_targets[link][1]] = 0;
+      link_targets[link]        = (16'(1) << clockwise_targets[link][0]) | (16'(1) << clockwise_targets[link][1]);
+      link_random_address[link] = 1'b0;
+      link_budget[link]         = -1;
+      link_rate[link]           = 100;
+    end
+    wait_links_blocked(4'b1111, "clockwise ring");
+    $display("protocol: clockwise ring full, %0d requests waiting", requests.outstanding());
+    for (int link = 0; link < LINKS; link++)
+      link_budget[link] = 0;
+    open_ports();
+    drain("clockwise ring released");
+  endtask
+
+  // Responses of vault 6 to link 2 enter stop 4 on the clockwise response
+  // channel beside the requests that wait for vault 8
+  task automatic response_past_stalled_vault();
+    int waited;
+    step("Responses of vault 6 pass the requests that wait for a stopped vault 8");
+    open_ports();
+    vault_ready_percent[8]    = 0;
+    link_targets[0]           = 16'(1) << 8;
+    link_random_address[0]    = 1'b0;
+    link_budget[0]            = -1;
+    link_rate[0]              = 100;
+    wait_links_blocked(4'b0001, "link 0 to vault 8");
+    link_targets[2]           = 16'(1) << 6;
+    link_random_address[2]    = 1'b0;
+    link_budget[2]            = 200;
+    link_rate[2]              = 100;
+    waited = 0;
+    while (link_budget[2] > 0 || link_req_valid[2] || pending_requests(2, 6) > 0 ||
+           responses.pending[6][2].size() > 0 || vault_backlog[6].size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        report_error($sformatf("vault 6 to link 2: %0d requests and %0d responses still on their way while vault 8 is stopped",
+                               pending_requests(2, 6), responses.pending[6][2].size()));
+        break;
+      end
+    end
+    if (pending_requests(0, 8) == 0)
+      report_error("bench: no request of link 0 waited for vault 8");
+    $display("protocol: vault 6 answered link 2 while %0d requests of link 0 waited for vault 8",
+             pending_requests(0, 8));
+    link_budget[0] = 0;
+    open_ports();
+    drain("vault 8 released");
+  endtask
+
+  // Requests to vault 6 behind requests to a stopped vault 8, on the same
+  // entry stop and channel. The requests to vault 8 fill its queue and the
+  // clockwise request buffers of stops 4 and 3, so those to vault 6 wait
+  // behind them.
+  task automatic requests_behind_stalled_vault();
+    int sent;
+    step("Requests to vault 6 wait behind requests to a stopped vault 8");
+    open_ports();
+    vault_ready_percent[8] = 0;
+    repeat (145)
+      link_sequence[0].push_back(8);
+    repeat (100)
+      link_sequence[0].push_back(6);
+    link_random_address[0] = 1'b0;
+    link_rate[0]           = 100;
+    wait_links_blocked(4'b0001, "link 0 to vaults 8 and 6");
+    sent = 100 - link_sequence[0].size() - (link_req_valid[0] ? 1 : 0);
+    $display("protocol: %0d requests to vault 6 wait behind %0d to vault 8", sent, pending_requests(0, 8));
+    if (sent == 0)
+      report_error("bench: no request to vault 6 entered behind those to vault 8");
+    if (pending_requests(0, 6) != sent)
+      report_error($sformatf("%0d of %0d requests of link 0 to vault 6 passed the requests that wait for vault 8",
+                             sent - pending_requests(0, 6), sent));
+    open_ports();
+    drain("vault 8 released behind requests to vault 6");
   endtask
 
   // ==========================================================================
@@ -1910,11 +2111,14 @@ module ostracod_arb_tb;
     end
   endtask
 
-  task automatic test_starvation();
+  // Links 2 and 3 both send to vault 6 across stop 4, so two inputs of its
+  // counter-clockwise output wait for one channel whose downstream buffer
+  // stays full, while the other channels of that output keep moving
+  task automatic stopped_vault(int threshold);
     int delivered;
     int answered;
 
-    write_register(ADDRESS_STARVE_THRESHOLD, 32'd2);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'(threshold));
     random_traffic(0, 90, 90, 100);
     vault_ready_percent[STOPPED_VAULT] = 0;
     for (int link = 0; link < LINKS; link++)
@@ -1950,6 +2154,15 @@ module ostracod_arb_tb;
     check_responses_flowing(300);
     vault_ready_percent[STOPPED_VAULT] = 100;
     drain("vault restarted", 6000);
+  endtask
+
+  task automatic test_starvation();
+    allocator_rules();
+    step("Starvation threshold 2 with vault 6 stopped");
+    stopped_vault(2);
+    step("Starvation threshold 1 with vault 6 stopped");
+    stopped_vault(1);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
   endtask
 
   // ==========================================================================
@@ -2164,6 +2377,858 @@ module ostracod_arb_tb;
     wait_requests("response preload", 12000);
     for (int link = 0; link < LINKS; link++)
       response_shares(link, response_sets[link], $sformatf("link%0d_response_share", link));
+  endtask
+
+  // ==========================================================================
+  // Allocator rules seen at the ports
+  // ==========================================================================
+
+  localparam int LOTTERY_FLITS = 110;   // per contender
+  localparam int TRACE_SETTLE  = 8;     // grants skipped at each end of a contest
+  localparam int TRACE_DELAYS  = 40;    // grant to port delays tried
+  localparam int TRACE_LEAST   = 60;    // contested grants needed
+
+  // Each vault with the link of another quadrant whose requests meet that
+  // link's own at the vault's allocator; the two pairs of a row share no
+  // link and no allocator, their responses included
+  int vault_contests [8][2][2] = '{
+    '{'{3, 3}, '{6, 2}}, '{'{2, 1}, '{14, 2}}, '{'{12, 0}, '{11, 1}}, '{'{0, 3}, '{9, 1}},
+    '{'{7, 0}, '{13, 2}}, '{'{5, 0}, '{15, 2}}, '{'{1, 3}, '{8, 1}}, '{'{4, 0}, '{10, 3}}
+  };
+
+  // Allocator state starts again from its reset values; returns the first
+  // cycle out of reset
+  task automatic restart_allocators(output longint reset_end);
+    pulse_main_reset(1);
+    wait_cycles(4);
+    reset_end = last_reset_cycle + 1;
+  endtask
+
+  // Two contenders that hold flits in every cycle and hold no priority
+  // credit are decided by their scores, ties going round-robin. Input i's
+  // score in cycle t is drawn from the LFSR state of cycle t-1 (i < 4) or
+  // t-2, and the LFSR holds its start value in reset and leaps 16 steps in
+  // every later cycle. The delay from grant to port and the pointer's side
+  // are not known, so every delay and side is tried; one must explain every
+  // grant.
+  //
+  // The score of contender 'weighted' is also scaled by its flow weight in
+  // cycle t-1: the distinct sources of its grants up to cycle t-3 in the
+  // current and the previous window. Windows start in the first cycle after
+  // reset, 1024 cycles later and then every 'period' cycles.
+  function automatic void lottery_trace(string name, longint arrivals [$], int contenders [$], int first,
+                                        int second, int inputs, logic [15:0] start, longint reset_end,
+                                        int weighted = -1, int sources [$] = {}, int period = 0);
+    int          first_start;
+    int          second_start;
+    int          first_end;
+    int          second_end;
+    int          from_position;
+    int          to_position;
+    longint      base;
+    logic [15:0] states [];
+    logic [15:0] first_state;
+    logic [15:0] second_state;
+    int          explanations;
+    int          matched_delay;
+    int          pointer;
+    int          winner;
+    int          first_score;
+    int          second_score;
+    longint      at;
+    bit          explained;
+    int          weight_at [];
+    logic [31:0] current_sources;
+    logic [31:0] previous_sources;
+    logic [31:0] sent;
+    int          weight;
+    int          next_arrival;
+    longint      since_reset;
+
+    first_start  = -1;
+    second_start = -1;
+    first_end    = -1;
+    second_end   = -1;
+    foreach (contenders[position]) begin
+      if (contenders[position] == first) begin
+        if (first_start < 0)
+          first_start = position;
+        first_end = position;
+      end
+      if (contenders[position] == second) begin
+        if (second_start < 0)
+          second_start = position;
+        second_end = position;
+      end
+    end
+    from_position = (first_start > second_start ? first_start : second_start) + TRACE_SETTLE;
+    to_position   = (first_end < second_end ? first_end : second_end) - TRACE_SETTLE;
+    if (first_start < 0 || second_start < 0 || to_position - from_position < TRACE_LEAST) begin
+      report_error($sformatf("bench: %s saw only %0d contested grants", name, to_position - from_position));
+      return;
+    end
+    for (int position = from_position + 1; position <= to_position; position++)
+      if (arrivals[position] != arrivals[position - 1] + 1) begin
+        report_error($sformatf("%s: no flit at the port in cycle %0d while both contenders hold flits",
+                               name, arrivals[position - 1] + 1));
+        return;
+      end
+
+    base   = reset_end - TRACE_DELAYS - 4;
+    states = new[arrivals[to_position] - base + 1];
+    foreach (states[index])
+      states[index] = base + index <= reset_end ? start : lfsr_leap(states[index - 1]);
+
+    explanations  = 0;
+    matched_delay = -1;
+    for (int delay = 0; delay <= TRACE_DELAYS; delay++) begin
+      weight_at = new[arrivals[to_position] - reset_end + 1];
+      if (weighted >= 0) begin
+        current_sources  = '0;
+        previous_sources = '0;
+        weight           = 0;
+        next_arrival     = 0;
+        foreach (weight_at[index]) begin
+          weight_at[index] = weight;
+          sent             = '0;
+          while (next_arrival < arrivals.size() && arrivals[next_arrival] - delay <= reset_end + index) begin
+            if (arrivals[next_arrival] - delay == reset_end + index && contenders[next_arrival] == weighted)
+              sent[sources[next_arrival]] = 1'b1;
+            next_arrival++;
+          end
+          weight      = $countones(current_sources | previous_sources);
+          since_reset = index;
+          if (since_reset == 0 || (since_reset >= 1024 && (since_reset - 1024) % period == 0)) begin
+            previous_sources = current_sources | sent;
+            current_sources  = '0;
+          end else
+            current_sources = current_sources | sent;
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        pointer   = side == 0 ? first : second;
+        explained = 1'b1;
+        for (int position = from_position; position <= to_position && explained; position++) begin
+          at           = arrivals[position] - delay;
+          first_state  = first < 4 ? states[at - 1 - base] : states[at - 2 - base];
+          second_state = second < 4 ? states[at - 1 - base] : states[at - 2 - base];
+          first_score  = 1 + int'((first_state >> (4 * (first % 4))) & 16'hF);
+          second_score = 1 + int'((second_state >> (4 * (second % 4))) & 16'hF);
+          if (weighted == first && weight_at[at - 1 - reset_end] > 1)
+            first_score = first_score * weight_at[at - 1 - reset_end];
+          if (weighted == second && weight_at[at - 1 - reset_end] > 1)
+            second_score = second_score * weight_at[at - 1 - reset_end];
+          if (first_score > second_score)
+            winner = first;
+          else if (second_score > first_score)
+            winner = second;
+          else begin
+            winner  = pointer > first && pointer <= second ? second : first;
+            pointer = (winner + 1) % inputs;
+          end
+          explained = winner == contenders[position];
+        end
+        if (explained) begin
+          explanations++;
+          matched_delay = delay;
+        end
+      end
+    end
+    if (explanations == 0)
+      report_error($sformatf("%s: the lottery outcomes of %0d contested grants match no alignment of its LFSR",
+                             name, to_position - from_position + 1));
+    else
+      $display("lottery: %s, %0d contested grants follow the LFSR, grant to port %0d cycles",
+               name, to_position - from_position + 1, matched_delay);
+  endfunction
+
+  // Both vaults of each link's stop of one parity answer together
+  task automatic host_lottery(int parity);
+    int     stop;
+    longint reset_end;
+    longint arrivals   [$];
+    int     contenders [$];
+    open_ports();
+    for (int link = 0; link < LINKS; link++) begin
+      stop = 2 * link + parity;
+      vault_hold[2 * stop]     = 1'b1;
+      vault_hold[2 * stop + 1] = 1'b1;
+      repeat (LOTTERY_FLITS) begin
+        link_sequence[link].push_back(2 * stop);
+        link_sequence[link].push_back(2 * stop + 1);
+      end
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    wait_requests("host lottery preload");
+    restart_allocators(reset_end);
+    clear_logs();
+    open_ports();
+    drain("host lottery");
+    for (int link = 0; link < LINKS; link++) begin
+      stop = 2 * link + parity;
+      arrivals.delete();
+      contenders.delete();
+      foreach (link_response_log[link][position]) begin
+        arrivals.push_back(link_response_log[link][position]);
+        contenders.push_back(link_response_source[link][position] == 2 * stop ? 4 : 5);
+      end
+      lottery_trace($sformatf("stop %0d host response output", stop), arrivals, contenders, 4, 5, 6,
+                    lfsr_start(registers.lfsr_seed, stop, 4), reset_end);
+    end
+  endtask
+
+  // Vault 0 of both stops of each quadrant answer together
+  task automatic egress_lottery();
+    longint reset_end;
+    longint arrivals   [$];
+    int     contenders [$];
+    open_ports();
+    for (int link = 0; link < LINKS; link++) begin
+      vault_hold[4 * link]     = 1'b1;
+      vault_hold[4 * link + 2] = 1'b1;
+      repeat (LOTTERY_FLITS) begin
+        link_sequence[link].push_back(4 * link);
+        link_sequence[link].push_back(4 * link + 2);
+      end
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    wait_requests("egress lottery preload");
+    restart_allocators(reset_end);
+    clear_logs();
+    open_ports();
+    drain("egress lottery");
+    for (int link = 0; link < LINKS; link++) begin
+      arrivals.delete();
+      contenders.delete();
+      foreach (link_response_log[link][position]) begin
+        arrivals.push_back(link_response_log[link][position]);
+        contenders.push_back(link_response_source[link][position] == 4 * link ? 0 : 1);
+      end
+      lottery_trace($sformatf("link %0d egress", link), arrivals, contenders, 0, 1, 2,
+                    lfsr_start(registers.lfsr_seed, 0, 8 + link), reset_end);
+    end
+  endtask
+
+  // A link's requests through its own stop's host request FIFO against
+  // another link's on a ring buffer
+  task automatic vault_lottery(int round);
+    int       vault;
+    int       ring_link;
+    int       ring_input;
+    int       sender [2];
+    longint   reset_end;
+    longint   arrivals   [$];
+    int       contenders [$];
+    flow_path path;
+    restart_allocators(reset_end);
+    clear_logs();
+    open_ports();
+    for (int pair = 0; pair < 2; pair++) begin
+      vault = vault_contests[round][pair][0];
+      foreach (sender[which]) begin
+        sender[which] = which == 0 ? vault / 4 : vault_contests[round][pair][1];
+        link_targets[sender[which]]        = 16'(1) << vault;
+        link_random_address[sender[which]] = 1'b0;
+        link_budget[sender[which]]         = LOTTERY_FLITS + 40;
+        link_rate[sender[which]]           = 100;
+      end
+    end
+    drain("vault lottery");
+    for (int pair = 0; pair < 2; pair++) begin
+      vault      = vault_contests[round][pair][0];
+      ring_link  = vault_contests[round][pair][1];
+      path       = request_path(ring_link, vault);
+      ring_input = path.input_index[path.length - 1];
+      arrivals.delete();
+      contenders.delete();
+      foreach (vault_request_log[vault][position]) begin
+        arrivals.push_back(vault_request_log[vault][position]);
+        contenders.push_back(vault_request_source[vault][position] == ring_link ? ring_input : 4);
+      end
+      lottery_trace($sformatf("vault %0d request queue, link %0d on input %0d against link %0d", vault,
+                              ring_link, ring_input, vault / 4), arrivals, contenders, ring_input, 4, 5,
+                    lfsr_start(registers.lfsr_seed, vault / 2, 2 + vault % 2), reset_end);
+    end
+  endtask
+
+  // The input that waited earned its flow weight of 1 in each cycle that the
+  // other was granted alone, so it wins that many grants in a row; after
+  // that the lottery may add a few
+  function automatic void credit_run(string name, int sources [$], int alone, int waiting);
+    int alone_grants;
+    int run;
+    int position;
+    alone_grants = 0;
+    position     = 0;
+    while (position < sources.size() && sources[position] != waiting) begin
+      if (sources[position] == alone)
+        alone_grants++;
+      position++;
+    end
+    run = 0;
+    while (position < sources.size() && sources[position] == waiting) begin
+      run++;
+      position++;
+    end
+    $display("credit: %s, %0d grants alone, then %0d in a row for the input that waited", name, alone_grants, run);
+    if (alone_grants < 20)
+      report_error($sformatf("bench: %s granted only %0d flits alone", name, alone_grants));
+    else if (run < alone_grants || run > alone_grants + 12)
+      report_error($sformatf("%s: the waiting input earned credit in %0d uncontested grants, then won %0d in a row",
+                             name, alone_grants, run));
+  endfunction
+
+  // One vault of each quadrant is granted alone while another, which sent a
+  // few flits earlier, waits; the link port then stops so that the waiting
+  // vault's flits stand ready before the two meet
+  task automatic response_credit(int alone [4], int waiting [4], string where);
+    int     waited;
+    bit     enough;
+    longint reset_end;
+    int     sources [$];
+    restart_allocators(reset_end);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd255);
+    open_ports();
+    for (int link = 0; link < LINKS; link++) begin
+      repeat (6)
+        link_sequence[link].push_back(waiting[link]);
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    drain("credit weights");
+    for (int link = 0; link < LINKS; link++) begin
+      vault_hold[alone[link]]   = 1'b1;
+      vault_hold[waiting[link]] = 1'b1;
+      repeat (LOTTERY_FLITS)
+        link_sequence[link].push_back(alone[link]);
+      repeat (LOTTERY_FLITS)
+        link_sequence[link].push_back(waiting[link]);
+      link_rate[link] = 100;
+    end
+    wait_requests("credit preload");
+    clear_logs();
+    for (int link = 0; link < LINKS; link++)
+      vault_hold[alone[link]] = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      enough = 1'b1;
+      for (int link = 0; link < LINKS; link++)
+        if (link_response_log[link].size() < 40)
+          enough = 1'b0;
+    end while (!enough && waited < 1000);
+    for (int link = 0; link < LINKS; link++)
+      link_ready_percent[link] = 0;
+    wait_cycles(30);
+    for (int link = 0; link < LINKS; link++)
+      vault_hold[waiting[link]] = 1'b0;
+    wait_cycles(160);
+    open_ports();
+    drain("credit contest");
+    for (int link = 0; link < LINKS; link++) begin
+      sources.delete();
+      foreach (link_response_source[link][position])
+        sources.push_back(link_response_source[link][position]);
+      credit_run($sformatf("%s of link %0d, vault %0d waiting", where, link, waiting[link]), sources, alone[link],
+                 waiting[link]);
+    end
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
+  endtask
+
+  task automatic host_credit(int parity);
+    int alone   [4];
+    int waiting [4];
+    for (int link = 0; link < LINKS; link++) begin
+      alone[link]   = 4 * link + 2 * parity;
+      waiting[link] = 4 * link + 2 * parity + 1;
+    end
+    response_credit(alone, waiting, "host response output");
+  endtask
+
+  task automatic egress_credit();
+    int alone   [4];
+    int waiting [4];
+    for (int link = 0; link < LINKS; link++) begin
+      alone[link]   = 4 * link;
+      waiting[link] = 4 * link + 2;
+    end
+    response_credit(alone, waiting, "egress");
+  endtask
+
+  // A stop that sent nothing to the link for two windows has weight 0 at the
+  // egress and earns no credit while the other stop is granted alone, so it
+  // meets that stop in the lottery at once
+  task automatic egress_idle_credit();
+    int waited;
+    bit enough;
+    int run;
+    int position;
+    open_ports();
+    for (int link = 0; link < LINKS; link++) begin
+      vault_hold[4 * link]     = 1'b1;
+      vault_hold[4 * link + 2] = 1'b1;
+      repeat (LOTTERY_FLITS)
+        link_sequence[link].push_back(4 * link);
+      repeat (60)
+        link_sequence[link].push_back(4 * link + 2);
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    wait_requests("idle credit preload");
+    wait_cycles(2 * WINDOW_CYCLES + 20);
+    clear_logs();
+    for (int link = 0; link < LINKS; link++)
+      vault_hold[4 * link] = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      enough = 1'b1;
+      for (int link = 0; link < LINKS; link++)
+        if (link_response_log[link].size() < 40)
+          enough = 1'b0;
+    end while (!enough && waited < 1000);
+    for (int link = 0; link < LINKS; link++)
+      vault_hold[4 * link + 2] = 1'b0;
+    drain("idle credit contest");
+    for (int link = 0; link < LINKS; link++) begin
+      position = 0;
+      while (position < link_response_source[link].size() && link_response_source[link][position] != 4 * link + 2)
+        position++;
+      run = 0;
+      while (position < link_response_source[link].size() && link_response_source[link][position] == 4 * link + 2) begin
+        run++;
+        position++;
+      end
+      $display("credit: egress of link %0d, vault %0d idle for two windows won %0d in a row on arrival", link,
+               4 * link + 2, run);
+      if (run > 12)
+        report_error($sformatf("egress of link %0d: stop %0d, idle for two windows, won %0d grants in a row on arrival",
+                               link, 2 * link + 1, run));
+    end
+  endtask
+
+  // One link fills a stopped vault's queue alone while the other link, which
+  // sent a few flits earlier, waits behind it
+  task automatic vault_credit(int round, bit ring_waits);
+    int     vault;
+    int     waiting;
+    int     alone;
+    longint reset_end;
+    int     sources [$];
+    logic [3:0] alone_links;
+    restart_allocators(reset_end);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd255);
+    open_ports();
+    alone_links = '0;
+    for (int pair = 0; pair < 2; pair++) begin
+      vault   = vault_contests[round][pair][0];
+      waiting = ring_waits ? vault_contests[round][pair][1] : vault / 4;
+      repeat (6)
+        link_sequence[waiting].push_back(vault);
+      link_random_address[waiting] = 1'b0;
+      link_rate[waiting]           = 100;
+    end
+    drain("credit weights");
+    clear_logs();
+    for (int pair = 0; pair < 2; pair++) begin
+      vault = vault_contests[round][pair][0];
+      alone = ring_waits ? vault / 4 : vault_contests[round][pair][1];
+      vault_ready_percent[vault] = 0;
+      link_targets[alone]        = 16'(1) << vault;
+      link_random_address[alone] = 1'b0;
+      link_budget[alone]         = 260;
+      link_rate[alone]           = 100;
+      alone_links[alone]         = 1'b1;
+    end
+    wait_links_blocked(alone_links, "credit fill");
+    for (int pair = 0; pair < 2; pair++) begin
+      vault   = vault_contests[round][pair][0];
+      waiting = ring_waits ? vault_contests[round][pair][1] : vault / 4;
+      link_targets[waiting] = 16'(1) << vault;
+      link_budget[waiting]  = 200;
+    end
+    wait_cycles(60);
+    open_ports();
+    drain("credit contest");
+    for (int pair = 0; pair < 2; pair++) begin
+      vault   = vault_contests[round][pair][0];
+      waiting = ring_waits ? vault_contests[round][pair][1] : vault / 4;
+      alone   = ring_waits ? vault / 4 : vault_contests[round][pair][1];
+      sources.delete();
+      foreach (vault_request_source[vault][position])
+        sources.push_back(vault_request_source[vault][position]);
+      credit_run($sformatf("vault %0d request queue, link %0d waiting", vault, waiting), sources, alone, waiting);
+    end
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
+  endtask
+
+  // At threshold 0 an input that loses once is starved, so an allocator
+  // whose inputs all hold flits serves them in turn in index order. Flows
+  // that leave an allocator together keep that order to their port.
+  function automatic void check_turns(string name, flow_path paths [4], int count, int sources [4],
+                                      longint log [$], int source_log [$], longint from_cycle,
+                                      longint to_cycle);
+    int checked [$];
+    int allocator;
+    int input_of [4];
+    int inputs [$];
+    int last;
+    int current;
+    int expected;
+    int flow;
+    int turns;
+    for (int path_number = 0; path_number < count; path_number++)
+      for (int step_number = 0; step_number < paths[path_number].length; step_number++) begin
+        allocator = paths[path_number].allocator[step_number];
+        if (allocator inside {checked})
+          continue;
+        checked.push_back(allocator);
+        inputs.delete();
+        for (int other = 0; other < count; other++) begin
+          input_of[other] = -1;
+          for (int position = 0; position < paths[other].length; position++)
+            if (paths[other].allocator[position] == allocator)
+              input_of[other] = paths[other].input_index[position];
+          if (input_of[other] >= 0 && !(input_of[other] inside {inputs}))
+            inputs.push_back(input_of[other]);
+        end
+        if (inputs.size() < 2)
+          continue;
+        inputs.sort();
+        last  = -1;
+        turns = 0;
+        foreach (log[position]) begin
+          if (log[position] < from_cycle || log[position] >= to_cycle)
+            continue;
+          flow = -1;
+          for (int other = 0; other < count; other++)
+            if (sources[other] == source_log[position])
+              flow = other;
+          if (flow < 0 || input_of[flow] < 0)
+            continue;
+          current = input_of[flow];
+          if (last >= 0) begin
+            expected = inputs[0];
+            foreach (inputs[slot])
+              if (inputs[slot] > last) begin
+                expected = inputs[slot];
+                break;
+              end
+            if (current != expected) begin
+              report_error($sformatf("%s: allocator %0d granted input %0d after input %0d; at threshold 0 input %0d has its turn",
+                                     name, allocator, current, last, expected));
+              $write("turns: recent grants ");
+              for (int back = (position > 16 ? position - 16 : 0); back <= position + 4 && back < log.size(); back++)
+                $write("%0d:%0d ", log[back], source_log[back]);
+              $display("");
+              break;
+            end
+          end
+          last = current;
+          turns++;
+        end
+        if (turns < 40)
+          report_error($sformatf("bench: %s saw %0d grants of allocator %0d", name, turns, allocator));
+      end
+  endfunction
+
+  task automatic vault_turns(int vault);
+    flow_path   paths [4];
+    int         links [4];
+    int         count;
+    logic [3:0] active;
+    longint     from_cycle;
+    longint     to_cycle;
+    active = clean_links(vault);
+    count  = 0;
+    for (int link = 0; link < LINKS; link++)
+      if (active[link]) begin
+        paths[count] = request_path(link, vault);
+        links[count] = link;
+        count++;
+      end
+    clear_logs();
+    saturate_links(active, vault);
+    wait_cycles(100);
+    from_cycle = cycle;
+    wait_cycles(200);
+    to_cycle = cycle;
+    drain($sformatf("vault %0d turns", vault));
+    check_turns($sformatf("vault %0d at threshold 0", vault), paths, count, links, vault_request_log[vault],
+                vault_request_source[vault], from_cycle, to_cycle);
+  endtask
+
+  // The window closes a few cycles before the first flow's last response
+  task automatic link_turns(int link);
+    flow_path paths [4];
+    longint   from_cycle;
+    longint   to_cycle;
+    longint   last_seen [4];
+    for (int flow = 0; flow < 4; flow++) begin
+      paths[flow] = response_path(response_sets[link][flow], link);
+      vault_hold[response_sets[link][flow]] = 1'b0;
+    end
+    clear_logs();
+    wait_cycles(60);
+    from_cycle = cycle;
+    while (responses.outstanding() > 0 ||
+           vault_backlog[response_sets[link][0]].size() + vault_backlog[response_sets[link][1]].size() +
+           vault_backlog[response_sets[link][2]].size() + vault_backlog[response_sets[link][3]].size() > 0)
+      @(negedge clk);
+    foreach (link_response_log[link][position])
+      for (int flow = 0; flow < 4; flow++)
+        if (link_response_source[link][position] == response_sets[link][flow])
+          last_seen[flow] = link_response_log[link][position];
+    to_cycle = last_seen[0];
+    for (int flow = 1; flow < 4; flow++)
+      if (last_seen[flow] < to_cycle)
+        to_cycle = last_seen[flow];
+    to_cycle = to_cycle - 12;
+    check_turns($sformatf("link %0d at threshold 0", link), paths, 4, response_sets[link], link_response_log[link],
+                link_response_source[link], from_cycle, to_cycle);
+  endtask
+
+  // Flows that meet at one ring output at threshold 0, one for each input
+  // the routes use: {0 request or 1 response in a group checked for turns,
+  // 2 or 3 alone, source, destination}. A group's flows leave the output
+  // on one channel for one port.
+  localparam int RING_TURN_PRELOAD = 70;
+
+  int ring_turn_flows [16][6][3] = '{
+    '{'{0, 3, 2}, '{1, 0, 1}, '{1, 1, 1}, '{3, 14, 1}, '{-1, 0, 0}, '{-1, 0, 0}},
+    '{'{0, 1, 14}, '{0, 0, 14}, '{1, 2, 3}, '{1, 0, 3}, '{1, 1, 3}, '{-1, 0, 0}},
+    '{'{0, 3, 4}, '{2, 0, 5}, '{1, 0, 1}, '{1, 2, 1}, '{1, 3, 1}, '{3, 14, 1}},
+    '{'{0, 1, 0}, '{1, 4, 3}, '{1, 2, 3}, '{1, 3, 3}, '{-1, 0, 0}, '{-1, 0, 0}},
+    '{'{0, 0, 6}, '{1, 2, 2}, '{1, 4, 2}, '{1, 5, 2}, '{-1, 0, 0}, '{-1, 0, 0}},
+    '{'{0, 2, 2}, '{0, 1, 2}, '{1, 6, 0}, '{1, 4, 0}, '{1, 5, 0}, '{-1, 0, 0}},
+    '{'{0, 0, 8}, '{0, 1, 8}, '{1, 2, 2}, '{1, 6, 2}, '{1, 7, 2}, '{-1, 0, 0}},
+    '{'{0, 2, 2}, '{1, 8, 0}, '{1, 6, 0}, '{1, 7, 0}, '{-1, 0, 0}, '{-1, 0, 0}},
+    '{'{0, 1, 10}, '{1, 6, 3}, '{1, 8, 3}, '{1, 9, 3}, '{-1, 0, 0}, '{-1, 0, 0}},
+    '{'{0, 3, 6}, '{0, 2, 6}, '{1, 10, 1}, '{1, 8, 1}, '{1, 9, 1}, '{-1, 0, 0}},
+    '{'{0, 1, 12}, '{0, 2, 12}, '{1, 6, 3}, '{1, 10, 3}, '{1, 11, 3}, '{-1, 0, 0}},
+    '{'{0, 3, 6}, '{1, 12, 1}, '{1, 10, 1}, '{1, 11, 1}, '{-1, 0, 0}, '{-1, 0, 0}},
+    '{'{0, 2, 0}, '{1, 10, 0}, '{1, 12, 0}, '{1, 13, 0}, '{-1, 0, 0}, '{-1, 0, 0}},
+    '{'{0, 0, 10}, '{2, 3, 11}, '{1, 14, 2}, '{1, 12, 2}, '{1, 13, 2}, '{3, 0, 2}},
+    '{'{0, 2, 0}, '{0, 3, 0}, '{1, 10, 0}, '{1, 14, 0}, '{1, 15, 0}, '{-1, 0, 0}},
+    '{'{0, 0, 10}, '{1, 14, 2}, '{1, 15, 2}, '{3, 0, 2}, '{-1, 0, 0}, '{-1, 0, 0}}
+  };
+
+  // Row 2s+d is ring output d of stop s. The vaults that take requests hold
+  // their responses until the drain, so no other flow meets the groups.
+  task automatic ring_output_turns(int row);
+    flow_path request_paths    [4];
+    flow_path response_paths   [4];
+    int       request_sources  [4];
+    int       response_sources [4];
+    int       request_count;
+    int       response_count;
+    int       request_vault;
+    int       response_link;
+    int       kind;
+    int       source;
+    int       target;
+    int       delivered;
+    longint   from_cycle;
+    longint   to_cycle;
+    string    name;
+    string    direction;
+    string    from_kind;
+    string    to_kind;
+
+    direction = row % 2 == 0 ? "clockwise" : "counter-clockwise";
+    name      = $sformatf("stop %0d %s output at threshold 0", row / 2, direction);
+    open_ports();
+    for (int flow = 0; flow < 6; flow++) begin
+      kind   = ring_turn_flows[row][flow][0];
+      source = ring_turn_flows[row][flow][1];
+      target = ring_turn_flows[row][flow][2];
+      if (kind == 1 || kind == 3) begin
+        vault_hold[source] = 1'b1;
+        repeat (RING_TURN_PRELOAD)
+          link_sequence[target].push_back(source);
+        link_random_address[target] = 1'b0;
+        link_rate[target]           = 100;
+      end
+    end
+    wait_requests("ring turns preload");
+    clear_logs();
+    request_count  = 0;
+    response_count = 0;
+    request_vault  = 0;
+    response_link  = 0;
+    for (int flow = 0; flow < 6; flow++) begin
+      kind   = ring_turn_flows[row][flow][0];
+      source = ring_turn_flows[row][flow][1];
+      target = ring_turn_flows[row][flow][2];
+      if (kind == 0 || kind == 2) begin
+        vault_hold[target]          = 1'b1;
+        link_targets[source]        = 16'(1) << target;
+        link_random_address[source] = 1'b0;
+        link_budget[source]         = -1;
+        link_rate[source]           = 100;
+        if (kind == 0) begin
+          request_paths[request_count]   = request_path(source, target);
+          request_sources[request_count] = source;
+          request_vault                  = target;
+          request_count++;
+        end
+      end else if (kind == 1 || kind == 3) begin
+        vault_hold[source] = 1'b0;
+        if (kind == 1) begin
+          response_paths[response_count]   = response_path(source, target);
+          response_sources[response_count] = source;
+          response_link                    = target;
+          response_count++;
+        end
+      end
+    end
+    wait_cycles(80);
+    from_cycle = cycle;
+    wait_cycles(150);
+    to_cycle = cycle;
+    for (int flow = 0; flow < 6; flow++) begin
+      kind   = ring_turn_flows[row][flow][0];
+      source = ring_turn_flows[row][flow][1];
+      target = ring_turn_flows[row][flow][2];
+      if (kind < 0)
+        continue;
+      if (kind == 0 || kind == 2)
+        delivered = count_from_source(vault_request_log[target], vault_request_source[target], source,
+                                      from_cycle, to_cycle);
+      else
+        delivered = count_from_source(link_response_log[target], link_response_source[target], source,
+                                      from_cycle, to_cycle);
+      from_kind = kind % 2 == 0 ? "link" : "vault";
+      to_kind   = kind % 2 == 0 ? "vault" : "link";
+      if (delivered < 8)
+        report_error($sformatf("%s: %s %0d to %s %0d delivered %0d flits in %0d cycles", name, from_kind, source,
+                               to_kind, target, delivered, to_cycle - from_cycle));
+    end
+    open_ports();
+    drain(name);
+    if (request_count > 1)
+      check_turns(name, request_paths, request_count, request_sources, vault_request_log[request_vault],
+                  vault_request_source[request_vault], from_cycle, to_cycle);
+    if (response_count > 1)
+      check_turns(name, response_paths, response_count, response_sources, link_response_log[response_link],
+                  link_response_source[response_link], from_cycle, to_cycle);
+  endtask
+
+  task automatic allocator_turns();
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd0);
+    open_ports();
+    for (int vault = 0; vault < VAULTS; vault++)
+      vault_turns(vault);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int flow = 0; flow < 4; flow++) begin
+        vault_hold[response_sets[link][flow]] = 1'b1;
+        repeat (120)
+          link_sequence[link].push_back(response_sets[link][flow]);
+      end
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    wait_requests("turns preload");
+    for (int link = 0; link < LINKS; link++)
+      link_turns(link);
+    for (int row = 0; row < 16; row++)
+      ring_output_turns(row);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
+  endtask
+
+  // Two vaults of one stop whose responses to a link share a ring channel
+  // into the link's stop of one parity, and that stop's vault 0
+  int weighted_vaults [2][4][2] = '{
+    '{'{14, 15}, '{2, 3}, '{6, 7}, '{10, 11}},
+    '{'{4, 5}, '{8, 9}, '{12, 13}, '{0, 1}}
+  };
+
+  localparam int WINDOW_CYCLES = 2;
+
+  // The ring channel's weight follows which of its two vaults it was
+  // granted for in the last windows of two cycles, so each window edge
+  // shows in the lottery outcomes
+  task automatic weighted_lottery(int parity);
+    int       stop;
+    int       ring_input;
+    longint   reset_end;
+    longint   arrivals   [$];
+    int       contenders [$];
+    int       sources    [$];
+    flow_path path;
+    open_ports();
+    for (int link = 0; link < LINKS; link++) begin
+      stop = 2 * link + parity;
+      vault_hold[weighted_vaults[parity][link][0]] = 1'b1;
+      vault_hold[weighted_vaults[parity][link][1]] = 1'b1;
+      vault_hold[2 * stop]                         = 1'b1;
+      repeat (LOTTERY_FLITS / 2) begin
+        link_sequence[link].push_back(weighted_vaults[parity][link][0]);
+        link_sequence[link].push_back(weighted_vaults[parity][link][1]);
+      end
+      repeat (LOTTERY_FLITS)
+        link_sequence[link].push_back(2 * stop);
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    wait_requests("weighted lottery preload");
+    restart_allocators(reset_end);
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'(WINDOW_CYCLES));
+    while (cycle < reset_end + 1024 + 20)
+      @(negedge clk);
+    clear_logs();
+    open_ports();
+    drain("weighted lottery");
+    for (int link = 0; link < LINKS; link++) begin
+      stop       = 2 * link + parity;
+      path       = response_path(weighted_vaults[parity][link][0], link);
+      ring_input = path.input_index[path.length - 2];
+      arrivals.delete();
+      contenders.delete();
+      sources.delete();
+      foreach (link_response_log[link][position]) begin
+        arrivals.push_back(link_response_log[link][position]);
+        contenders.push_back(link_response_source[link][position] == 2 * stop ? 4 : ring_input);
+        sources.push_back(link_response_source[link][position]);
+      end
+      lottery_trace($sformatf("stop %0d host response output, vaults %0d and %0d on input %0d against vault %0d",
+                              stop, weighted_vaults[parity][link][0], weighted_vaults[parity][link][1], ring_input,
+                              2 * stop), arrivals, contenders, ring_input, 4, 6,
+                    lfsr_start(registers.lfsr_seed, stop, 4), reset_end, ring_input, sources, WINDOW_CYCLES);
+    end
+  endtask
+
+  task automatic allocator_rules();
+    step("Lottery outcomes of both vaults of a stop at its host response output");
+    host_lottery(0);
+    host_lottery(1);
+    step("Lottery outcomes of the two stops of a quadrant at the link egress");
+    egress_lottery();
+    step("Lottery outcomes of two links at each vault request queue");
+    for (int round = 0; round < 8; round++)
+      vault_lottery(round);
+    step("Priority credit earned while one input is granted alone");
+    host_credit(0);
+    host_credit(1);
+    egress_credit();
+    for (int round = 0; round < 8; round++) begin
+      vault_credit(round, 1'b1);
+      vault_credit(round, 1'b0);
+    end
+
+    // The window timers take a new length when their current window ends, and
+    // the first window after reset is the default 1024 cycles long
+    step("Flow weights over windows of two cycles at each stop's host response output");
+    weighted_lottery(0);
+    weighted_lottery(1);
+    egress_idle_credit();
+    step("Turns at starvation threshold 0");
+    allocator_turns();
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'd1024);
   endtask
 
   // ==========================================================================
