@@ -353,7 +353,12 @@ foreach {port vault} {0 2 1 3} {
   }
 }
 
-# Links in the channel between W0 and W1, each at its pin's x
+# Links in the channel between W0 and W1, each at its pin's x. The leg over
+# W0 between a link's port buffer and its repeater is driven by a repeater
+# cell at both ends and kept as laid: repair had put weak buffers on it, a
+# BUFx3 port buffer at 321 ps of slew and a BUFx2 of 150 ps on the worst
+# link paths of the routed top.
+set leg_nets {}
 foreach bterm [$block getBTerms] {
   if {![string match link* [$bterm getName]] || ![dict exists $buffer_port_of [$bterm getName]]} {
     continue
@@ -367,11 +372,18 @@ foreach bterm [$block getBTerms] {
     }
     insert_buffer -buffer_cell $repeater_cell -net [get_nets [$net getName]] -location [list $x $channel_a] \
       -buffer_name bus_repeater -net_name bus_wire
+    $buffer swapMaster [[ord::get_db] findMaster $repeater_cell]
+    set_dont_touch [get_cells [$buffer getName]]
+    lappend leg_nets [[$buffer findITerm Y] getNet]
   } else {
     insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$buffer getName]/A] \
       -location [list $x $channel_a] -buffer_name bus_repeater -net_name bus_wire
+    lappend leg_nets [[$buffer findITerm A] getNet]
   }
   dict incr repeated link
+}
+foreach net $leg_nets {
+  set_dont_touch [get_nets [$net getName]]
 }
 puts "bus repeaters: [join [lmap {kind count} $repeated {string cat $kind " " $count}] {, }]"
 
