@@ -1828,18 +1828,42 @@ module ostracod_arb_tb;
     drain("after the commits");
     check_link_flits("after the commits");
 
-    // Vaults that take one request in twenty back the requests up to the
-    // link ingress, where a request waits in the lookup stage and is indexed
-    // again with each new shift
+    // Table entries one index bit apart name different vaults, so a wrong
+    // index bit always sends a request astray
     step("Every interleave shift in mid-traffic, with requests held before the lookup");
-    program_table(0, 1'b1);
+    write_register(ADDRESS_INTERLEAVE_SHIFT, 32'd0);
+    for (int entry = 0; entry < 64; entry++)
+      write_register(ADDRESS_INTERLEAVE + 12'(4 * entry), 32'((entry % 16) ^ ((entry / 16) << 2)));
     commit_interleave();
-    random_traffic(100, 100, 5, 100);
-    wait_cycles(700);
+
+    // Vault 0 of each quadrant's first stop is filled and then takes about
+    // one request in fifty, so the host request FIFO of that stop stops
+    // behind it most of the time and each link ingress holds its requests in
+    // the lookup stage, indexed again under the shift of the time. Each link
+    // sends to every vault but the other links' filled ones, so no jam
+    // spreads along the ring. Above shift 58 not every table entry can be
+    // reached, and the links send to random addresses.
+    open_ports();
+    for (int link = 0; link < LINKS; link++) begin
+      vault_ready_percent[4 * link] = 0;
+      link_targets[link]            = 16'(1) << (4 * link);
+      link_random_address[link]     = 1'b0;
+      link_budget[link]             = 160;
+      link_rate[link]               = 100;
+    end
+    wait_links_blocked(4'b1111, "vaults filled before the shifts");
+    for (int link = 0; link < LINKS; link++) begin
+      vault_ready_percent[4 * link] = 2;
+      link_targets[link]            = ~16'h1111 | (16'(1) << (4 * link));
+      link_budget[link]             = -1;
+    end
     for (int shift = 0; shift < 64; shift++) begin
+      if (shift == 59)
+        for (int link = 0; link < LINKS; link++)
+          link_random_address[link] = 1'b1;
       write_register(ADDRESS_INTERLEAVE_SHIFT, 32'(shift));
       commit_interleave();
-      wait_cycles(10);
+      wait_cycles(30);
     end
     open_ports();
     drain("after every shift");
