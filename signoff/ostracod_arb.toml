@@ -45,6 +45,17 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # ============================================================================
+# Timing
+# ============================================================================
+
+# The divide-by-2 register is the source of cfg_clk, so the tree clocks it
+# ahead of the top's other registers by cfg_clk's own insertion delay. It ends
+# scan chain 15 and so reaches scan_out[15] in shift mode only.
+[[timing.offset]]
+name   = ["u_divider.divider_state*"]
+reason = "source of cfg_clk, clocked early by the tree so that the cfg_clk registers arrive with the clk registers; its port path is the end of scan chain 15"
+
+# ============================================================================
 # Scan
 # ============================================================================
 
