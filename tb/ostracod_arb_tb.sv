@@ -1837,12 +1837,12 @@ module ostracod_arb_tb;
     commit_interleave();
 
     // Vault 0 of each quadrant's first stop is filled and then takes about
-    // one request in fifty, so the host request FIFO of that stop stops
-    // behind it most of the time and each link ingress holds its requests in
-    // the lookup stage, indexed again under the shift of the time. Each link
-    // sends to every vault but the other links' filled ones, so no jam
-    // spreads along the ring. Above shift 58 not every table entry can be
-    // reached, and the links send to random addresses.
+    // one request in ten, so the host request FIFO of that stop often stops
+    // behind it and the link ingress holds the request in its lookup stage,
+    // indexed again under the shift of the time. Each link sends to the four
+    // vaults of its own quadrant, whose table entries hold every index bit,
+    // so no jam spreads along the ring. From shift 61 on those entries can no
+    // longer be reached, and the links send to random addresses.
     open_ports();
     for (int link = 0; link < LINKS; link++) begin
       vault_ready_percent[4 * link] = 0;
@@ -1853,12 +1853,12 @@ module ostracod_arb_tb;
     end
     wait_links_blocked(4'b1111, "vaults filled before the shifts");
     for (int link = 0; link < LINKS; link++) begin
-      vault_ready_percent[4 * link] = 2;
-      link_targets[link]            = ~16'h1111 | (16'(1) << (4 * link));
+      vault_ready_percent[4 * link] = 10;
+      link_targets[link]            = 16'hF << (4 * link);
       link_budget[link]             = -1;
     end
     for (int shift = 0; shift < 64; shift++) begin
-      if (shift == 59)
+      if (shift == 61)
         for (int link = 0; link < LINKS; link++)
           link_random_address[link] = 1'b1;
       write_register(ADDRESS_INTERLEAVE_SHIFT, 32'(shift));
