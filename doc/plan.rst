@@ -754,14 +754,39 @@ Base      869.5 ps (1.15 GHz)  1,739 ps     built from the frozen RTL and script
 ECO       833 ps (1.2 GHz)     1,667 ps     the base databases after the ECO rounds
 ========  ===================  ===========  =======================================
 
-12.2 Trial gate
+12.2 RTL freeze
+---------------
+
+The RTL is frozen at commit 8fc5be1, the last commit that changed ``rtl/``.
+Both routed bases are built from it (runs ring_stop-08 and ostracod_arb-05b).
+From the freeze on, a change of function goes into the routed databases as a
+netlist ECO and is proved equal to the changed RTL, and the outlines below
+stay as built.
+
+The outline that the utilization rule of section 3.2 gives is below. It comes
+from the floorplans of runs ring_stop-08 and ostracod_arb-05b, and the
+floorplan check of the placed top reads the same figures.
+
+=====================================  =====================
+Quantity                               Value
+=====================================  =====================
+Die width ``W``                        404.028 um
+Die height ``1.6W``                    646.380 um
+Notch (northeast quarter) removed      202.014 x 323.190 um
+Area of the notched outline            195,866.7 um2
+Stop outline                           178.848 x 86.400 um
+Stop area                              15,452.5 um2
+Stop utilization at the floorplan      61.51%
+=====================================  =====================
+
+12.3 Trial gate
 ---------------
 
 The trial netlist is accepted when placed setup at the slow corner, with scan
 flops, clock gates, OCV and uncertainty, is within 5% of 833 ps. The worst
 placed path may then be 874.7 ps, a WNS of -41.7 ps at 833 ps.
 
-12.3 Base flow margin
+12.4 Base flow margin
 ---------------------
 
 A placed path of 874.7 ps misses even the base period, and the ECO could not
@@ -777,9 +802,11 @@ and the top at -31.6 ps (run ostracod_arb-01). The routed stop is within 2% of
 833 ps at -13.5 ps, and at 869.5 ps it reads -0.7 ps in the flow's own
 extraction and passes sign-off timing with 5.2 ps of setup (run ring_stop-08).
 Its figures rest on the SRAM's typical-only model and are estimates. The
-routed top is not measured yet.
+routed top meets 833 ps in the flow's own extraction with a WNS of 0.0 ps and
+hold of 8.1 ps at the fast corner (run ostracod_arb-05b), so it is within the
+2% before any ECO round.
 
-12.4 ECO limits
+12.5 ECO limits
 ---------------
 
 The ECO works on the routed base databases within the limits below.
@@ -789,7 +816,7 @@ Limit                                ``ring_stop``  ``ostracod_arb``
 ===================================  =============  ================
 Instances resized, swapped or added  at most 4%     at most 4%
 At the planned cell counts           1,480          1,080
-At the measured instance counts      1,881          not measured yet
+At the measured instance counts      1,881          1,873
 SLVT share of cells after the ECO    at most 32%    at most 32%
 ===================================  =============  ================
 
@@ -798,13 +825,13 @@ ECO is made once, on the one ``ring_stop`` database, and holds for all eight
 placements, since every placement has the same budgets (section 8.2). Each
 round records WNS, TNS and the instances touched. The final databases are
 proved equivalent to the frozen netlist. The stop's measured count is the
-47,028 cells of its routed base (run ring_stop-08). No ECO round has been run
-yet, so the table holds the base rounds only, and the top's base is not
-measured yet; the first routed top will give it.
+47,028 cells of its routed base (run ring_stop-08) and the top's the 46,827
+cells of its routed base (run ostracod_arb-05b), taps aside. No ECO round has
+been run yet, so the table holds the base rounds only.
 
 =====  ================  ==================  ============  =================
 Round  Level             WNS at 833 ps (ps)  TNS (ps)      Instances touched
 =====  ================  ==================  ============  =================
 Base   ``ring_stop``     -13.5               -33.6         0
-Base   ``ostracod_arb``  not measured yet    not measured  0
+Base   ``ostracod_arb``  0.0                 0.0           0
 =====  ================  ==================  ============  =================
