@@ -89,3 +89,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into four chains after placement"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# Routes are at most three hops, so the most sources that any allocator input
+# or host response output sees is the eight vaults answering one stop.
+[[coverage.exclude]]
+module = "flow_weight"
+text   = ["return total[4] ? 4'd15"]
+reason = "a count saturates only from 16 distinct sources, and no input or output of any allocator sees more than 8, because a route spans at most three hops"
