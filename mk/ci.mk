@@ -2,10 +2,10 @@
 # ci.mk  Checks run on every landing
 # ============================================================================
 
-.PHONY: ci ci-function ci-flow ci-layout ci-early ci-equiv ci-checks
+.PHONY: ci ci-function ci-flow ci-layout ci-early ci-equiv ci-checks ci-flat
 
 CI              := build/ci
-CI_FUNCTION     ?= lock,design,bench,mutants
+CI_FUNCTION     ?= lock,design,bench,coverage,mutants
 CI_LAYOUT       := constrained,sdc,placement,macros,grid,routing,slack
 
 # $(call whole_check,TARGET,PREFIX) runs a make target as one item and gates
@@ -19,14 +19,14 @@ whole_check = mkdir -p $(CI); \
 # The function checks and the flow run side by side, 6 and 8 threads
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	$(MAKE) --no-print-directory ci-layout ci-early ci-equiv ci-checks
+	$(MAKE) --no-print-directory ci-layout ci-early ci-equiv ci-checks ci-flat
 	@echo "ci: every check passed or is listed in signoff/pending"
 
-# Function: bench, mutants and design descriptions
+# Function: bench, coverage, mutants and design descriptions
 ci-function:
 	@mkdir -p $(CI)
 	$(SIGNOFF) run signoff/ostracod_arb.toml -j 6 --only $(CI_FUNCTION) --out $(CI)/signoff_ostracod_arb_function
-	$(SIGNOFF) run signoff/ring_stop.toml -j 6 --only lock,design --out $(CI)/signoff_ring_stop_function
+	$(SIGNOFF) run signoff/ring_stop.toml -j 6 --only lock,design,coverage --out $(CI)/signoff_ring_stop_function
 
 # Flow at full size: the stop through GDS, the top as far as it goes
 ci-flow:
@@ -57,7 +57,15 @@ ci-checks:
 	  scripts/pending_gate.sh floorplan-ring_stop build/checks/floorplan/ring_stop/report.txt $$?
 	@$(MAKE) --no-print-directory check-floorplan-ostracod_arb >/dev/null 2>&1; \
 	  scripts/pending_gate.sh floorplan-ostracod_arb build/checks/floorplan/ostracod_arb/report.txt $$?
+	@$(MAKE) --no-print-directory check-layout-targets-ring_stop >/dev/null 2>&1; \
+	  scripts/pending_gate.sh layout-targets-ring_stop build/checks/layout_targets/ring_stop/report.txt $$?
+	@$(MAKE) --no-print-directory check-layout-targets-ostracod_arb >/dev/null 2>&1; \
+	  scripts/pending_gate.sh layout-targets-ostracod_arb build/checks/layout_targets/ostracod_arb/report.txt $$?
 	@$(call whole_check,scan-ring_stop,checks)
 	@$(call whole_check,scan-ostracod_arb,checks)
 	@$(call whole_check,xcheck-ring_stop,checks)
 	@$(call whole_check,xcheck-ostracod_arb,checks)
+
+# Timing of the top with its eight stops read flat, every mode and corner
+ci-flat:
+	@$(call whole_check,flat-timing,checks)

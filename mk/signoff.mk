@@ -17,4 +17,5 @@ signoff-ostracod_arb:
 	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS)
 
 own-checks:
-	$(MAKE) --no-print-directory equiv check-floorplan-ring_stop check-floorplan-ostracod_arb checks
+	$(MAKE) --no-print-directory equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
+	  check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks flat-timing
