@@ -13,22 +13,32 @@ FLAT_CORNERS     := SS TT FF
 # Sessions are named PERIOD/LEVEL-MODE-CORNER. The top with every stop flat
 # is timed in both modes at the base period and in its functional mode at the
 # ECO period too, and the stop alone beside it for comparison. Shift mode runs
-# at its SDC's own 10 ns whatever the period.
+# at its SDC's own 10 ns whatever the period. Each flat session counts its
+# port budgets from the reference register of the top alone (top-*) in the
+# same mode and corner.
 FLAT_SESSIONS    := $(foreach corner,$(FLAT_CORNERS),869.5/flat-func-$(corner) 869.5/flat-shift-$(corner) \
-                      833/flat-func-$(corner) 869.5/stop-func-$(corner) 869.5/stop-shift-$(corner) \
+                      833/flat-func-$(corner) 869.5/top-func-$(corner) 869.5/top-shift-$(corner) \
+                      833/top-func-$(corner) 869.5/stop-func-$(corner) 869.5/stop-shift-$(corner) \
                       833/stop-func-$(corner))
 FLAT_GATING      := $(filter %/flat-func-SS %/flat-func-TT %/flat-func-FF %/flat-shift-SS %/flat-shift-TT \
                       %/flat-shift-FF,$(FLAT_SESSIONS))
 
 # One corner loaded per session, so that generated clocks keep that corner's
-# latency, and three sessions of 4 threads at a time
+# latency, and two sessions of 4 threads at a time
 $(FLAT)/%/summary.txt test-flat-timing: THREADS := 4
 
 flat_env = export FLAT_TOP_NETLIST=$(FLAT_TOP)/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/final.spef \
-                  FLAT_STOP_NETLIST=$(FLAT_STOP)/final.v FLAT_STOP_SPEF=$(FLAT_STOP)/final.spef;
+                  FLAT_STOP_NETLIST=$(FLAT_STOP)/final.v FLAT_STOP_SPEF=$(FLAT_STOP)/final.spef \
+                  FLAT_STOP_VIEWS=$(FLAT_STOP)/views;
 
 # Level, mode and corner from a session's name
-flat_word = $(word $(2),$(subst -, ,$(notdir $(1))))
+flat_word  = $(word $(2),$(subst -, ,$(notdir $(1))))
+flat_level = $(if $(filter stop,$(1)),ring_stop,$(if $(filter top,$(1)),top_alone,ostracod_arb))
+
+# The top alone's session in the same period, mode and corner
+flat_alone = $(dir $(1))$(subst flat-,top-,$(notdir $(1)))
+
+$(foreach session,$(FLAT_GATING),$(eval $(FLAT)/$(session)/summary.txt: $(FLAT)/$(call flat_alone,$(session))/summary.txt))
 
 # The netlists and extractions are not prerequisites, so that this check
 # never starts a layout run, and a missing one fails the session. A session that
@@ -36,9 +46,9 @@ flat_word = $(word $(2),$(subst -, ,$(notdir $(1))))
 $(FLAT)/%/summary.txt: FORCE
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@( $(flat_env) export FLAT_LEVEL=$(if $(filter stop,$(call flat_word,$*,1)),ring_stop,ostracod_arb) \
+	@( $(flat_env) export FLAT_LEVEL=$(call flat_level,$(call flat_word,$*,1)) \
 	     FLAT_MODE=$(call flat_word,$*,2) FLAT_CORNER=$(call flat_word,$*,3) CLOCK_PERIOD=$(patsubst %/,%,$(dir $*)) \
-	     FLAT_OUT=$(@D); \
+	     FLAT_REFERENCE=$(FLAT)/$(call flat_alone,$*)/reference.txt FLAT_OUT=$(@D); \
 	   $(call layout,$(FLAT_SCRIPT),$(@D)/flat_timing.log) ) >/dev/null; echo $$? > $(@D)/status
 	@test -s $@ || echo "FAIL  run           no summary, see $(@D)/flat_timing.log" > $@
 	@echo "$*: exit $$(cat $(@D)/status)"
@@ -48,9 +58,10 @@ flat-timing-sessions: $(FLAT_SESSIONS:%=$(FLAT)/%/summary.txt)
 # ============================================================================
 # Table
 # ============================================================================
-# The stop alone is for comparison, so only the flat sessions decide.
+# The top and the stop alone are for comparison, so only the flat sessions
+# decide.
 flat-timing:
-	@$(MAKE) --no-print-directory -j3 flat-timing-sessions
+	@$(MAKE) --no-print-directory -j2 flat-timing-sessions
 	@printf "%-22s %6s %8s %8s %8s %8s %8s %8s %6s %7s\n" session exit setup hold \
 	  top-stop stop-top stop-stop in-stop time_s mem_mb
 	@for session in $(FLAT_SESSIONS); do \
@@ -78,6 +89,7 @@ flat-timing:
 # must exit non-zero.
 FLAT_TEST        := $(FLAT)/test
 FLAT_BASE        := $(FLAT)/869.5/flat-func-TT
+FLAT_BASE_ALONE  := $(FLAT)/869.5/top-func-TT
 FLAT_TEST_CASES  := $(sort $(wildcard tests/flat_timing/*.case))
 
 $(FLAT_TEST)/stop_net_dropped.spef: tests/flat_timing/drop_net.awk FORCE
@@ -94,7 +106,7 @@ test-flat-timing: $(FLAT_BASE)/summary.txt $(FLAT_TEST)/stop_net_dropped.spef
 	  mkdir -p $$folder; \
 	  expect=$$(sed -n 's/^EXPECT=//p' $$case); \
 	  ( $(flat_env) export FLAT_LEVEL=ostracod_arb FLAT_MODE=func FLAT_CORNER=TT CLOCK_PERIOD=869.5 \
-	      FLAT_OUT=$$folder; \
+	      FLAT_REFERENCE=$(FLAT_BASE_ALONE)/reference.txt FLAT_OUT=$$folder; \
 	    set -a; . ./$$case; set +a; \
 	    $(call layout,$(FLAT_SCRIPT),$$folder/flat_timing.log) ) >/dev/null; status=$$?; \
 	  line=$$(grep "^FAIL  $$expect " $$folder/summary.txt 2>/dev/null); \

@@ -12,6 +12,8 @@ set top_netlist  $::env(FLAT_TOP_NETLIST)
 set top_spef     $::env(FLAT_TOP_SPEF)
 set stop_netlist $::env(FLAT_STOP_NETLIST)
 set stop_spef    $::env(FLAT_STOP_SPEF)
+set stop_lef     $::env(FLAT_STOP_VIEWS)/ring_stop.lef
+set stop_lib     $::env(FLAT_STOP_VIEWS)/ring_stop_$corner.lib
 set top_sdc      constraints/ostracod_arb_$mode.sdc
 set stop_sdc     constraints/ring_stop_$mode.sdc
 
@@ -111,10 +113,16 @@ proc class_paths {side queries} {
 # ============================================================================
 # Inputs
 # ============================================================================
-if {$level eq "ring_stop"} {
-    set files [list $stop_netlist $stop_spef $stop_sdc]
-} else {
-    set files [list $top_netlist $top_spef $stop_netlist $stop_spef $top_sdc $stop_sdc]
+switch $level {
+    ring_stop {
+        set files [list $stop_netlist $stop_spef $stop_sdc]
+    }
+    top_alone {
+        set files [list $top_netlist $top_spef $stop_lef $stop_lib $top_sdc]
+    }
+    default {
+        set files [list $top_netlist $top_spef $stop_netlist $stop_spef $top_sdc $stop_sdc]
+    }
 }
 set missing {}
 foreach file $files {
@@ -129,15 +137,26 @@ if {[llength $missing]} {
 
 source flow/lib/libraries.tcl
 
-# Kit at one corner. The stop's Liberty view is not read, so the stop links to its netlist.
+# Kit at one corner. Flat, the stop links to its netlist. The top alone
+# reads the stop's abstract and Liberty view, as its sign-off does.
 if {![guarded inputs {
     read_kit $corner
-    read_verilog $stop_netlist
-    if {$level eq "ring_stop"} {
-        link_design ring_stop
-    } else {
-        read_verilog $top_netlist
-        link_design -hier $level
+    switch $level {
+        ring_stop {
+            read_verilog $stop_netlist
+            link_design ring_stop
+        }
+        top_alone {
+            read_lef $stop_lef
+            read_liberty $stop_lib
+            read_verilog $top_netlist
+            link_design ostracod_arb
+        }
+        default {
+            read_verilog $stop_netlist
+            read_verilog $top_netlist
+            link_design -hier $level
+        }
     }
 }]} {
     finish
@@ -149,7 +168,7 @@ if {$level ne "ring_stop"} {
     set children [[sta::top_instance] child_iterator]
     while {[$children has_next]} {
         set child [$children next]
-        if {![$child is_leaf] && [string match ring_stop* [get_property $child ref_name]]} {
+        if {[string match ring_stop* [get_property $child ref_name]]} {
             lappend stops [get_full_name $child]
         }
     }
@@ -164,26 +183,141 @@ if {$level ne "ring_stop" && ![llength $stops]} {
 check inputs 1 "[llength $files] files, corner $corner, [llength $stops] stop placements"
 
 # ============================================================================
+# Port budgets' reference
+# ============================================================================
+# Flat, the register nearest the mean clock arrival would be taken among the
+# stops' registers too. The top's SDC is given in ::port_reference the
+# register that the top alone takes, so that its port budgets keep one meaning.
+proc read_reference {file} {
+    set reference {}
+    if {![file isfile $file]} {
+        return $reference
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {![string match #* $line] && [llength $line] == 2} {
+            dict set reference {*}$line
+        }
+    }
+    close $channel
+    return $reference
+}
+
+# Reference pins of the port delays as the constraints hold them, by clock
+proc constraint_references {file} {
+    write_sdc $file
+    set found {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]*)\}\]} $line -> clock]} {
+            set pin none
+            regexp -- {-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin
+            dict set found $clock $pin 1
+        }
+    }
+    close $channel
+    dict map {clock pins} $found {lsort [dict keys $pins]}
+}
+
+if {$level eq "ostracod_arb"} {
+    set reference_file [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : ""}]
+    set ::port_reference [read_reference $reference_file]
+    set unknown {}
+    dict for {clock pin} $::port_reference {
+        if {[llength [get_pins -quiet $pin]] != 1} {
+            lappend unknown $pin
+        }
+    }
+    if {![dict size $::port_reference]} {
+        check reference 0 "no reference register in '$reference_file'"
+        finish
+    }
+    if {[llength $unknown]} {
+        check reference 0 "not in the design: [join $unknown {, }]"
+        finish
+    }
+}
+
+# ============================================================================
 # Parasitics and constraints
 # ============================================================================
 # Each stop placement reads the stop's extraction under its own path. The
 # constraints are read before and after the wires, as the flow does, so that
-# port budgets count from clock arrivals on extracted wires.
-if {$level eq "ring_stop"} {
-    set parasitics [list read_spef $stop_spef]
-    set sdc $stop_sdc
-} else {
-    set parasitics [list read_spef $top_spef]
-    foreach stop $stops {
-        append parasitics "\n" [list read_spef -path $stop $stop_spef]
+# port budgets count from clock arrivals on extracted wires. With a named
+# reference they are read once after the tree, because OpenSTA can't safely
+# replace a port delay that has a reference pin, and the clocks, which
+# at_mean_arrival would propagate, are propagated here.
+switch $level {
+    ring_stop {
+        set parasitics [list read_spef $stop_spef]
+        set sdc $stop_sdc
     }
-    set sdc $top_sdc
+    top_alone {
+        set parasitics [list read_spef $top_spef]
+        set sdc $top_sdc
+    }
+    default {
+        set parasitics [list read_spef $top_spef]
+        foreach stop $stops {
+            append parasitics "\n" [list read_spef -path $stop $stop_spef]
+        }
+        set sdc $top_sdc
+    }
 }
-if {![guarded constraints {read_tree_constraints $sdc $parasitics}]} {
+if {$level eq "ostracod_arb"} {
+    set read [guarded constraints {
+        set ::clock_tree_built 1
+        read_sdc $sdc
+        uplevel #0 $parasitics
+        set_propagated_clock [all_clocks]
+    }]
+} else {
+    set read [guarded constraints {read_tree_constraints $sdc $parasitics}]
+}
+if {!$read} {
     finish
 }
 set period [get_property [get_clocks clk] period]
 figure period_ps $period
+
+# The top alone records its reference for the flat session, which checks
+# that its constraints use that reference and no other
+if {$level ne "ring_stop"} {
+    guarded reference {
+        set used [constraint_references $out/constraints.sdc]
+        set faults {}
+        set named {}
+        dict for {clock pins} $used {
+            set pin [lindex $pins 0]
+            if {[llength $pins] != 1 || $pin eq "none"} {
+                lappend faults "$clock counts from [join $pins { and }]"
+            } elseif {$level eq "ostracod_arb" && (![dict exists $::port_reference $clock]
+                      || [dict get $::port_reference $clock] ne $pin)} {
+                lappend faults "$clock counts from $pin, not the top's"
+            } else {
+                lappend named [list $clock $pin]
+                figure reference_pin_$clock $pin
+            }
+        }
+        if {$level eq "ostracod_arb"} {
+            dict for {clock pin} $::port_reference {
+                if {![dict exists $used $clock]} {
+                    lappend faults "$clock has no port delay"
+                }
+            }
+        }
+        if {![llength $named] && ![llength $faults]} {
+            lappend faults "no port delay"
+        }
+        if {$level eq "top_alone" && ![llength $faults]} {
+            set channel [open $out/reference.txt w]
+            puts $channel [join $named \n]
+            close $channel
+        }
+        set counted [lmap item $named {join $item { from }}]
+        check reference [expr {![llength $faults]}] [join [concat $faults $counted] {; }]
+    }
+}
 
 # ============================================================================
 # Stop constraints inside each placement
@@ -264,7 +398,7 @@ proc sdc_commands {file} {
 
 set placed_commands {set_case_analysis set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing}
 set other_commands  {set_clock_groups set_clock_latency set_data_check create_generated_clock set_sense set_input_transition}
-if {$level ne "ring_stop"} {
+if {$level eq "ostracod_arb"} {
     guarded stop_sdc {
         set unknown {}
         foreach command [sdc_commands $stop_sdc] {
@@ -377,13 +511,13 @@ guarded constrained {
 # ============================================================================
 # Slack
 # ============================================================================
-# Port budgets count from the register nearest the mean clock arrival, which
-# in this session is taken over the stops' registers as well as the top's.
-guarded reference {
+# The register nearest the mean clock arrival in this session, for
+# comparison with the reference that the port budgets use
+guarded mean_arrival {
     foreach clock [lmap clock [all_clocks] {get_name $clock}] {
         set words [at_mean_arrival $clock]
         set pin [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "none"}]
-        figure reference_pin_$clock $pin
+        figure mean_pin_$clock $pin
         figure mean_arrival_${clock}_ps [format %.1f [mean_clock_arrival $clock]]
     }
 }
@@ -411,53 +545,55 @@ foreach {side name} {max setup min hold} {
 # Paths across the stop boundary and inside the stops
 # ============================================================================
 # Register to register inside the stop alone, for comparison with the
-# placements
-guarded classes {
-    set top_cells {}
-    set children [[sta::top_instance] child_iterator]
-    while {[$children has_next]} {
-        set child [$children next]
-        if {[$child is_leaf] && [$child liberty_cell] ne "NULL"} {
-            lappend top_cells $child
-        }
-    }
-    $children finish
-
-    if {$level eq "ring_stop"} {
-        set queries [dict create inside_stop [list [list -from $top_cells -to $top_cells]]]
-    } else {
-        set top_start [concat $top_cells [all_inputs]]
-        set top_end   [concat $top_cells [all_outputs]]
-        set stop_cells {}
-        foreach stop $stops {
-            dict set stop_cells $stop [get_cells $stop/*]
-        }
-        set all_stop_cells [concat {*}[dict values $stop_cells]]
-        set queries [dict create \
-            top_to_stop  [list [list -from $top_start -to $all_stop_cells]] \
-            stop_to_top  [list [list -from $all_stop_cells -to $top_end]] \
-            stop_to_stop [lmap stop $stops {
-                list -from [dict get $stop_cells $stop] \
-                     -to [concat {*}[lmap other $stops {expr {$other eq $stop ? [continue] : [dict get $stop_cells $other]}}]]
-            }] \
-            inside_stop  [lmap stop $stops {list -from [dict get $stop_cells $stop] -to [dict get $stop_cells $stop]}]]
-    }
-
-    set channel [open $out/classes.rpt w]
-    foreach {side name} {max setup min hold} {
-        foreach {class title} $classes {
-            if {![dict exists $queries $class]} {
-                continue
+# placements. The top alone has no stop cells to class paths by.
+if {$level ne "top_alone"} {
+    guarded classes {
+        set top_cells {}
+        set children [[sta::top_instance] child_iterator]
+        while {[$children has_next]} {
+            set child [$children next]
+            if {[$child is_leaf] && [$child liberty_cell] ne "NULL"} {
+                lappend top_cells $child
             }
-            lassign [class_paths $side [dict get $queries $class]] slack violators lines
-            figure ${class}_${name}_wns_ps [expr {$slack eq "none" ? $slack : [format %.1f $slack]}]
-            figure ${class}_${name}_violators $violators
-            puts $channel "Worst $name paths $title, slack in ps ($violators violating endpoints)"
-            puts $channel [join $lines \n]
-            puts $channel ""
         }
+        $children finish
+
+        if {$level eq "ring_stop"} {
+            set queries [dict create inside_stop [list [list -from $top_cells -to $top_cells]]]
+        } else {
+            set top_start [concat $top_cells [all_inputs]]
+            set top_end   [concat $top_cells [all_outputs]]
+            set stop_cells {}
+            foreach stop $stops {
+                dict set stop_cells $stop [get_cells $stop/*]
+            }
+            set all_stop_cells [concat {*}[dict values $stop_cells]]
+            set queries [dict create \
+                top_to_stop  [list [list -from $top_start -to $all_stop_cells]] \
+                stop_to_top  [list [list -from $all_stop_cells -to $top_end]] \
+                stop_to_stop [lmap stop $stops {
+                    list -from [dict get $stop_cells $stop] \
+                         -to [concat {*}[lmap other $stops {expr {$other eq $stop ? [continue] : [dict get $stop_cells $other]}}]]
+                }] \
+                inside_stop  [lmap stop $stops {list -from [dict get $stop_cells $stop] -to [dict get $stop_cells $stop]}]]
+        }
+
+        set channel [open $out/classes.rpt w]
+        foreach {side name} {max setup min hold} {
+            foreach {class title} $classes {
+                if {![dict exists $queries $class]} {
+                    continue
+                }
+                lassign [class_paths $side [dict get $queries $class]] slack violators lines
+                figure ${class}_${name}_wns_ps [expr {$slack eq "none" ? $slack : [format %.1f $slack]}]
+                figure ${class}_${name}_violators $violators
+                puts $channel "Worst $name paths $title, slack in ps ($violators violating endpoints)"
+                puts $channel [join $lines \n]
+                puts $channel ""
+            }
+        }
+        close $channel
     }
-    close $channel
 }
 
 finish
