@@ -419,8 +419,9 @@ package ostracod_arb_model;
     endfunction
 
     // An address that the active table sends to the vault, or 0 with
-    // found = 0 when no reachable entry holds it
-    function logic [63:0] address_for(int vault, logic [63:0] random_bits, output bit found);
+    // found = 0 when no reachable entry holds it. The entry is drawn, or
+    // with 'pick' at 0 or above the pick-th in index order, the last at most.
+    function logic [63:0] address_for(int vault, logic [63:0] random_bits, output bit found, input int pick = -1);
       int candidates [$];
       int entry;
       logic [63:0] address;
@@ -436,7 +437,10 @@ package ostracod_arb_model;
       found = candidates.size() > 0;
       if (!found)
         return '0;
-      entry   = candidates[random_bits[63:32] % candidates.size()];
+      if (pick < 0)
+        entry = candidates[random_bits[63:32] % candidates.size()];
+      else
+        entry = candidates[pick < candidates.size() ? pick : candidates.size() - 1];
       address = random_bits;
       for (int bit_number = 0; bit_number < 6; bit_number++)
         if (int'(active_shift) + bit_number <= 63)

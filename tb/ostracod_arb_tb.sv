@@ -285,6 +285,7 @@ module ostracod_arb_tb;
   int          link_budget         [LINKS];   // requests left, -1 without end
   logic [15:0] link_targets        [LINKS];   // vaults drawn from
   bit          link_random_address [LINKS];
+  int          link_entry_pick     [LINKS];   // table entry by index order, -1 drawn
   int          link_sequence       [LINKS][$]; // vaults sent first, in order
   int          link_ready_percent  [LINKS];
 
@@ -306,6 +307,7 @@ module ostracod_arb_tb;
       link_budget[link]         = 0;
       link_targets[link]        = 16'hFFFF;
       link_random_address[link] = 1'b0;
+      link_entry_pick[link]     = -1;
       link_ready_percent[link]  = 100;
     end
     for (int vault = 0; vault < VAULTS; vault++) begin
@@ -427,9 +429,11 @@ module ostracod_arb_tb;
     if (vault < 0)
       address = random_bits;
     else begin
-      address = registers.address_for(vault, random_bits, found);
+      address = registers.address_for(vault, random_bits, found, link_entry_pick[link]);
       if (!found)
         report_error($sformatf("bench: no interleave entry reaches vault %0d", vault));
+      if (link_entry_pick[link] >= 0)
+        link_entry_pick[link] = link_entry_pick[link] == 0 ? 63 : 0;
     end
     flit = request_flit(link, request_serial[link], address, 36'({$urandom, $urandom}), 2'($urandom));
     request_serial[link]++;
@@ -1374,6 +1378,7 @@ module ostracod_arb_tb;
     int vault;
     int latency [4];
     int difference;
+    int reference [2][4];
 
     open_ports();
     vault_delay_limit = 0;
@@ -1390,12 +1395,20 @@ module ostracod_arb_tb;
         $display("latency: link %0d to local vault %0d, %0d cycles", link, target, requests.latency[link][target]);
         if (requests.latency[link][target] > local_latency)
           local_latency = requests.latency[link][target];
+        if (requests.latency[link][target] != requests.latency[0][0])
+          report_error($sformatf("link %0d to local vault %0d took %0d cycles and link 0 to vault 0 %0d; a lone flit is granted in the cycle it becomes eligible",
+                                 link, target, requests.latency[link][target], requests.latency[0][0]));
       end
     if (local_latency > 9)
       report_error($sformatf("a request to a local vault took %0d cycles; at most nine allowed", local_latency));
 
     step("Routes of 0 to 3 hops in one direction from one stop of the quadrant");
+    // Every stop and direction is built alike and a lone flit is granted in
+    // the cycle it becomes eligible, so routes of one length take equal time
     hop_latency = 0;
+    for (int direction = 0; direction < 2; direction++)
+      for (int hops = 0; hops < 4; hops++)
+        reference[direction][hops] = -1;
     for (int link = 0; link < LINKS; link++)
       for (int clockwise = 0; clockwise < 2; clockwise++)
         for (int port = 0; port < 2; port++)
@@ -1407,6 +1420,13 @@ module ostracod_arb_tb;
                 vault = 0;
               end
               latency[hops] = direction == 0 ? requests.latency[link][vault] : responses.latency[vault][link];
+              if (reference[direction][hops] < 0)
+                reference[direction][hops] = latency[hops];
+              else if (latency[hops] != reference[direction][hops])
+                report_error($sformatf("link %0d %s port %0d %s over %0d hops took %0d cycles, the first route of that length %0d",
+                                       link, clockwise ? "clockwise" : "counter-clockwise", port,
+                                       direction == 0 ? "requests" : "responses", hops, latency[hops],
+                                       reference[direction][hops]));
             end
             $display("latency: link %0d %s port %0d %s over 0 to 3 hops: %0d %0d %0d %0d",
                      link, clockwise ? "clockwise" : "counter-clockwise", port,
@@ -1415,7 +1435,7 @@ module ostracod_arb_tb;
               difference = latency[hops + 1] - latency[hops];
               if (difference > hop_latency)
                 hop_latency = difference;
-              if (hops > 0 && difference != 3)
+              if (difference != 3)
                 report_error($sformatf("link %0d %s: hop %0d to %0d took %0d cycles; a hop takes three",
                                        link, direction == 0 ? "requests" : "responses", hops, hops + 1, difference));
             end
@@ -1829,20 +1849,23 @@ module ostracod_arb_tb;
     check_link_flits("after the commits");
 
     // Table entries one index bit apart name different vaults, so a wrong
-    // index bit always sends a request astray
+    // index bit always sends a request astray. Entry e holds e[3:0] with
+    // e[5:4] added into both bit pairs, so the four entries of a vault hold
+    // each index bit at 0 and at 1.
     step("Every interleave shift in mid-traffic, with requests held before the lookup");
     write_register(ADDRESS_INTERLEAVE_SHIFT, 32'd0);
     for (int entry = 0; entry < 64; entry++)
-      write_register(ADDRESS_INTERLEAVE + 12'(4 * entry), 32'((entry % 16) ^ ((entry / 16) << 2)));
+      write_register(ADDRESS_INTERLEAVE + 12'(4 * entry), 32'((entry % 16) ^ ((entry / 16) * 5)));
     commit_interleave();
 
     // Vault 0 of each quadrant's first stop is filled and then takes about
-    // one request in ten, so the host request FIFO of that stop often stops
-    // behind it and the link ingress holds the request in its lookup stage,
-    // indexed again under the shift of the time. Each link sends to the four
-    // vaults of its own quadrant, whose table entries hold every index bit,
-    // so no jam spreads along the ring. From shift 61 on those entries can no
-    // longer be reached, and the links send to random addresses.
+    // one request in five. Each link sends to that vault alone, from its
+    // first and last table entries in turn, whose index bits are
+    // complements, so every request waits in the lookup stage of the link
+    // ingress, indexed again under the shift of the time, with each index
+    // bit at 0 and at 1, and no traffic crosses the ring. From shift 61 on
+    // no entry of vaults 8 and 12 can be reached, and the links send to
+    // random addresses.
     open_ports();
     for (int link = 0; link < LINKS; link++) begin
       vault_ready_percent[4 * link] = 0;
@@ -1853,8 +1876,8 @@ module ostracod_arb_tb;
     end
     wait_links_blocked(4'b1111, "vaults filled before the shifts");
     for (int link = 0; link < LINKS; link++) begin
-      vault_ready_percent[4 * link] = 10;
-      link_targets[link]            = 16'hF << (4 * link);
+      vault_ready_percent[4 * link] = 20;
+      link_entry_pick[link]         = 0;
       link_budget[link]             = -1;
     end
     for (int shift = 0; shift < 64; shift++) begin
@@ -1863,8 +1886,10 @@ module ostracod_arb_tb;
           link_random_address[link] = 1'b1;
       write_register(ADDRESS_INTERLEAVE_SHIFT, 32'(shift));
       commit_interleave();
-      wait_cycles(30);
+      wait_cycles(40);
     end
+    for (int link = 0; link < LINKS; link++)
+      link_entry_pick[link] = -1;
     open_ports();
     drain("after every shift");
 
