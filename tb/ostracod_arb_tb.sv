@@ -2731,8 +2731,9 @@ module ostracod_arb_tb;
 
   // One vault of each quadrant is granted alone while another, which sent a
   // few flits earlier, waits; the link port then stops so that the waiting
-  // vault's flits stand ready before the two meet
-  task automatic response_credit(int alone [4], int waiting [4], string where);
+  // vault's flits stand ready before the two meet. While the port stops no
+  // input of the allocator is eligible, and the credit must stay.
+  task automatic response_credit(int alone [4], int waiting [4], string where, int stall = 30);
     int     waited;
     bit     enough;
     longint reset_end;
@@ -2771,7 +2772,7 @@ module ostracod_arb_tb;
     end while (!enough && waited < 1000);
     for (int link = 0; link < LINKS; link++)
       link_ready_percent[link] = 0;
-    wait_cycles(30);
+    wait_cycles(stall);
     for (int link = 0; link < LINKS; link++)
       vault_hold[waiting[link]] = 1'b0;
     wait_cycles(160);
@@ -2795,6 +2796,46 @@ module ostracod_arb_tb;
       waiting[link] = 4 * link + 2 * parity + 1;
     end
     response_credit(alone, waiting, "host response output");
+  endtask
+
+  // Each input of the host response output waits once: vault 0 of the
+  // link's first stop behind vault 1, a vault one stop clockwise upstream
+  // behind vault 0, and a vault one stop counter-clockwise upstream of the
+  // link's second stop behind that stop's vault 0
+  task automatic host_credit_other_inputs();
+    int alone   [4];
+    int waiting [4];
+    for (int link = 0; link < LINKS; link++) begin
+      alone[link]   = 4 * link + 1;
+      waiting[link] = 4 * link;
+    end
+    response_credit(alone, waiting, "host response output");
+    for (int link = 0; link < LINKS; link++) begin
+      alone[link]   = 4 * link;
+      waiting[link] = (4 * link + 14) % VAULTS;
+    end
+    response_credit(alone, waiting, "host response output, ring channel waiting");
+    for (int link = 0; link < LINKS; link++) begin
+      alone[link]   = 4 * link + 2;
+      waiting[link] = (4 * link + 4) % VAULTS;
+    end
+    response_credit(alone, waiting, "host response output, counter-clockwise channel waiting");
+  endtask
+
+  // Both vaults of one stop answer a link one or two stops clockwise, so
+  // they meet at that stop's clockwise output and keep its grant order to
+  // the link port. The stall is longer, because the port must stop the
+  // ring output through the buffers between.
+  int ring_credit_vaults [4][2] = '{'{14, 15}, '{0, 1}, '{4, 5}, '{8, 9}};
+
+  task automatic ring_credit();
+    int alone   [4];
+    int waiting [4];
+    for (int link = 0; link < LINKS; link++) begin
+      alone[link]   = ring_credit_vaults[link][0];
+      waiting[link] = ring_credit_vaults[link][1];
+    end
+    response_credit(alone, waiting, "clockwise ring output", 60);
   endtask
 
   task automatic egress_credit();
@@ -2863,6 +2904,10 @@ module ostracod_arb_tb;
   // One link fills a stopped vault's queue alone while the other link, which
   // sent a few flits earlier, waits behind it
   task automatic vault_credit(int round, bit ring_waits);
+    vault_credit_pairs(vault_contests[round], 2, ring_waits);
+  endtask
+
+  task automatic vault_credit_pairs(int contest [2][2], int pairs, bit ring_waits);
     int     vault;
     int     waiting;
     int     alone;
@@ -2873,9 +2918,9 @@ module ostracod_arb_tb;
     write_register(ADDRESS_STARVE_THRESHOLD, 32'd255);
     open_ports();
     alone_links = '0;
-    for (int pair = 0; pair < 2; pair++) begin
-      vault   = vault_contests[round][pair][0];
-      waiting = ring_waits ? vault_contests[round][pair][1] : vault / 4;
+    for (int pair = 0; pair < pairs; pair++) begin
+      vault   = contest[pair][0];
+      waiting = ring_waits ? contest[pair][1] : vault / 4;
       repeat (6)
         link_sequence[waiting].push_back(vault);
       link_random_address[waiting] = 1'b0;
@@ -2883,9 +2928,9 @@ module ostracod_arb_tb;
     end
     drain("credit weights");
     clear_logs();
-    for (int pair = 0; pair < 2; pair++) begin
-      vault = vault_contests[round][pair][0];
-      alone = ring_waits ? vault / 4 : vault_contests[round][pair][1];
+    for (int pair = 0; pair < pairs; pair++) begin
+      vault = contest[pair][0];
+      alone = ring_waits ? vault / 4 : contest[pair][1];
       vault_ready_percent[vault] = 0;
       link_targets[alone]        = 16'(1) << vault;
       link_random_address[alone] = 1'b0;
@@ -2894,19 +2939,19 @@ module ostracod_arb_tb;
       alone_links[alone]         = 1'b1;
     end
     wait_links_blocked(alone_links, "credit fill");
-    for (int pair = 0; pair < 2; pair++) begin
-      vault   = vault_contests[round][pair][0];
-      waiting = ring_waits ? vault_contests[round][pair][1] : vault / 4;
+    for (int pair = 0; pair < pairs; pair++) begin
+      vault   = contest[pair][0];
+      waiting = ring_waits ? contest[pair][1] : vault / 4;
       link_targets[waiting] = 16'(1) << vault;
       link_budget[waiting]  = 200;
     end
     wait_cycles(60);
     open_ports();
     drain("credit contest");
-    for (int pair = 0; pair < 2; pair++) begin
-      vault   = vault_contests[round][pair][0];
-      waiting = ring_waits ? vault_contests[round][pair][1] : vault / 4;
-      alone   = ring_waits ? vault / 4 : vault_contests[round][pair][1];
+    for (int pair = 0; pair < pairs; pair++) begin
+      vault   = contest[pair][0];
+      waiting = ring_waits ? contest[pair][1] : vault / 4;
+      alone   = ring_waits ? vault / 4 : contest[pair][1];
       sources.delete();
       foreach (vault_request_source[vault][position])
         sources.push_back(vault_request_source[vault][position]);
@@ -3251,6 +3296,156 @@ module ostracod_arb_tb;
     end
   endtask
 
+  // Links 2 and 3 meet at the clockwise output of stop 7 and reach vault 1
+  // on one ring channel, input 1 of its allocator, against link 0 on the
+  // host request FIFO. Windows of three cycles put the window edges after
+  // reset on a phase that a wrong first window would move. Forced grants
+  // are off, because the weighted channel may win many times in a row.
+  task automatic vault_weighted_lottery();
+    longint reset_end;
+    longint arrivals   [$];
+    int     contenders [$];
+    int     sources    [$];
+    restart_allocators(reset_end);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd255);
+    write_register(ADDRESS_WEIGHT_WINDOW, 32'd3);
+    while (cycle < reset_end + 1024 + 20)
+      @(negedge clk);
+    clear_logs();
+    open_ports();
+    foreach (vault_weighted_links[position]) begin
+      link_targets[vault_weighted_links[position]]        = 16'h0002;
+      link_random_address[vault_weighted_links[position]] = 1'b0;
+      link_budget[vault_weighted_links[position]]         = position == 0 ? 2 * LOTTERY_FLITS : LOTTERY_FLITS;
+      link_rate[vault_weighted_links[position]]           = 100;
+    end
+    drain("weighted vault lottery");
+    foreach (vault_request_log[1][position]) begin
+      arrivals.push_back(vault_request_log[1][position]);
+      contenders.push_back(vault_request_source[1][position] == 0 ? 4 : 1);
+      sources.push_back(16 + vault_request_source[1][position]);
+    end
+    lottery_trace("vault 1 request queue, links 2 and 3 on input 1 against link 0", arrivals, contenders, 1, 4, 5,
+                  lfsr_start(registers.lfsr_seed, 0, 3), reset_end, 1, sources, 3);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
+  endtask
+
+  int vault_weighted_links [3] = '{0, 2, 3};
+
+  // At the counter-clockwise output of stops 0 and 4 a stream of link 1 or
+  // 3 passes on channel 0 while link 0 or 2 injects single requests, each
+  // reaching an empty host request FIFO. Every single request is fresh, so
+  // the pointer decides: the stream wins from pointer 0 and the request in
+  // the next cycle on its priority credit; from pointer 1 the request wins
+  // at once. The pointer moves one past each winner, so from the second
+  // request on the latencies alternate.
+  localparam int FRESH_REQUESTS = 12;
+
+  int fresh_flows [2][4] = '{'{1, 14, 0, 12}, '{3, 6, 2, 4}};
+
+  task automatic fresh_turns();
+    longint reset_end;
+    int     latency [2][FRESH_REQUESTS];
+    int     waited;
+    restart_allocators(reset_end);
+    open_ports();
+    for (int flow = 0; flow < 2; flow++) begin
+      link_targets[fresh_flows[flow][0]]        = 16'(1) << fresh_flows[flow][1];
+      link_random_address[fresh_flows[flow][0]] = 1'b0;
+      link_budget[fresh_flows[flow][0]]         = -1;
+      link_rate[fresh_flows[flow][0]]           = 100;
+    end
+    wait_cycles(40);
+    for (int request = 0; request < FRESH_REQUESTS; request++) begin
+      for (int flow = 0; flow < 2; flow++) begin
+        link_sequence[fresh_flows[flow][2]].push_back(fresh_flows[flow][3]);
+        link_rate[fresh_flows[flow][2]]           = 100;
+        link_random_address[fresh_flows[flow][2]] = 1'b0;
+      end
+      wait_cycles(2);
+      waited = 0;
+      while (link_req_valid[0] || link_req_valid[2] || pending_requests(0, 12) > 0 || pending_requests(2, 4) > 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200) begin
+          report_error("fresh turns: a single request did not arrive in 200 cycles");
+          end_run();
+        end
+      end
+      for (int flow = 0; flow < 2; flow++)
+        latency[flow][request] = requests.latency[fresh_flows[flow][2]][fresh_flows[flow][3]];
+      wait_cycles(8);
+    end
+    for (int flow = 0; flow < 2; flow++) begin
+      link_budget[fresh_flows[flow][0]] = 0;
+      $write("fresh: link %0d to vault %0d beside link %0d's stream, latencies", fresh_flows[flow][2],
+             fresh_flows[flow][3], fresh_flows[flow][0]);
+      for (int request = 0; request < FRESH_REQUESTS; request++)
+        $write(" %0d", latency[flow][request]);
+      $display("");
+      for (int request = 2; request < FRESH_REQUESTS; request++)
+        if (latency[flow][request] - latency[flow][request - 1] != (request % 2 == 0 ? 1 : -1))
+          report_error($sformatf("fresh: link %0d request %0d to vault %0d took %0d cycles after %0d; they alternate by one as the pointer passes the fresh request",
+                                 fresh_flows[flow][2], request, fresh_flows[flow][3], latency[flow][request],
+                                 latency[flow][request - 1]));
+    end
+    drain("fresh turns");
+  endtask
+
+  // Vault 14 streams responses to link 3 through the host response output
+  // of stop 7, while vault 0 sends single responses that come in on
+  // counter-clockwise channel 3, each one fresh after a wait longer than
+  // the starvation threshold. The pointer decides as in fresh_turns: the
+  // single response wins from pointer 0 and from pointer 5, and loses once
+  // from pointer 4, so from the second on the latencies alternate.
+  localparam int FRESH_RESPONSES = 8;
+  localparam int FRESH_GAP       = 50;
+
+  task automatic fresh_responses();
+    longint reset_end;
+    int     latency [FRESH_RESPONSES];
+    int     waited;
+    restart_allocators(reset_end);
+    open_ports();
+    vault_hold[14] = 1'b1;
+    repeat (FRESH_RESPONSES * (FRESH_GAP + 40))
+      link_sequence[3].push_back(14);
+    link_random_address[3] = 1'b0;
+    link_rate[3]           = 100;
+    wait_requests("fresh responses preload", 8000);
+    vault_hold[14]    = 1'b0;
+    vault_delay_limit = 0;
+    wait_cycles(40);
+    for (int response = 0; response < FRESH_RESPONSES; response++) begin
+      link_sequence[3].push_back(0);
+      wait_cycles(2);
+      waited = 0;
+      while (link_req_valid[3] || pending_requests(3, 0) > 0 || vault_backlog[0].size() > 0 ||
+             responses.pending[0][3].size() > 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200) begin
+          report_error("fresh responses: a single response did not arrive in 200 cycles");
+          end_run();
+        end
+      end
+      latency[response] = responses.latency[0][3];
+      wait_cycles(FRESH_GAP);
+    end
+    vault_delay_limit = 12;
+    $write("fresh: vault 0 to link 3 beside vault 14's stream, latencies");
+    for (int response = 0; response < FRESH_RESPONSES; response++)
+      $write(" %0d", latency[response]);
+    $display("");
+    if (vault_backlog[14].size() < FRESH_GAP)
+      report_error("bench: vault 14 stopped streaming before the last single response");
+    for (int response = 2; response < FRESH_RESPONSES; response++)
+      if (latency[response] - latency[response - 1] != (response % 2 == 0 ? -1 : 1))
+        report_error($sformatf("fresh: response %0d of vault 0 to link 3 took %0d cycles after %0d; they alternate by one as the pointer passes the fresh response",
+                               response, latency[response], latency[response - 1]));
+    drain("fresh responses");
+  endtask
+
   task automatic allocator_rules();
     step("Lottery outcomes of both vaults of a stop at its host response output");
     host_lottery(0);
@@ -3263,18 +3458,27 @@ module ostracod_arb_tb;
     step("Priority credit earned while one input is granted alone");
     host_credit(0);
     host_credit(1);
+    host_credit_other_inputs();
+    ring_credit();
     egress_credit();
     for (int round = 0; round < 8; round++) begin
       vault_credit(round, 1'b1);
       vault_credit(round, 1'b0);
     end
 
+    // Link 1 reaches vault 15 on counter-clockwise channel 1
+    vault_credit_pairs('{'{15, 1}, '{0, 0}}, 1, 1'b1);
+
     // The window timers take a new length when their current window ends, and
     // the first window after reset is the default 1024 cycles long
     step("Flow weights over windows of two cycles at each stop's host response output");
     weighted_lottery(0);
     weighted_lottery(1);
+    vault_weighted_lottery();
     egress_idle_credit();
+    step("Round-robin turns of fresh requests and responses");
+    fresh_turns();
+    fresh_responses();
     step("Turns at starvation threshold 0");
     allocator_turns();
     write_register(ADDRESS_WEIGHT_WINDOW, 32'd1024);
