@@ -226,10 +226,21 @@ module lottery_allocator #(
     end
   end
 
+  // Checks start with the first reset, so that a run from a random or
+  // all-ones start fires none before reset has acted. Synthesis drops the
+  // flag, which drives nothing else.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Assertions
-  grant_one_hot:   assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
-  grant_eligible:  assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant & ~eligible) == '0);
-  work_conserving: assert property (@(posedge clk) disable iff (reset !== 1'b0) (eligible != '0) |-> (grant != '0));
-  lfsr_nonzero:    assert property (@(posedge clk) disable iff (reset !== 1'b0) lfsr != 16'd0);
+  grant_one_hot:   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) $onehot0(grant));
+  grant_eligible:  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (grant & ~eligible) == '0);
+  work_conserving: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (eligible != '0) |-> (grant != '0));
+  lfsr_nonzero:    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) lfsr != 16'd0);
 
 endmodule

@@ -31,9 +31,20 @@ module credit_counter #(
     end
   end
 
+  // Checks start with the first reset, so that a run from a random or
+  // all-ones start fires none before reset has acted. Synthesis drops the
+  // flag, which drives nothing else.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Assertions
-  never_above_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 4'(DEPTH));
-  never_below_zero:  assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> (count != 4'd0));
-  available_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0) available == (count != 4'd0));
+  never_above_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) count <= 4'(DEPTH));
+  never_below_zero:  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) take |-> (count != 4'd0));
+  available_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) available == (count != 4'd0));
 
 endmodule

@@ -111,9 +111,20 @@ module host_request_fifo (
     end
   end
 
+  // Checks start with the first reset, so that a run from a random or
+  // all-ones start fires none before reset has acted. Synthesis drops the
+  // flag, which drives nothing else.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Assertions
-  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> ((occupied & write_pointer) == '0));
-  no_read_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) read |-> head_valid);
-  head_matches_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0) head_valid == ((occupied & read_pointer) != '0));
+  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) accept |-> ((occupied & write_pointer) == '0));
+  no_read_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) read |-> head_valid);
+  head_matches_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) head_valid == ((occupied & read_pointer) != '0));
 
 endmodule

@@ -67,7 +67,18 @@ module output_buffer #(
     end
   end
 
+  // Checks start with the first reset, so that a run from a random or
+  // all-ones start fires none before reset has acted. Synthesis drops the
+  // flag, which drives nothing else.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Assertions
-  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) write_valid |-> space);
+  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) write_valid |-> space);
 
 endmodule

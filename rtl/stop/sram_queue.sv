@@ -154,11 +154,22 @@ module sram_queue (
     end
   end
 
+  // Checks start with the first reset, so that a run from a random or
+  // all-ones start fires none before reset has acted. Synthesis drops the
+  // flag, which drives nothing else.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Assertions
-  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) write_valid |-> space);
-  no_read_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) read |-> head_valid);
-  occupancy_bounded:  assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= 8'(ENTRIES));
-  sram_not_overrun:   assert property (@(posedge clk) disable iff (reset !== 1'b0) sram_write |-> (sram_count < 8'(ENTRIES)));
-  arrival_has_room:   assert property (@(posedge clk) disable iff (reset !== 1'b0) arrival |-> (!second_valid || read));
+  no_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) write_valid |-> space);
+  no_read_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) read |-> head_valid);
+  occupancy_bounded:  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) occupancy <= 8'(ENTRIES));
+  sram_not_overrun:   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) sram_write |-> (sram_count < 8'(ENTRIES)));
+  arrival_has_room:   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) arrival |-> (!second_valid || read));
 
 endmodule
