@@ -46,8 +46,15 @@ set_load 5 [all_outputs]
 # Delays outside the block as shares of the launching clock's period, counted
 # from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-set outside     [at_mean_arrival clk]
-set cfg_outside [at_mean_arrival cfg_clk]
+# Flat timing names in ::port_reference the register that the top alone takes,
+# so that the budgets mean the same in both views.
+if {[info exists ::port_reference]} {
+    set outside     [list -clock clk     -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set cfg_outside [list -clock cfg_clk -reference_pin [get_pins [dict get $::port_reference cfg_clk]]]
+} else {
+    set outside     [at_mean_arrival clk]
+    set cfg_outside [at_mean_arrival cfg_clk]
+}
 set cfg_period  [expr {2 * $clock_period}]
 
 set link_share  0.50

@@ -37,7 +37,13 @@ set_load 5 [all_outputs]
 # Every port takes 40% of the shift period outside the block, counted from
 # the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-set outside     [at_mean_arrival clk]
+# Flat timing names in ::port_reference the register that the top alone takes,
+# so that the budgets mean the same in both views.
+if {[info exists ::port_reference]} {
+    set outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 set shift_share 0.40
 
 set inputs  [all_inputs -no_clocks]
