@@ -5,7 +5,10 @@
 # The stop's abstract carries obstructions 23 nm beyond its outline on the
 # north and south edges, over every pin there, so that each wire of the top
 # into such a pin met them. This copy, read by the top's layout at run time,
-# clips every obstruction rectangle to the outline and changes nothing else.
+# clips the obstruction rectangles of the pin layer M5 and of M6 to the
+# outline and changes nothing else. On M1 to M4 the stop's rails and their
+# vias reach up to 17 nm past those edges, so the top's wires keep clear of
+# the full obstruction there.
 # Run with tclsh: stop_abstract.tcl SOURCE.lef COPY.lef
 
 lassign $argv source copy
@@ -14,6 +17,10 @@ set output [open $copy w]
 set width  {}
 set height {}
 set in_obs 0
+set layer  {}
+
+# Layers whose stop shapes stay inside the outline
+set clipped_layers {M5 M6}
 while {[gets $input line] >= 0} {
     if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
         puts $output $line
@@ -24,7 +31,11 @@ while {[gets $input line] >= 0} {
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
         set in_obs 0
     }
-    if {$in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        puts $output $line
+        continue
+    }
+    if {$in_obs && $layer in $clipped_layers && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
         if {$width eq ""} {
             error "stop_abstract: obstruction before the macro's SIZE in $source"
         }
