@@ -34,15 +34,55 @@ sdc  = ["constraints/ostracod_arb_shift.sdc"]
 # Macros
 # ============================================================================
 
+# The abstract that the top's layout reads: the stop's, with its M5 and M6
+# obstructions clipped to the outline so that the top's wires reach the pins
+# (flow/ostracod_arb/stop_abstract.tcl)
 [[macro]]
 name = "ring_stop"
-lef  = "build/ring_stop/views/ring_stop.lef"
+lef  = "build/ostracod_arb/stop_abstract/ring_stop.lef"
 gds  = "build/ring_stop/ring_stop.gds"
 lib  = { slow = "build/ring_stop/views/ring_stop_SS.lib", typical = "build/ring_stop/views/ring_stop_TT.lib", fast = "build/ring_stop/views/ring_stop_FF.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["u_scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each change of clock branch; they pass a chain's bit in shift mode and lie on no functional path"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 of each response is always 0 (interface specification, section 8)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words and address bits [1:0] are ignored (interface specification, section 8)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_arprot", "cfg_awprot"]
+reason = "protection types are ignored (interface specification, section 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+          "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "no writable register field lies above bit 15 (LINK_FLITS, the only wider register, is read-only), so the upper half of the write data and its byte strobes are not read (interface specification, section 8)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["link0_req_flit[126]", "link0_req_flit[127]", "link1_req_flit[126]", "link1_req_flit[127]",
+          "link2_req_flit[126]", "link2_req_flit[127]", "link3_req_flit[126]", "link3_req_flit[127]"]
+reason = "the link field of a request is written with the link's own number at the ingress (interface specification, section 3)"
 
 # ============================================================================
 # Timing
