@@ -19,3 +19,9 @@ ring_stop-06e,5cc2d4f,ring_stop,final,-7.8,-28.7,7.2,0,0,8237.3,47032,density li
 ring_stop-07a,11d9596,ring_stop,final,-35.7,-156.1,1.3,0,0,8204.9,46985,RTL and flow of 06e with chain tails that keep functional buffers; netlist proved equal to RTL (06e was not); at 869.5 ps -23.0 and -30.9; 10 slew and load violators
 ring_stop-07b,11d9596,ring_stop,final,-127.8,-292.7,7.3,0,0,8276.9,47020,committed RTL with clock gate test enable; netlist proved equal; at 869.5 ps -115.1 and -197.8; hold buffers of the route stage on long input nets at 450 ps slew; 24 slew and load violators
 ring_stop-08,11d9596,ring_stop,final,-13.5,-33.6,7.3,0,0,8279.4,47028,repair on extracted routes mends 21 slew violators; at 869.5 ps -0.7; sign-off slack, electrical and clocks pass (setup 5.2 ps at 869.5 SS); final netlist proved equal to RTL; kept
+ostracod_arb-02,fabd073,ostracod_arb,place,0.0,0.0,25.7,4,-,5668.0,35525,outline 404.028 x 646.380 um with every channel at most 12 um and edge strips sized for their buses; planned bus repeaters; port buffers held at their pins; routed stop's views with the abstract clipped to its outline; 833 ps; ideal clocks; 4 tracks over on M6 over W1 at placement and none after the tree
+ostracod_arb-03,fabd073,ostracod_arb,clock,-11.5,-14.9,5.7,-,-,5950.1,38489,tree to the top's registers and the stop clk pins against the stop view's insertion delay; top registers within 12.6 ps at SS; cfg_clk behind the divider; SDC read again with the tree built; 2397 hold buffers; setup at SS and hold at FF
+ostracod_arb-04,fabd073,ostracod_arb,final,0.0,0.0,8.3,0,0,6677.0,46219,routed M2 to M7 with M7 alone over the stops; 224 router markers of the AXI4-Lite pins at the notch counted apart; repair on extracted wires from -105.1 ps; at 869.5 ps 0.0; sign-off slack passes but one link leg at 321 ps of slew and the divider at scan_out[15] 260 ps before the mean
+ostracod_arb-05a,fabd073,ostracod_arb,final,-21.2,-21.2,8.3,0,0,6676.8,46223,run 04 with slew held to 290 ps in the route stage (not committed); repair traded 13 slew pins for setup on the link wires; at 869.5 ps -3.0; taken back
+ostracod_arb-05b,496d816,ostracod_arb,final,0.0,0.0,8.1,0,0,6831.9,46827,link legs over W0 driven by BUFx12f at both ends and kept as laid; routed top meets 833 ps before repair and no pin over a limit; at 869.5 ps 0.0 (worst flop or pin 25.6 ps); top registers within 9.6 ps at SS; detailed route 515 s
+ostracod_arb-06,7bc4c22,ostracod_arb,final,0.0,0.0,5.0,0,0,6901.0,47774,the top's copy of the stop abstract keeps M1 to M4 obstructions 23 nm past the stops' north and south edges; stop assertions and the SDC's flat-timing hook change no netlist; global route 512 tracks over (estimate); at 869.5 ps 0.0 and hold 5.0 at FF; detailed route 1070 s; 224 notch pin markers apart
