@@ -24,4 +24,4 @@ ostracod_arb-03,fabd073,ostracod_arb,clock,-11.5,-14.9,5.7,-,-,5950.1,38489,tree
 ostracod_arb-04,fabd073,ostracod_arb,final,0.0,0.0,8.3,0,0,6677.0,46219,routed M2 to M7 with M7 alone over the stops; 224 router markers of the AXI4-Lite pins at the notch counted apart; repair on extracted wires from -105.1 ps; at 869.5 ps 0.0; sign-off slack passes but one link leg at 321 ps of slew and the divider at scan_out[15] 260 ps before the mean
 ostracod_arb-05a,fabd073,ostracod_arb,final,-21.2,-21.2,8.3,0,0,6676.8,46223,run 04 with slew held to 290 ps in the route stage (not committed); repair traded 13 slew pins for setup on the link wires; at 869.5 ps -3.0; taken back
 ostracod_arb-05b,496d816,ostracod_arb,final,0.0,0.0,8.1,0,0,6831.9,46827,link legs over W0 driven by BUFx12f at both ends and kept as laid; routed top meets 833 ps before repair and no pin over a limit; at 869.5 ps 0.0 (worst flop or pin 25.6 ps); top registers within 9.6 ps at SS; detailed route 515 s
-ostracod_arb-06,7bc4c22,ostracod_arb,final,0.0,0.0,5.0,0,0,6901.0,47774,the top's copy of the stop abstract keeps M1 to M4 obstructions 23 nm past the stops' north and south edges; stop assertions and the SDC's flat-timing hook change no netlist; global route 512 tracks over (estimate); at 869.5 ps 0.0 and hold 5.0 at FF; detailed route 1070 s; 224 notch pin markers apart
+ostracod_arb-07,7bc4c22,ostracod_arb,final,0.0,0.0,5.0,0,0,6901.0,47774,the top's copy of the stop abstract keeps M1 to M4 obstructions 23 nm past the stops' north and south edges; stop assertions and the SDC's flat-timing hook change no netlist; global route 512 tracks over (estimate); at 869.5 ps 0.0 and hold 5.0 at FF; detailed route 1070 s; 224 notch pin markers apart
