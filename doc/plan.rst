@@ -757,14 +757,17 @@ ECO       833 ps (1.2 GHz)     1,667 ps     the base databases after the ECO rou
 12.2 RTL freeze
 ---------------
 
-The RTL is frozen at commit 8fc5be1, the last commit that changed ``rtl/``.
-Both routed bases are built from it (runs ring_stop-08 and ostracod_arb-05b).
+The RTL is frozen at commit 7260344, the last commit that changed ``rtl/``.
+That commit armed the assertions of the stop and of the allocator at the
+first reset and left both levels' synthesis netlists byte for byte as they
+were at commit 8fc5be1, from which the routed bases were built (runs
+ring_stop-08, ostracod_arb-05b and ostracod_arb-07).
 From the freeze on, a change of function goes into the routed databases as a
 netlist ECO and is proved equal to the changed RTL, and the outlines below
 stay as built.
 
 The outline that the utilization rule of section 3.2 gives is below. It comes
-from the floorplans of runs ring_stop-08 and ostracod_arb-05b, and the
+from the floorplans of runs ring_stop-08 and ostracod_arb-07, and the
 floorplan check of the placed top reads the same figures.
 
 =====================================  =====================
@@ -803,7 +806,7 @@ and the top at -31.6 ps (run ostracod_arb-01). The routed stop is within 2% of
 extraction and passes sign-off timing with 5.2 ps of setup (run ring_stop-08).
 Its figures rest on the SRAM's typical-only model and are estimates. The
 routed top meets 833 ps in the flow's own extraction with a WNS of 0.0 ps and
-hold of 8.1 ps at the fast corner (run ostracod_arb-05b), so it is within the
+hold of 5.0 ps at the fast corner (run ostracod_arb-07), so it is within the
 2% before any ECO round.
 
 12.5 ECO limits
@@ -816,7 +819,7 @@ Limit                                ``ring_stop``  ``ostracod_arb``
 ===================================  =============  ================
 Instances resized, swapped or added  at most 4%     at most 4%
 At the planned cell counts           1,480          1,080
-At the measured instance counts      1,881          1,873
+At the measured instance counts      1,881          1,910
 SLVT share of cells after the ECO    at most 32%    at most 32%
 ===================================  =============  ================
 
@@ -825,8 +828,8 @@ ECO is made once, on the one ``ring_stop`` database, and holds for all eight
 placements, since every placement has the same budgets (section 8.2). Each
 round records WNS, TNS and the instances touched. The final databases are
 proved equivalent to the frozen netlist. The stop's measured count is the
-47,028 cells of its routed base (run ring_stop-08) and the top's the 46,827
-cells of its routed base (run ostracod_arb-05b), taps aside. No ECO round has
+47,028 cells of its routed base (run ring_stop-08) and the top's the 47,774
+cells of its routed base (run ostracod_arb-07), taps aside. No ECO round has
 been run yet, so the table holds the base rounds only.
 
 =====  ================  ==================  ============  =================
