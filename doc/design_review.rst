@@ -21,11 +21,13 @@ testbench.
 
 A cover is marked as passed once its run has passed and been recorded, and
 stays marked as planned until then. Bench runs are named by their ``test``
-argument, and their results are those of the latest bench run, made within
-the sign-off run of the routed stop (``build/signoff/ring_stop/bench``). Its
-sign-off checks are those that passed in that run
-(``build/signoff_ring_stop_whole2.log``), and layout runs are named as in the
-table of runs.
+argument. Their results are those of the bench run within the whole sign-off
+run of the top (run record ``runs/ostracod_arb/05_link_legs.rst``, section
+4), where all twelve runs passed, and of the later bench runs of the
+committed bench, which passed too. Layout runs are named as in the table of
+runs (``runs/runs.csv``), and flat timing is that of run record
+``runs/ostracod_arb/06_flat_timing.rst``, section 7, on the routed top of run
+ostracod_arb-07.
 
 2 Findings
 ==========
@@ -36,25 +38,27 @@ The findings, their fixes and their cover are below.
 | Case  | Failing case                                 | Severity | Fix or reason for none                 | Cover                            |
 +=======+==============================================+==========+========================================+==================================+
 | DR-1  | The divider was reset by ``rst_n``, so       | serious  | The divider is held only while both    | passed: ``test=reset_cfg`` with  |
-|       | ``cfg_clk`` had no edges while ``rst_n`` was |          | resets are low. The ``cfg_clk``        | both release orders, and         |
+|       | ``cfg_clk`` had no edges while ``rst_n`` was |          | resets are low. The ``cfg_clk``        | both release orders,             |
 |       | low. Releasing both resets together left the |          | domain's reset is extended after the   | ``test=reset_main`` with         |
 |       | AXI4-Lite slave unreset (X in four-state     |          | divider restarts (SR-4), so the resets | ``rst_n`` alone during AXI4-Lite |
-|       | simulation), and ``rst_n`` alone froze its   |          | may be released in either order.       | traffic. planned: the four-state |
-|       | handshakes while the master's clock ran, so  |          |                                        | reset simulation                 |
-|       | read responses were repeated.                |          |                                        |                                  |
+|       | simulation), and ``rst_n`` alone froze its   |          | may be released in either order.       | traffic, and the four-state      |
+|       | handshakes while the master's clock ran, so  |          |                                        | reset simulation of both levels  |
+|       | read responses were repeated.                |          |                                        | (``make xcheck-ostracod_arb``),  |
+|       |                                              |          |                                        | in which no control output is    |
+|       |                                              |          |                                        | unknown after reset              |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-2  | The interleave table was a ``cfg_clk``       | serious  | Every setting is a ``clk``-domain      | passed: ``test=reset_cfg`` with  |
 |       | register, so ``cfg_rst_n`` alone reset it    |          | register reset by ``rst_n``, and the   | routing checked,                 |
 |       | under live traffic and a read of one address |          | ``cfg_clk`` domain holds only the      | ``test=registers`` with a        |
-|       | reached another vault than its write. A      |          | AXI4-Lite slave. Interleave writes go  | rewrite and commit in            |
-|       | rewrite took eight writes and steered        |          | to a shadow copy that one write to     | mid-traffic, and                 |
-|       | traffic through seven mixed tables.          |          | ``COMMIT`` makes active.               | ``test=ordering`` across a       |
-|       |                                              |          |                                        | commit                           |
+|       | reached another vault than its write. A      |          | AXI4-Lite slave. Interleave writes go  | rewrite and commit in mid-       |
+|       | rewrite took eight writes and steered        |          | to a shadow copy that one write to     | traffic, and ``test=ordering``   |
+|       | traffic through seven mixed tables.          |          | ``COMMIT`` makes active.               | across a commit                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-3  | The phase output toggles every ``clk`` cycle | serious  | The output is ``div_phase``, a         | planned: sign-off timing of the  |
-|       | but was budgeted as an AXI4-Lite port at 45% |          | ``clk``-domain register under the      | top, port budget on              |
-|       | of the ``cfg_clk`` period, which left about  |          | 40%-of-``clk`` budget.                 | ``div_phase``                    |
-|       | 58 ps inside the block at 833 ps.            |          |                                        |                                  |
+| DR-3  | The phase output toggles every ``clk`` cycle | serious  | The output is ``div_phase``, a         | passed: sign-off slack of the    |
+|       | but was budgeted as an AXI4-Lite port at 45% |          | ``clk``-domain register under the      | top in both modes at every       |
+|       | of the ``cfg_clk`` period, which left about  |          | 40%-of-``clk`` budget.                 | corner, with ``div_phase`` under |
+|       | 58 ps inside the block at 833 ps.            |          |                                        | the 40%-of-``clk`` budget (whole |
+|       |                                              |          |                                        | run of run ostracod_arb-05b)     |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-4  | The reset reached the ready registers one    | serious  | Every ready and valid is gated by the  | passed: ``test=reset_main`` and  |
 |       | edge after the logic behind them, so link    |          | registered reset of the logic behind   | ``test=reset_cfg``, each with    |
@@ -62,26 +66,26 @@ The findings, their fixes and their cover are below.
 |       | flits during reset. After a one-cycle pulse  |          | balanced so that every stop leaves     | a minimum-width pulse, credits   |
 |       | a notch retiming register left reset before  |          | reset in the same cycle. Hops have no  | checked after reset, and an      |
 |       | the stops and delivered an old flit into a   |          | retiming register, and minimum reset   | access in the first cycle after  |
-|       | cleared buffer, with an extra credit.        |          | widths are specified.                  | reset                            |
+|       | cleared buffer, with an extra credit.        |          | widths are specified.                  | reset. Flat timing of the routed |
+|       |                                              |          |                                        | top meets every path from the    |
+|       |                                              |          |                                        | top's reset stages into the      |
+|       |                                              |          |                                        | stops at every corner            |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-5  | Both vaults of a stop wrote their responses  | serious  | Each vault has its own response queue, | passed: ``test=vault_streams``   |
 |       | into one two-port SRAM queue at one write    |          | which is its ring injection queue.     | with both vaults of a stop       |
 |       | per cycle, so each vault response port ran   |          | Host requests enter through a flop     | streaming, ``vault_rate_pct``    |
 |       | at half a flit per cycle.                    |          | FIFO.                                  | 100, and ``test=workload``       |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-6  | A request waiting behind a blocked head was  | serious  | Host requests enter a 4-entry flop     | planned: ``test=blocked_head``,  |
+| DR-6  | A request waiting behind a blocked head was  | serious  | Host requests enter a 4-entry flop     | passed: ``test=blocked_head``,   |
 |       | written into the 128-bit SRAM queue, which   |          | FIFO of 134 bits, holding the flit,    | each link to every vault behind  |
-|       | has no room for its 4-bit vault number, so   |          | the vault number and the two route     | a blocked head, routing checked. |
-|       | it could not be routed.                      |          | bits looked up at the write.           | It fails in the latest bench     |
-|       |                                              |          |                                        | run, on a count of -144 requests |
+|       | has no room for its 4-bit vault number, so   |          | the vault number and the two route     | a blocked head, routing checked  |
+|       | it could not be routed.                      |          | bits looked up at the write.           |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-7  | An input waiting for a full downstream       | serious  | The starvation counter counts only     | planned: ``test=starvation``, a  |
+| DR-7  | An input waiting for a full downstream       | serious  | The starvation counter counts only     | passed: ``test=starvation``, a   |
 |       | buffer starved. A forced grant either sent   |          | cycles in which the input was eligible | vault ready held low with a      |
 |       | its flit into the full buffer or held the    |          | and lost. A forced grant goes to an    | small threshold, checked for     |
 |       | output, so responses queued behind it and    |          | eligible input, and no output is       | loss and progress, with the      |
-|       | two vaults could wait on each other.         |          | reserved.                              | allocator assertions. It fails   |
-|       |                                              |          |                                        | in the latest bench run at the   |
-|       |                                              |          |                                        | vault request queues             |
+|       | two vaults could wait on each other.         |          | reserved.                              | allocator assertions             |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-8  | Requests and responses shared one flow       | serious  | Each output keeps a flow weight per    | passed: ``test=fairness``, both  |
 |       | weight at a ring output, so link 0's         |          | class, and ``host_rsp_weight`` carries | cases with measured shares       |
@@ -90,31 +94,38 @@ The findings, their fixes and their cover are below.
 |       | one local vault took half of a link's        |          | later changed what the weight counts.  |                                  |
 |       | responses against three remote ones.         |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-9  | With the die 320 um wide, a stop in the east | serious  | The outline is derived from the east   | passed: the stop at 61.5% at its |
-|       | column is at most 148 x 69 um and holds its  |          | column, about 345 um wide and 143,000  | floorplan. planned: floorplan    |
-|       | cells and SRAMs at 72% utilization, against  |          | um2 at the planned size, and fixed at  | check of the top's utilization   |
-|       | 62%.                                         |          | RTL freeze from the measured stop      | and channel widths               |
-|       |                                              |          | area.                                  |                                  |
+| DR-9  | With the die 320 um wide, a stop in the east | serious  | The outline is derived from the east   | passed: the stop at 61.51% at    |
+|       | column is at most 148 x 69 um and holds its  |          | column, about 345 um wide and 143,000  | its floorplan, and the top's     |
+|       | cells and SRAMs at 72% utilization, against  |          | um2 at the planned size, and fixed at  | floorplan check with seven       |
+|       | 62%.                                         |          | RTL freeze from the measured stop      | channels of 11.952 to 12.000 um  |
+|       |                                              |          | area.                                  | and the outline of the plan,     |
+|       |                                              |          |                                        | section 12.2                     |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-10 | The east-edge vault order did not follow     | serious  | The pin order along each edge follows  | planned: pin-order check, and    |
-|       | W1's port order under its orientation, so    |          | the stops' port order. The east edge   | global-route congestion at the   |
-|       | W1's two vault buses crossed beside E1 and   |          | runs 15, 14, 2, 13, 12, 3, 11, 10 from | W1 channels on the routed top.   |
-|       | needed about 780 tracks where a channel      |          | south to north, and each W1 bus takes  | The placed top's global route    |
-|       | holds 437.                                   |          | its own channel.                       | had no overflow                  |
+| DR-10 | The east-edge vault order did not follow     | serious  | The pin order along each edge follows  | passed: the floorplan check of   |
+|       | W1's port order under its orientation, so    |          | the stops' port order. The east edge   | the top's pin order (east edge   |
+|       | W1's two vault buses crossed beside E1 and   |          | runs 15, 14, 2, 13, 12, 3, 11, 10 from | 15, 14, 2, 13, 12, 3, 11, 10     |
+|       | needed about 780 tracks where a channel      |          | south to north, and each W1 bus takes  | from the south), and the routed  |
+|       | holds 437.                                   |          | its own channel.                       | top with no router violation     |
+|       |                                              |          |                                        | (runs ostracod_arb-05b and -07)  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-11 | A retiming register on the notch hop made    | serious  | No retiming register. The notch hop is | passed: ``test=latency``,        |
-|       | its credit loop six cycles and the credit    |          | one register-to-register cycle with    | ``hop_latency_cycles`` 3.        |
-|       | return two cycles against one, and W5's ring |          | repeaters, and a channel runs north of | planned: routed timing of the    |
-|       | pins had no channel to leave by.             |          | W5. The boundary register of IM-1 sits | notch hop at the slow corner     |
-|       |                                              |          | inside the receiving stop, off the     |                                  |
-|       |                                              |          | wire.                                  |                                  |
+|       | its credit loop six cycles and the credit    |          | one register-to-register cycle with    | ``hop_latency_cycles`` 3, and    |
+|       | return two cycles against one, and W5's ring |          | repeaters, and a channel runs north of | flat timing of the routed top,   |
+|       | pins had no channel to leave by.             |          | W5. The boundary register of IM-1 sits | where the notch hop from         |
+|       |                                              |          | inside the receiving stop, off the     | ``u_stop5`` to ``u_stop4`` is    |
+|       |                                              |          | wire.                                  | the worst stop-to-stop path at   |
+|       |                                              |          |                                        | SS with 108.7 ps of setup slack  |
+|       |                                              |          |                                        | at 869.5 ps and 72.2 ps at 833   |
+|       |                                              |          |                                        | ps                               |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-12 | The trial gate (placed setup within 5% of    | serious  | The gate stays, and the base flow is   | passed: placed timing at 833 ps  |
 |       | 833 ps) admits an 874 ps placed path, which  |          | implemented at 833 ps and signed off   | at the trial (runs ring_stop-02  |
-|       | misses even 869.5 ps. Closing 42 ps plus the |          | at 869.5 ps, so that the routed base   | and ostracod_arb-01), and the    |
-|       | routing loss would take thousands of changes |          | is within 2% of 833 ps before the      | routed stop's WNS of -13.5 ps at |
-|       | against the 4% limit.                        |          | first ECO round.                       | 833 ps (run ring_stop-08).       |
-|       |                                              |          |                                        | planned: the routed top's WNS    |
+|       | misses even 869.5 ps. Closing 42 ps plus the |          | at 869.5 ps, so that the routed base   | and ostracod_arb-01), the routed |
+|       | routing loss would take thousands of changes |          | is within 2% of 833 ps before the      | stop's WNS of -13.5 ps at 833 ps |
+|       | against the 4% limit.                        |          | first ECO round.                       | (run ring_stop-08), and the      |
+|       |                                              |          |                                        | routed top's WNS of 0.0 ps at    |
+|       |                                              |          |                                        | 833 ps (runs ostracod_arb-05b    |
+|       |                                              |          |                                        | and -07)                         |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-13 | Per-link flit counters on ``cfg_clk``        | minor    | The counters are ``clk``-domain        | passed: ``test=registers``,      |
 |       | sampled every other ``clk`` cycle and        |          | registers.                             | counter reads against the        |
@@ -125,9 +136,9 @@ The findings, their fixes and their cover are below.
 |       | stop draw the same numbers.                  |          | index, with 1 in place of zero.        | and the bench's assertion that   |
 |       |                                              |          |                                        | no LFSR is zero                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| DR-15 | The top's grid had no standard-cell rails    | minor    | M1 and M2 rails in the top region and  | planned: sign-off grid check of  |
-|       | for the top's own cells and repeaters.       |          | the channels.                          | the top. The stop's grid check   |
-|       |                                              |          |                                        | passed                           |
+| DR-15 | The top's grid had no standard-cell rails    | minor    | M1 and M2 rails in the top region and  | passed: the top's sign-off grid  |
+|       | for the top's own cells and repeaters.       |          | the channels.                          | check (whole run of run          |
+|       |                                              |          |                                        | ostracod_arb-05b) and the stop's |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | DR-16 | Two columns of four SRAMs are 134 um tall,   | minor    | One row of eight along the stop's long | passed: the stop's sign-off      |
 |       | more than the stop.                          |          | side, mirrored in pairs.               | macro and placement checks       |

@@ -270,3 +270,36 @@ compares at SS only; crosstalk, which no extraction here carries; paths that
 leave a stop and enter it again, which the class inside a stop would count
 (none was seen among the worst); and the SRAM's timing, which rests on a
 typical view, so its figures are estimates.
+
+7 Reading on the rebuilt top
+============================
+
+The top was rebuilt as run ostracod_arb-07 (commit 7bc4c22), with the stop
+abstract's obstructions on M1 to M4 kept past the stops' north and south
+edges. ``make flat-timing`` was run again on its final netlist and extraction
+(``build/ostracod_arb/final.v`` and ``final.spef``) with the stop of run
+ring_stop-08, at commit 7bc4c22 plus this record. Every flat session passed,
+with no violating endpoint in any class, mode or corner. The setup slack of
+each session is below, worst of each class in ps; hold is the session's worst.
+The 0.0 setup figures are the scan lockup latches, which borrow.
+
+=====  ======  ======  ======  ====  ===========  ===========  ============  =============
+Mode   Period  Corner  Setup   Hold  Top to stop  Stop to top  Stop to stop  Inside a stop
+=====  ======  ======  ======  ====  ===========  ===========  ============  =============
+func   869.5   SS      -0.0    17.6  49.7         0.0          108.7         67.8
+func   869.5   TT      8.8     12.2  142.6        8.8          267.6         275.6
+func   869.5   FF      91.8    6.3   195.6        91.8         352.7         381.8
+func   833     SS      -0.0    17.6  27.8         0.0          72.2          31.3
+func   833     TT      -0.0    12.2  120.7        0.0          231.1         239.1
+func   833     FF      73.6    6.3   173.7        73.6         316.2         345.3
+shift  10 ns   SS      4433.8  17.6  5528.0       4433.8       9239.2        9198.3
+shift  10 ns   TT      4574.1  12.2  5621.0       4574.1       9398.1        9406.1
+shift  10 ns   FF      4657.1  6.3   5673.5       4657.1       9483.2        9512.3
+=====  ======  ======  ======  ====  ===========  ===========  ============  =============
+
+The notch hop from ``u_stop5`` to ``u_stop4`` is still the worst stop-to-stop
+path, 108.7 ps at 869.5 ps and 72.2 ps at 833 ps at SS. The worst hold of the
+flat top is 6.3 ps at FF, on a scan shift path between two of the top's own
+link egress registers. Inside a stop it is 7.3 ps, on a scan shift path too,
+and from the vault ports into the stops 7.2 ps. The 27 sessions took 4
+minutes 25 seconds.
