@@ -10,7 +10,7 @@ include tools/equiv.mk
 # synth compares the synthesized netlist. Later stages write only a database,
 # so their netlist is written here from that database.
 EQUIV_STOP_STAGE ?= final
-EQUIV_ARB_STAGE  ?= place
+EQUIV_ARB_STAGE  ?= final
 
 EQUIV            := build/equiv
 EQUIV_STOP       := $(EQUIV)/$(STOP:build/%=%)
