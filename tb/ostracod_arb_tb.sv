@@ -3446,6 +3446,108 @@ module ostracod_arb_tb;
     drain("fresh responses");
   endtask
 
+  // Link 3 sends requests to vaults 10 and 8 in turn through stop 6 while
+  // vault 10 takes nothing, so once its queue is full each request to vault 8
+  // waits on stop 5's counter-clockwise channel 0 behind one to vault 10.
+  // When vault 10 takes one request, the request to vault 8 reaches the head
+  // in the cycle where a single response of vault 12 to link 1 arrives,
+  // fresh, on channel 2, because the response is offered GATE_OFFSET cycles
+  // after the take. Inputs 0 and 2 then contend with the pointer at 0, 1, 3,
+  // 1, 3 and 1, so the request and the response win in turn.
+  localparam int GATE_ROUNDS = 6;
+  localparam int GATE_FILL   = 140;
+  localparam int GATE_OFFSET = -2;
+  localparam int GATE_GAP    = 40;
+
+  task automatic gated_turns();
+    longint reset_end;
+    longint take_cycle;
+    longint release_cycle;
+    int     request_latency  [GATE_ROUNDS];
+    int     response_latency [GATE_ROUNDS];
+    bit     response_first;
+    int     arrivals;
+    int     quiet;
+    int     waited;
+    restart_allocators(reset_end);
+    open_ports();
+    clear_logs();
+
+    // Held responses and a full vault 10
+    vault_hold[10]          = 1'b1;
+    vault_hold[12]          = 1'b1;
+    vault_ready_percent[10] = 0;
+    repeat (GATE_ROUNDS)
+      link_sequence[1].push_back(12);
+    repeat (GATE_FILL + GATE_ROUNDS + 8) begin
+      link_sequence[3].push_back(10);
+      link_sequence[3].push_back(8);
+    end
+    for (int link = 1; link < LINKS; link += 2) begin
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    arrivals = 0;
+    quiet    = 0;
+    waited   = 0;
+    while (quiet < 40 || pending_requests(1, 12) > 0) begin
+      @(negedge clk);
+      waited++;
+      quiet    = vault_request_log[8].size() == arrivals ? quiet + 1 : 0;
+      arrivals = vault_request_log[8].size();
+      if (waited > 2000) begin
+        report_error("gated turns: link 3 did not fill vault 10");
+        end_run();
+      end
+    end
+    if (vault_backlog[12].size() != GATE_ROUNDS)
+      report_error($sformatf("bench: vault 12 holds %0d responses", vault_backlog[12].size()));
+
+    // One take of vault 10 and one response of vault 12 per contest
+    for (int round = 0; round < GATE_ROUNDS; round++) begin
+      take_cycle    = cycle + 8;
+      release_cycle = take_cycle + GATE_OFFSET;
+      for (int step_cycle = 0; step_cycle < 16; step_cycle++) begin
+        vault_ready_percent[10] = cycle == take_cycle ? 100 : 0;
+        vault_hold[12]          = cycle != release_cycle;
+        @(negedge clk);
+      end
+      wait_cycles(GATE_GAP);
+      request_latency[round]  = -1;
+      response_latency[round] = -1;
+      foreach (vault_request_log[8][position])
+        if (vault_request_log[8][position] > take_cycle && request_latency[round] < 0)
+          request_latency[round] = int'(vault_request_log[8][position] - take_cycle);
+      foreach (link_response_log[1][position])
+        if (link_response_log[1][position] > release_cycle && response_latency[round] < 0)
+          response_latency[round] = int'(link_response_log[1][position] - release_cycle);
+      if (request_latency[round] < 0 || response_latency[round] < 0)
+        report_error($sformatf("gated turns: contest %0d sent no request to vault 8 or no response to link 1", round));
+    end
+
+    // The loser of a contest arrives one cycle later than it does when it wins
+    $write("gated turns: stop 5 counter-clockwise, request latencies");
+    for (int round = 0; round < GATE_ROUNDS; round++)
+      $write(" %0d", request_latency[round]);
+    $write(", response latencies");
+    for (int round = 0; round < GATE_ROUNDS; round++)
+      $write(" %0d", response_latency[round]);
+    $display("");
+    for (int round = 1; round < GATE_ROUNDS; round++) begin
+      response_first = request_latency[round] == request_latency[0] + 1 &&
+                       response_latency[round] == response_latency[0] - 1;
+      if (round % 2 == 1 && !response_first)
+        report_error($sformatf("gated turns: contest %0d at stop 5's counter-clockwise output took %0d and %0d cycles; from pointer 1 the response on channel 2 wins",
+                               round, request_latency[round], response_latency[round]));
+      if (round % 2 == 0 && (request_latency[round] != request_latency[0] ||
+                             response_latency[round] != response_latency[0]))
+        report_error($sformatf("gated turns: contest %0d at stop 5's counter-clockwise output took %0d and %0d cycles; from pointer 3 the request on channel 0 wins",
+                               round, request_latency[round], response_latency[round]));
+    end
+    open_ports();
+    drain("gated turns");
+  endtask
+
   task automatic allocator_rules();
     step("Lottery outcomes of both vaults of a stop at its host response output");
     host_lottery(0);
@@ -3479,6 +3581,7 @@ module ostracod_arb_tb;
     step("Round-robin turns of fresh requests and responses");
     fresh_turns();
     fresh_responses();
+    gated_turns();
     step("Turns at starvation threshold 0");
     allocator_turns();
     write_register(ADDRESS_WEIGHT_WINDOW, 32'd1024);
