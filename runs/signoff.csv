@@ -1,4 +1,31 @@
 name,figure,value
+ostracod_arb,bench_activity_from_ns,2006.22
+ostracod_arb,bench_activity_to_ns,3311.22
+ostracod_arb,bench_hop_latency_cycles,3
+ostracod_arb,bench_hop_rate_pct,100
+ostracod_arb,bench_link0_share_vault0_pct,12
+ostracod_arb,bench_link0_share_vault4_pct,20
+ostracod_arb,bench_link0_share_vault6_pct,36
+ostracod_arb,bench_link0_share_vault8_pct,33
+ostracod_arb,bench_links_vault6_share_link0_pct,17
+ostracod_arb,bench_links_vault6_share_link1_pct,16
+ostracod_arb,bench_links_vault6_share_link2_pct,34
+ostracod_arb,bench_links_vault6_share_link3_pct,33
+ostracod_arb,bench_local_latency_cycles,7
+ostracod_arb,bench_vault6_share_link0_pct,50
+ostracod_arb,bench_vault6_share_link1_pct,50
+ostracod_arb,bench_vault_rate_pct,100
+ostracod_arb,cell_area_um2,6901.02
+ostracod_arb,core_area_um2,261156
+ostracod_arb,die_area_um2,261156
+ostracod_arb,excepted_endpoints,0
+ostracod_arb,exceptions,4
+ostracod_arb,hold_slack_ns,0.003232
+ostracod_arb,period_ns,0.8695
+ostracod_arb,setup_slack_ns,0
+ostracod_arb,synth_cells,23167
+ostracod_arb,timed_endpoints,42892
+ostracod_arb,wire_length_um,1.5606e+06
 ring_stop,bench_activity_from_ns,2006.22
 ring_stop,bench_activity_to_ns,3311.22
 ring_stop,bench_hop_latency_cycles,3
