@@ -27,3 +27,4 @@ ostracod_arb-05b,496d816,ostracod_arb,final,0.0,0.0,8.1,0,0,6831.9,46827,link le
 ostracod_arb-07,7bc4c22,ostracod_arb,final,0.0,0.0,5.0,0,0,6901.0,47774,the top's copy of the stop abstract keeps M1 to M4 obstructions 23 nm past the stops' north and south edges; stop assertions and the SDC's flat-timing hook change no netlist; global route 512 tracks over (estimate); at 869.5 ps 0.0 and hold 5.0 at FF; detailed route 1070 s; 224 notch pin markers apart
 ring_stop-09,b6713f6,ring_stop,signoff,-13.5,-33.6,7.3,0,0,8279.4,47028,whole sign-off of run 08 (netlist unchanged by the stop RTL of 7260344): OPEN with 26 checks passed and mutants open (25 of 30); setup 5.2 ps at 869.5 SS
 ostracod_arb-07s,19479e6,ostracod_arb,signoff,0.0,0.0,3.2,0,0,6901.0,47774,whole sign-off of run 07: FAIL with 24 checks passed; slew over the limit at 2 pins at SS (392.4 and 325.3 ps); mutants 25 of 30 and power/IR/levels open; DRC and routing pass where run 05b failed them
+ring_stop-10,05c3c68,ring_stop,signoff,-13.5,-33.6,7.3,0,0,8279.4,47028,whole sign-off of run 08 with the bench of 05c3c68: SIGNOFF PASS with 27 checks passed (mutants 26 of 30 and 16 of 20); setup 5.2 ps at 869.5 SS
