@@ -10,9 +10,6 @@ ir_drop_pct = 1.0                  # top's share of the 3% static drop per rail
 top_layer = "M7"
 top_supply_layer = "M7"
 
-[power]
-macro_mw.fakeregfile_128x64 = 4.0
-
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -86,3 +83,7 @@ max = 5
 [[goal]]
 figure = "bench_local_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 404.028 x 646.380 um
+max = 261156                       # bounding box; the northeast quarter is notched out

@@ -37,8 +37,12 @@ set stop_height [format %.3f [expr {round((0.8 * $die_width - 4 * $channel) / 3 
 puts [format "outline: die W %.1f um, stop %s x %s um, %.1f%% utilization" \
     $die_width $stop_width $stop_height [expr {100 * $column_area / ($stop_width * $stop_height)}]]
 
+# The rows stop one row short of the north and south edges, so that no rail, via
+# or cell of the stop reaches past its outline: a rail on the edge would lie half
+# outside, with its vias up to M5 23 nm beyond the edge.
+set row_height 0.27
 initialize_floorplan -die_area [list 0 0 $stop_width $stop_height] \
-                     -core_area [list 0 0 $stop_width $stop_height] \
+                     -core_area [list 0 $row_height $stop_width [expr {$stop_height - $row_height}]] \
                      -site asap7sc7p5t
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
@@ -64,10 +68,21 @@ foreach inst [$block getInsts] {
 set pair_width [expr {2 * $sram_width + $pair_gap}]
 set sram_x     [expr {floor(($stop_width - [dict size $queues] * $pair_width) / 0.054) * 0.054}]
 set sram_y     [expr {$stop_height - $sram_height}]
+# The row reaches past the core's last row to the north edge, so the macros are put
+# by their lower left corners through the database.
+proc put_sram {name x y orientation} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setOrient $orientation
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    set box [$inst getBBox]
+    if {[$box xMin] != [ord::microns_to_dbu $x] || [$box yMin] != [ord::microns_to_dbu $y]} {
+        error "put_sram: $name lies at [$box xMin] [$box yMin], not at $x $y"
+    }
+}
 foreach queue [lsort -decreasing [dict keys $queues]] {
     lassign [lsort -decreasing [dict get $queues $queue]] low high
-    place_macro -macro_name $low  -location [list $sram_x $sram_y] -orientation MY
-    place_macro -macro_name $high -location [list [expr {$sram_x + $sram_width + $pair_gap}] $sram_y] -orientation R0
+    put_sram $low  $sram_x $sram_y MY
+    put_sram $high [expr {$sram_x + $sram_width + $pair_gap}] $sram_y R0
     set sram_x [expr {$sram_x + $pair_width}]
 }
 
@@ -93,7 +108,9 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 # ============================================================================
 # M1 and M2 rails under M5 and M6 straps; the M6 straps are the stop's supply pins.
 # VDD and VSS straps alternate at half the pitch. The SRAMs' M4 rails take vias to
-# the M5 straps that cross them.
+# the M5 straps that cross them. The M5 straps lie on the centres of M5 tracks
+# (0.012 um + k 0.048 um) at a half pitch of 56 tracks, so that every gap between
+# straps leaves the same tracks to the ring pins on the M5 track grid.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -102,7 +119,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name stop_grid -pins M6
 add_pdn_stripe  -grid stop_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid stop_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid stop_grid -layer M5 -width 0.120 -spacing 2.580 -pitch 5.40 -offset 1.35
+add_pdn_stripe  -grid stop_grid -layer M5 -width 0.120 -spacing 2.568 -pitch 5.376 -offset 1.356
 add_pdn_stripe  -grid stop_grid -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid stop_grid -layers {M1 M2}
 add_pdn_connect -grid stop_grid -layers {M2 M5}
@@ -112,30 +129,34 @@ define_pdn_grid -name sram_grid -macro -cells fakeregfile_128x64 -halo {1.0 1.0 
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
 pdngen
+keep_supply_pins M6
 
 # ============================================================================
 # Pins
 # ============================================================================
 # Ring hops cross the channels between stacked stops: inputs on the south edge and
 # outputs on the north edge, each direction at the same place on both edges and
-# in the same bit order, so that a hop between stops of one orientation runs straight.
+# in the same bit order, so that a hop between stops of one orientation runs
+# straight. The straps end one row inside the edges; tracks beside them are kept
+# free at both edges, so that each input faces its output.
 proc ring_group {direction side} {
     ordered_ports [list ring_${direction}_${side}_flit* ring_${direction}_${side}_route* \
                         ring_${direction}_${side}_vc* ring_${direction}_${side}_valid \
                         ring_${direction}_${side}_credit*]
 }
-place_edge_pins [ring_group cw in]   south M5 [expr {0.10 * $stop_width}] [expr {0.34 * $stop_width}]
-place_edge_pins [ring_group ccw out] south M5 [expr {0.36 * $stop_width}] [expr {0.60 * $stop_width}]
-place_edge_pins [ring_group cw out]  north M5 [expr {0.10 * $stop_width}] [expr {0.34 * $stop_width}]
-place_edge_pins [ring_group ccw in]  north M5 [expr {0.36 * $stop_width}] [expr {0.60 * $stop_width}]
+set strap_reach 1.0
+place_facing_pins [ring_group cw in]   south [ring_group cw out] north M5 \
+                  [expr {0.10 * $stop_width}] [expr {0.34 * $stop_width}] $strap_reach
+place_facing_pins [ring_group ccw out] south [ring_group ccw in] north M5 \
+                  [expr {0.36 * $stop_width}] [expr {0.60 * $stop_width}] $strap_reach
 
 # Host port and control on the south edge's east end, toward the channel that leads
 # to the top-level region from every slot
 place_edge_pins [ordered_ports {host_req_valid host_req_ready host_req_vault* host_req_flit*
                                 host_rsp_valid host_rsp_ready host_rsp_weight* host_rsp_flit*}] \
-                south M5 [expr {0.63 * $stop_width}] [expr {0.93 * $stop_width}]
+                south M5 [expr {0.63 * $stop_width}] [expr {0.93 * $stop_width}] $strap_reach
 place_edge_pins [ordered_ports {rst_n stop_id* ctl_* clk test_mode scan_en scan_in* scan_out*}] \
-                south M5 [expr {0.94 * $stop_width}] [expr {0.995 * $stop_width}]
+                south M5 [expr {0.94 * $stop_width}] [expr {0.995 * $stop_width}] $strap_reach
 
 # Vault ports on the west edge, port 0 south of port 1. Only M4 is used there, so
 # that a mirrored copy can be put with every pin on the top's tracks.
