@@ -181,7 +181,9 @@ if {$netlist ne ""} {
     if {![dict exists $netlist_master $name]} {
       continue
     }
-    dict set present $name 1
+    if {![[$inst getMaster] isBlock]} {
+      dict set present $name 1
+    }
     set before [dict get $netlist_master $name]
     set after  [[$inst getMaster] getName]
     if {$before eq $after} {
@@ -192,7 +194,7 @@ if {$netlist ne ""} {
       dict incr change resized
     }
   }
-  dict set change removed [expr {[dict size $netlist_master] - [dict size $present]}]
+  dict set change removed [expr {[dict size $netlist_master] - [value $count macro 0] - [dict size $present]}]
   dict set change netlist [dict size $netlist_master]
 }
 
@@ -403,17 +405,15 @@ foreach kind {synthesized scan clock hold repeater repair port tie} {
   set placed_area [expr {$placed_area + [value $area_of $kind 0.0]}]
 }
 emit [format "%-20s  %-22s  %9d  %12.1f" "placed cells" "fill, taps, macros out" $placed $placed_area]
-set added [expr {$placed - [value $count synthesized 0]}]
-emit [format "%-20s  %-22s  %9d  %12.1f" "added by layout" "placed less synthesized" $added \
-  [expr {$placed_area - [value $area_of synthesized 0.0]}]]
 
 if {$compared} {
   emit ""
-  emit "Synthesized netlist $netlist: [dict get $change netlist] cells"
+  emit "Synthesized netlist $netlist: [dict get $change netlist] cells, macros among them"
   emit [format "  %-44s  %9d" "kept as synthesized" [dict get $change kept]]
   emit [format "  %-44s  %9d" "scan swap and clock gate Vt swap of the flow" [dict get $change swapped]]
   emit [format "  %-44s  %9d" "resized or Vt-swapped by repair" [dict get $change resized]]
   emit [format "  %-44s  %9d" "taken out or rebuilt by repair" [dict get $change removed]]
+  emit [format "  %-44s  %9d" "placed cells added by layout" [expr {$placed - [dict size $present]}]]
 }
 
 emit ""
