@@ -122,9 +122,9 @@ outputs.
 ============
 
 Global routing of the placed top ended with 91,441 tracks of overflow, 10.6%
-of the die above what detailed routing can fill::
-
-    [INFO GRT-9011] Tightest area (176.7, 358.0) (179.0, 360.2) um: 980% of what detailed routing can fill; 10.6% of the die is above 100%.
+of the die above what detailed routing can fill. The tightest place, from
+(176.7, 358.0) to (179.0, 360.2) um, asked for 980% of it. The router's
+line is in ``tools/log_excerpts.rst``.
 
 The crowding lies where section 6.3 of the plan found loads over 100%: the
 channel along the notch's west edge beside W3 and W4, the channel between the

@@ -98,11 +98,11 @@ The other changes are in the pins, the placement and the repeaters.
 =========
 
 The placement was run with the stop's views from its clock-tree database and
-the abstract cut back to the outline (run 04 says why). The figures are those
-of the slow corner at 833 ps on estimated wires::
-
-    [INFO RSZ-0038] Inserted 2701 buffers in 2051 nets.
-    Total         16261265       2587252           15.91%             0 /  0 /  0
+the abstract cut back to the outline (run 04 says why). Repair on the
+estimated wires added 2,701 buffers on 2,051 nets. Global routing then used
+2,587,252 of its 16,261,265 track resources (15.91%), with no overflow
+(``tools/log_excerpts.rst`` keeps the log lines). The figures below are those
+of the slow corner at 833 ps on estimated wires.
 
 =========================================  ==========  ==========
 Figure                                     Run 01      Run 02

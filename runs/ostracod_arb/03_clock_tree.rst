@@ -17,9 +17,10 @@ early by that much. cfg_clk has its own tree behind the divider's clock buffer.
 The first tree was built on the stop's committed views, written from its
 placement before the stop had a tree. There a stop's clk pin loads every
 register of the stop (1.78 pF in the slow view) with no insertion delay, and
-the tree could not drive it::
+the tree could not drive it. The tree builder read latencies of 963.9 to
+1,171.1 ps, 207.2 ps of skew and up to 2,139.7 ps of slew at a register
+(``tools/log_excerpts.rst``). The path to a stop's clk pin was::
 
-    [INFO CTS-0901]  Latency 963.9 - 1171.1 ps, skew 207.2 ps, largest slew at a register 2139.7 ps
      738.1 1048.0 ^ clkbuf_leaf_7_clk/Y (BUFx12f_ASAP7_75t_L)
      181.6 1229.6 ^ u_stop4/clk (ring_stop)
 

@@ -30,11 +30,9 @@ with it. The change has been asked for in the stop's own views.
 2 Cures that no limit asks for
 ==============================
 
-On the global routes, repair buffered 19,556 nets, 13,764 of them into or over
-the stops, against switching neighbours::
-
-    [INFO RSZ-9972] Found 13764 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 26305 buffers in 19556 nets.
+On the global routes, repair buffered 19,556 nets against switching
+neighbours. It found 13,764 nets into or over the stops whose edges it took
+to be too slow, and added 26,305 buffers in all (``tools/log_excerpts.rst``).
 
 Global routing then overflowed by 5,227 tracks and stopped. The tool's cures of
 this kind are off from placement on (``tools/top_layout.tcl``); repair at
@@ -70,9 +68,9 @@ left by rerouting those nets.
 
 The router counts the die outside the notch as an obstruction. Each AXI4-Lite
 pin, which must touch the notch's edge, and each rail that ends on that edge
-show up against it, 224 and 2 markers, which no wire can mend::
-
-    [WARNING DRT-9950] 224 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: cfg_araddr[0]). No wire mends them.
+show up against it, 224 and 2 markers, which no wire can mend. The router
+reported the 224 as lying between the ports and the notch, the first at
+``cfg_araddr[0]`` (``tools/log_excerpts.rst``).
 
 The route stage counts those apart and fails on any other marker. Four more
 were the top's grid: an M5 strap along W0's east edge and its vias at W0's
@@ -84,11 +82,15 @@ stop.
 
 The figures below are of the slow corner for setup and the fast one for hold,
 at 833 ps. The repair on extracted wires made four rounds and kept the first
-two::
+two, as below (its log lines are in ``tools/log_excerpts.rst``).
 
-    [INFO RCX-0910] Routed: setup slack -105.121, total -426.941, hold slack 8.292, pins at or over limits 8.
-    [INFO RCX-0911] Round 1 kept: setup slack -41.421, total -41.421, hold slack 8.292, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack 0.000, total 0.000, hold slack 8.292, pins at or over limits 0.
+=============  ===============  ===============  ==========  =====================
+Step           Setup WNS (ps)   Setup TNS (ps)   Hold (ps)   Pins at or over limits
+=============  ===============  ===============  ==========  =====================
+Routed         -105.121         -426.941         8.292       8
+Round 1, kept  -41.421          -41.421          8.292       0
+Round 2, kept  0.000            0.000            8.292       0
+=============  ===============  ===============  ==========  =====================
 
 Global routing after the tree ends with no wire over the real capacity: 500
 gcell edges exceed the capacity left after the held-back share, by 517 tracks,

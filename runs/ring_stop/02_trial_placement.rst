@@ -75,9 +75,10 @@ the placement stage repairs only slew, load and fanout.
 
 Global routing of the placed stop ended with no overflow after seven rounds of
 rip-up, at 32.7% of the tracks. The crowded places are the SRAMs' pin edges,
-where the vertical wires of the north edge's ring pins pass over the macros::
-
-    [INFO GRT-9011] Tightest area (51.3, 63.8) (53.6, 66.1) um: 120% of what detailed routing can fill; 11.2% of the die is above 100%.
+where the vertical wires of the north edge's ring pins pass over the macros.
+The tightest place, from (51.3, 63.8) to (53.6, 66.1) um, asked for 120% of
+what detailed routing can fill, and 11.2% of the die was above 100%
+(``tools/log_excerpts.rst``).
 
 The 12,393 flops became scan flops and were stitched into four chains of
 3,098 or 3,099 flops.

@@ -8,10 +8,9 @@ Run 05: router violations at the SRAM pin edge
 
 The first route of the stop, from the clock stage of run 03, reached global
 routing with no overflow after eight rounds of rip-up, and with the SRAM pin
-edge as the tightest place, as the placement had foretold::
-
-    Tightest area (51.3, 63.8) (53.6, 66.1) um: 122% of what detailed routing
-    can fill; 17.9% of the die is above 100%.
+edge as the tightest place, as the placement had foretold. There, from
+(51.3, 63.8) to (53.6, 66.1) um, it asked for 122% of what detailed routing
+can fill, and 17.9% of the die was above 100% (``tools/log_excerpts.rst``).
 
 Detailed routing then stopped after four rounds with 870 violations, and a
 further call with a time limit stopped at the same count. Of them, 290 were

@@ -31,13 +31,19 @@ fails, routes its changes again with the SRAM pin strips of run 05 still in
 place, and undoes a round that loses. The finish stage counts the electrical
 violators into its figures.
 
-Its log on the corrected netlist::
+On the corrected netlist its rounds went as below (its log lines are in
+``tools/log_excerpts.rst``).
 
-    Routed: setup slack -124.307, hold slack 7.255, pins at or over limits 25
-    Round 1 kept: setup slack -124.351, hold slack 7.256, pins at or over limits 6
-    Round 2 kept: setup slack -10.219, hold slack 7.313, pins at or over limits 4
-    Round 3 kept: setup slack -10.204, hold slack 7.312, pins at or over limits 0
-    Round 4 undone: too little gain.
+==============  ==============  ==============  ======================
+Step            Setup WNS (ps)  Hold WNS (ps)   Pins at or over limits
+==============  ==============  ==============  ======================
+Routed          -124.307        7.255           25
+Round 1, kept   -124.351        7.256           6
+Round 2, kept   -10.219         7.313           4
+Round 3, kept   -10.204         7.312           0
+==============  ==============  ==============  ======================
+
+A fourth round gained too little and was undone.
 
 With three rounds allowed, 3 pins stayed over the limit; the stage allows six.
 
