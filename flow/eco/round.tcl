@@ -1,0 +1,286 @@
+# ============================================================================
+# round.tcl  Steps of a timing ECO round shared by both levels
+# ============================================================================
+
+# ============================================================================
+# Cells of the base and of the round
+# ============================================================================
+# Cells by name, with master, place and orientation; fillers are left out,
+# since every round lays them again. DEF escapes brackets and the database
+# may not, so names are compared without backslashes.
+proc read_def_cells {file} {
+    set cells {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0 && ![string match "COMPONENTS *" $line]} {}
+    while {[gets $channel line] >= 0 && ![string match "END COMPONENTS*" $line]} {
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)\s*;} $line -> name master x y orient]
+            && ![string match FILLER* $master]} {
+            dict set cells [string map {\\ {}} $name] [list $master $x $y $orient]
+        }
+    }
+    close $channel
+    if {![dict size $cells]} {
+        error "no cells read from $file"
+    }
+    return $cells
+}
+
+proc block_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict set cells [string map {\\ {}} [$inst getName]] [list [$master getName] $x $y [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Cells that count against the ECO's limit: no tap, filler or macro
+proc counted_cell {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    expr {$master ne "NULL" && ![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}}
+}
+
+# A Vt swap keeps the cell and changes only its flavor suffix (_L, _SL)
+proc cell_kind {master_name} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master_name {} kind
+    return $kind
+}
+
+# Changes from one set of cells to another: resized, swapped, added, removed
+# and moved, each a list of names
+proc cell_changes {from to} {
+    set changes [dict create resized {} swapped {} added {} removed {} moved {}]
+    dict for {name cell} $to {
+        lassign $cell master x y orient
+        if {![dict exists $from $name]} {
+            if {[counted_cell $master]} {
+                dict lappend changes added $name
+            }
+            continue
+        }
+        lassign [dict get $from $name] old_master old_x old_y old_orient
+        if {$master ne $old_master} {
+            if {[cell_kind $master] eq [cell_kind $old_master]} {
+                dict lappend changes swapped $name
+            } else {
+                dict lappend changes resized $name
+            }
+        }
+        if {$x != $old_x || $y != $old_y || $orient ne $old_orient} {
+            dict lappend changes moved $name
+        }
+    }
+    dict for {name cell} $from {
+        if {![dict exists $to $name] && [counted_cell [lindex $cell 0]]} {
+            dict lappend changes removed $name
+        }
+    }
+    return $changes
+}
+
+proc counted_cells {cells} {
+    set count 0
+    dict for {name cell} $cells {
+        if {[counted_cell [lindex $cell 0]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# ============================================================================
+# Placement of the changed cells
+# ============================================================================
+# Unchanged cells are locked while the changed and new ones are legalized,
+# and placed again afterwards, so that only those move
+proc legalize_changed {unchanged} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $unchanged [string map {\\ {}} [$inst getName]]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return [llength $locked]
+}
+
+# ============================================================================
+# Nets to route again
+# ============================================================================
+# Every signal net on a cell that changed, is new or moved loses its wires
+proc touched_nets {names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# ============================================================================
+# Hold left after repair
+# ============================================================================
+# Hold repair can leave a few ends short. Each gets one delay cell in front
+# of its pin, named by the round.
+proc mend_hold_leftovers {corner cell prefix} {
+    set mended 0
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $path slack] >= 0 || [get_property $pin is_port]} {
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -buffer_name ${prefix}_hold -net_name ${prefix}_hold
+        incr mended
+    }
+    return $mended
+}
+
+# ============================================================================
+# Figures and paths
+# ============================================================================
+# Setup at the slow corner and hold at the fast one, with the count of ends
+# that miss each
+proc timing_figures {prefix} {
+    set figures {}
+    foreach {side corner name} {max SS setup min FF hold} {
+        set misses [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
+                                 -endpoint_path_count 1 -slack_max -1e-6]]
+        lappend figures ${prefix}_${name}_wns_ps [format %.1f [sta::worst_slack -corner [sta::find_corner $corner] -$side]] \
+                        ${prefix}_${name}_tns_ps [format %.1f [sta::total_negative_slack -corner [sta::find_corner $corner] -$side]] \
+                        ${prefix}_${name}_ends   $misses
+    }
+    return $figures
+}
+
+proc write_figures {file figures} {
+    set channel [open $file w]
+    foreach {key value} $figures {
+        puts $channel "$key $value"
+        puts "$key $value"
+    }
+    close $channel
+}
+
+# Worst setup ends at the slow corner and hold ends at the fast one, and the
+# worst path of each in full
+proc report_worst_paths {file} {
+    set channel [open $file w]
+    foreach {side corner} {max SS min FF} {
+        with_output_to_variable ends {
+            report_checks -path_delay $side -corner $corner -group_path_count 10 -format end -digits 1
+        }
+        with_output_to_variable worst {
+            report_checks -path_delay $side -corner $corner -fields {slew cap fanout} -digits 1
+        }
+        puts $channel $ends
+        puts $channel $worst
+    }
+    close $channel
+}
+
+# ============================================================================
+# Sizing along the paths that repair leaves
+# ============================================================================
+# Cells of the same function in every size and Vt that layout may use
+proc sized_twins {master_name} {
+    if {![regexp {^([A-Z0-9]+?)x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master_name -> function]} {
+        return {}
+    }
+    set names {}
+    foreach cell [get_lib_cells */${function}x*] {
+        set name [get_name $cell]
+        if {[regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_\[A-Z\]+\$" $name] && ![get_property $cell dont_use]} {
+            dict set names $name 1
+        }
+    }
+    return [dict keys $names]
+}
+
+# Worst setup slack and total at the slow corner, and worst hold at the fast one
+proc slack_state {} {
+    set slow [sta::find_corner SS]
+    set fast [sta::find_corner FF]
+    list [sta::worst_slack -corner $slow -max] [sta::total_negative_slack -corner $slow -max] \
+         [sta::worst_slack -corner $fast -min]
+}
+
+# Each cell that drives a stage of a path that misses setup by more than the
+# margin tries every twin; the best one stays where it raises the worst slack,
+# or the total with the worst kept, and hold keeps its margin or what it had.
+# Registers and other cells under dont_touch are left as they are.
+proc size_failing_paths {margin hold_margin passes} {
+    set block [ord::get_db_block]
+    set sized 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set paths [find_timing_paths -path_delay max -corner SS -group_path_count 50 -endpoint_path_count 1 \
+                       -slack_max $margin]
+        set gained 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                    continue
+                }
+                set name     [get_full_name [get_cells -of_objects $pin]]
+                set original [[$inst getMaster] getName]
+                lassign [slack_state] best_wns best_tns hold
+                set hold_floor [expr {min($hold, $hold_margin)}]
+                set best $original
+                foreach twin [sized_twins $original] {
+                    if {$twin eq $original || [catch {replace_cell $name $twin}]} {
+                        continue
+                    }
+                    lassign [slack_state] wns tns twin_hold
+                    if {$twin_hold >= $hold_floor && ($wns > $best_wns + 1e-3
+                                                      || ($wns > $best_wns - 1e-3 && $tns > $best_tns + 1e-3))} {
+                        set best $twin
+                        set best_wns $wns
+                        set best_tns $tns
+                    }
+                }
+                replace_cell $name $best
+                if {$best ne $original} {
+                    puts "eco: $name $original -> $best, setup [format %.1f $best_wns] ps"
+                    incr sized
+                    incr gained
+                }
+            }
+        }
+        if {!$gained} {
+            break
+        }
+    }
+    return $sized
+}
