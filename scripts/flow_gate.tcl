@@ -70,7 +70,7 @@ proc need_file {file} {
 namespace eval ::patterns {
   variable active    0
   variable unmatched {}
-  variable looked    0
+  variable looked    {}
   variable getters   {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
   variable valued    {-filter -of_objects -hsc}
 }
@@ -107,7 +107,7 @@ proc ::patterns::verify {getter arguments} {
     }
   }
   foreach pattern $patterns {
-    incr looked
+    dict set looked "$getter $pattern" 1
     if {![llength [::patterns::original_$getter {*}$options -quiet [list $pattern]]]} {
       dict set unmatched "$getter $pattern" 1
     }
@@ -498,12 +498,13 @@ proc load_timing {sdc parasitics} {
 proc check_patterns {session sdc} {
   check sdc_matches_$session {
     set unmatched [dict keys $::patterns::unmatched]
-    if {!$::patterns::looked} {
+    set looked [dict size $::patterns::looked]
+    if {!$looked} {
       error "no object pattern read from $sdc"
     }
     list [expr {![llength $unmatched]}] [expr {[llength $unmatched]
       ? "[llength $unmatched] patterns in $sdc match nothing: [some $unmatched 3]"
-      : "$::patterns::looked object patterns of $sdc, each matching"}]
+      : "$looked object patterns of $sdc, each matching"}]
   }
 }
 
