@@ -13,13 +13,18 @@ ECO_PERIOD         := 833
 STOP_ECO_BASE      ?= $(STOP)
 STOP_ECO           := $(STOP_ECO_BASE)/eco
 STOP_ECO_ROUNDS    ?= 1
-ARB_ECO_BASE       ?= $(ARB)
+ARB_ECO_BASE       ?= build/ostracod_arb
 ARB_ECO            := $(ARB_ECO_BASE)/eco
 ARB_ECO_ROUNDS     ?= 1
 
 STOP_ECO_CONFIG    := signoff/ring_stop_eco.toml
 ARB_ECO_CONFIG     := signoff/ostracod_arb_eco.toml
 ECO_SCRIPTS        := flow/eco/round.tcl flow/eco/timing.tcl
+
+# This file is read before the top's, so the top's settings are named here
+include tools/top.mk
+ARB_ECO_SETUP      := flow/ostracod_arb/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) \
+                      constraints/ostracod_arb_func.sdc $(ARB_LAYOUT_HOOKS)
 
 # The top's ECO reads the ECO'd stop's timing views, and the base's copy of
 # the stop abstract, whose outline, pins and obstructions the ECO keeps
@@ -144,3 +149,21 @@ $(STOP_ECO)/views/ring_stop.lef: $(STOP_ECO)/final.odb $(STOP_ECO)/final.spef $(
 	  export LEVEL_BUILD=$(STOP_ECO) CLOCK_PERIOD=$(ECO_PERIOD) CORNER=$$corner; \
 	  $(call layout,flow/ring_stop/views.tcl,$(STOP_ECO)/views_$$corner.log); \
 	done
+
+$(STOP_ECO)/views/ring_stop_SS.lib $(STOP_ECO)/views/ring_stop_TT.lib $(STOP_ECO)/views/ring_stop_FF.lib: \
+  $(STOP_ECO)/views/ring_stop.lef
+
+# ============================================================================
+# Top
+# ============================================================================
+ARB_ECO_VIEWS      := $(STOP_ECO)/views/ring_stop.lef $(STOP_ECO)/views/ring_stop_SS.lib \
+                      $(STOP_ECO)/views/ring_stop_TT.lib $(STOP_ECO)/views/ring_stop_FF.lib
+
+$(eval $(call eco_level,ostracod_arb,$(ARB_ECO_BASE),$(ARB_ECO),$(ARB_ECO_CONFIG),$(ARB_ECO_SETUP) $(ARB_ECO_VIEWS),$(ARB_ECO_ENV),$(ARB_ECO_ROUNDS)))
+
+# GDS of the ECO'd top with the ECO'd stop's GDS; the merge reads paths from
+# the DEF's folder, so the stop's files are given in full
+$(ARB_ECO)/ostracod_arb.gds: KIT_LEFS += $(abspath $(ARB_ECO_BASE)/stop_abstract/ring_stop.lef)
+$(ARB_ECO)/ostracod_arb.gds: KIT_GDS  += $(abspath $(STOP_ECO)/ring_stop.gds)
+$(ARB_ECO)/ostracod_arb.gds: $(ARB_ECO)/final.def $(STOP_ECO)/ring_stop.gds flow/lib/merge_gds.py
+	$(call merge_gds,$<,$@,fakeregfile_.*,$(ARB_ECO)/gds.log)
