@@ -319,12 +319,22 @@ set notch_mid [expr {($notch_low + [ord::dbu_to_microns [[$block getDieArea] yMa
 set repeated  [dict create]
 
 # Host sides: W0 in the channel between W0 and W1, W5 in the channel between
-# W3 and W4, E0 and E1 under the notch
+# W3 and W4, E0 and E1 under the notch. The legs that E0 and E1 drive north
+# over one or two stops to the notch are driven by a repeater at the stop's
+# pin too: in run ostracod_arb-07 the stop's own port driver gave 392 ps of
+# slew at the far repeater of E0's 219 um leg at sign-off.
 foreach {position y} [list 0 $channel_a 4 $w3_w4 6 $notch_mid 7 $notch_mid] {
+  set box [stop_box $position]
   foreach iterm [[$block findInst u_stop$position] getITerms] {
-    if {[string match host_* [[$iterm getMTerm] getName]]} {
-      lassign [box_centre [$iterm getBBox]] x
-      dict incr repeated host [repeat_stop_pin $iterm $x $y]
+    if {![string match host_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [box_centre [$iterm getBBox]] x pin_y
+    set placed [repeat_stop_pin $iterm $x $y]
+    dict incr repeated host $placed
+    if {$placed && $position in {6 7} && [$iterm isOutputSignal]} {
+      set outside [expr {$pin_y > [ord::dbu_to_microns [$box yMax]] - 1.0 ? $pin_y + 1.0 : $pin_y - 1.0}]
+      dict incr repeated host_pin_side [repeat_stop_pin $iterm $x $outside]
     }
   }
 }
@@ -339,7 +349,11 @@ foreach iterm [[$block findInst u_stop4] getITerms] {
   }
 }
 
-# W1's vault buses at the west end of their channels, each on the y of its pin
+# W1's vault buses at the west end of their channels, each on the y of its pin.
+# The legs of the inputs, about 200 um along the channel from the east edge,
+# are driven by a repeater cell at the port too: in run ostracod_arb-07 a port
+# buffer that repair had sized gave 325 ps of slew at the far repeater at
+# sign-off.
 set east_edge [ord::dbu_to_microns [[stop_box 6] xMin]]
 foreach {port vault} {0 2 1 3} {
   foreach iterm [[$block findInst u_stop1] getITerms] {
@@ -347,9 +361,17 @@ foreach {port vault} {0 2 1 3} {
     if {[string first vault${port}_ $name] != 0} {
       continue
     }
-    set bterm [$block findBTerm [string cat vault${vault}_ [string range $name 7 end]]]
+    set port_name [string cat vault${vault}_ [string range $name 7 end]]
+    set bterm     [$block findBTerm $port_name]
     lassign [box_centre [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] - y
-    dict incr repeated vault [repeat_stop_pin $iterm [expr {$east_edge + 2.0}] $y]
+    set placed [repeat_stop_pin $iterm [expr {$east_edge + 2.0}] $y]
+    dict incr repeated vault $placed
+    if {$placed && [$bterm getIoType] eq "INPUT" && [dict exists $buffer_port_of $port_name]} {
+      set buffer [$block findInst [dict get $buffer_port_of $port_name]]
+      $buffer swapMaster [[ord::get_db] findMaster $repeater_cell]
+      set_dont_touch [get_cells [$buffer getName]]
+      dict incr repeated vault_port_side
+    }
   }
 }
 

@@ -40,25 +40,5 @@ pdngen
 # ----------------------------------------------------------------------------
 # Supply pins
 # ----------------------------------------------------------------------------
-# The grid generator also marks where the rails and the M6 straps meet the die
-# edge as pins. The top's supply pins are its M7 straps alone, so the others
-# are dropped.
-foreach net {VDD VSS} {
-  set bterm [[ord::get_db_block] findBTerm $net]
-  set kept  {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M7"} {
-        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    odb::dbBPin_destroy $bpin
-  }
-  foreach shape $kept {
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin {*}$shape
-    $bpin setPlacementStatus FIRM
-  }
-  puts "supply pins: $net [llength $kept] M7 straps"
-}
-
+# The top's supply pins are its M7 straps alone.
+keep_supply_pins M7

@@ -6,9 +6,10 @@
 # north and south edges, over every pin there, so that each wire of the top
 # into such a pin met them. This copy, read by the top's layout at run time,
 # clips the obstruction rectangles of the pin layer M5 and of M6 to the
-# outline and changes nothing else. On M1 to M4 the stop's rails and their
-# vias reach up to 17 nm past those edges, so the top's wires keep clear of
-# the full obstruction there.
+# outline and changes nothing else. Every shape of the stop lies inside its
+# outline (its rows stop one row short of the north and south edges), so the
+# clipped layers are true of its GDS; on M1 to M4 the 23 nm beyond the edges
+# stays as a spacing margin for the top's wires along them.
 # Run with tclsh: stop_abstract.tcl SOURCE.lef COPY.lef
 
 lassign $argv source copy
