@@ -146,15 +146,10 @@ $(STOP)/final_%.figures: $(STOP)/final.odb $(STOP_SETUP) flow/ring_stop/timing.t
 	export LEVEL_BUILD=$(STOP) CLOCK_PERIOD=$* TIMING_STAGE=final; \
 	$(call layout,flow/ring_stop/timing.tcl,$(STOP)/logs/timing_final_$*.log)
 
-# Pictures of the placement and of the finished stop; the second is committed
-# as doc/images/ring_stop.png and made again by this rule
+# Placement picture of the stop; the committed pictures are made by mk/pictures.mk
 $(STOP)/place.png: $(STOP)/place.def flow/lib/picture.tcl
 	@mkdir -p $(STOP)/logs
 	PICTURE_DEF=$< PICTURE_IMAGE=$@ $(call picture,flow/lib/picture.tcl,$(STOP)/logs/picture.log)
-
-doc/images/ring_stop.png: $(STOP)/final.def flow/lib/picture.tcl
-	@mkdir -p $(dir $@) $(STOP)/logs
-	PICTURE_DEF=$< PICTURE_IMAGE=$@ PICTURE_WIDTH=700 $(call picture,flow/lib/picture.tcl,$(STOP)/logs/picture_final.log)
 
 # Sign-off of constraints and taps on the placed layout
 $(STOP)/early/report.json: $(STOP)/place.def signoff/ring_stop.toml $(STOP_FUNC_SDC) $(STOP_SHIFT_SDC)

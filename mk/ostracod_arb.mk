@@ -27,7 +27,7 @@ ARB_ENV          = export LEVEL_BUILD=$(ARB) CLOCK_PERIOD=$(FLOW_PERIOD) STOP_VI
 # The stop's GDS, merged into the top's
 STOP_GDS        ?= build/ring_stop/ring_stop.gds
 
-ostracod_arb: gds-ostracod_arb timing-ostracod_arb doc/images/ostracod_arb.png
+ostracod_arb: gds-ostracod_arb timing-ostracod_arb
 
 synth-ostracod_arb: $(ARB)/synth.v
 floorplan-ostracod_arb: $(ARB)/floorplan.odb
@@ -122,16 +122,10 @@ $(ARB)/ostracod_arb.gds: KIT_GDS  += $(abspath $(STOP_GDS))
 $(ARB)/ostracod_arb.gds: $(ARB)/gds.sum
 	$(call merge_gds,$(ARB)/final.def,$@,fakeregfile_.*,$(ARB)/logs/gds.log)
 
-# Pictures of the placement and of the finished top; the second is committed
-# as doc/images/ostracod_arb.png and made again by this rule
+# Placement picture of the top; the committed pictures are made by mk/pictures.mk
 $(ARB)/place.png: $(ARB)/place.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_IMAGE=$@ PICTURE_LEFS=$(ARB_STOP_LEF) \
 	$(call picture,flow/lib/picture.tcl,$(ARB)/logs/picture.log)
-
-doc/images/ostracod_arb.png: $(ARB)/final.def flow/ostracod_arb/picture.tcl
-	@mkdir -p $(dir $@)
-	PICTURE_DEF=$< PICTURE_IMAGE=$@ PICTURE_WIDTH=520 PICTURE_LEFS=$(ARB_STOP_LEF) \
-	$(call picture,flow/ostracod_arb/picture.tcl,$(ARB)/logs/picture_final.log)
 
 # Sign-off of constraints and taps on the placed layout
 $(ARB)/early/report.json: $(ARB)/place.def signoff/ostracod_arb.toml $(ARB_FUNC_SDC) $(ARB_SHIFT_SDC)

@@ -814,7 +814,7 @@ proc start_utilization_check {start} {
 # Ring stop
 # ============================================================================
 proc check_stop {} {
-  global placed stop_floorplan site sram_master sram_gap edges claimed
+  global placed stop_floorplan site row sram_master sram_gap edges claimed
 
   set start {}
   check "start utilization" {
@@ -864,20 +864,23 @@ proc check_stop {} {
 
   # The row starts on the site grid, so its east end may fall short of the
   # corner by less than one site.
+  # The row is flush with the die's north edge; the rows of cells stop one
+  # row short of it, so that no rail reaches past the outline.
   check "SRAM edge" {
     set outside 0
     set north_gap 1e12
     set east_gap  1e12
     foreach inst $srams {
       set box [$inst getBBox]
-      if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
         incr outside
       }
-      set north_gap [expr {min($north_gap, [$core yMax] - [$box yMax])}]
-      set east_gap  [expr {min($east_gap, [$core xMax] - [$box xMax])}]
+      set north_gap [expr {$north_gap == 1e12 ? [$die yMax] - [$box yMax] : max($north_gap, [$die yMax] - [$box yMax])}]
+      set east_gap  [expr {min($east_gap, [$die xMax] - [$box xMax])}]
     }
-    set text "$outside outside the core, row [fmt $north_gap] um from the north edge, [fmt $east_gap] um from the northeast corner (target inside, 0 and under $site)"
-    list [expr {!$outside && $north_gap == 0 && $east_gap >= 0 && [microns $east_gap] < $site}] $text
+    set core_gap [expr {[$die yMax] - [$core yMax]}]
+    set text "$outside outside the outline, row [fmt $north_gap] um from the north edge, [fmt $east_gap] um from the northeast corner, rows of cells end [fmt $core_gap] um below the edge (target inside, 0, under $site and one row)"
+    list [expr {!$outside && $north_gap == 0 && $east_gap >= 0 && [microns $east_gap] < $site && [microns $core_gap] == $row}] $text
   }
 
   # Each queue's pair: low half mirrored east-west, high half in base orientation
@@ -1404,6 +1407,44 @@ proc check_top {} {
   check_supply_pins ostracod_arb
 
   check_routing_layers ostracod_arb
+
+  # Hops between stacked stops of one orientation (W3 to W5, E2 to E0) cross
+  # their channel straight: each output pin of a stop faces the input pin of
+  # the next stop at the same x, in both directions.
+  check "ring hops straight" {
+    set hops    0
+    set pairs   0
+    set jogs    {}
+    foreach {from to} {2 3  3 4  5 6  6 7} {
+      foreach {direction source sink} [list cw $from $to ccw $to $from] {
+        set out_stop [$block findInst u_stop$source]
+        set in_stop  [$block findInst u_stop$sink]
+        if {[$out_stop getOrient] ne [$in_stop getOrient]} {
+          lappend jogs "u_stop$source and u_stop$sink differ in orientation"
+          continue
+        }
+        incr hops
+        foreach iterm [$out_stop getITerms] {
+          set name [[$iterm getMTerm] getName]
+          if {![regexp "^ring_${direction}_out_(.*)$" $name -> field]} {
+            continue
+          }
+          set partner [$in_stop findITerm "ring_${direction}_in_$field"]
+          incr pairs
+          set out_box [$iterm getBBox]
+          set in_box  [$partner getBBox]
+          if {[$out_box xMin] + [$out_box xMax] != [$in_box xMin] + [$in_box xMax]} {
+            lappend jogs "u_stop$source/$name"
+          }
+        }
+      }
+    }
+    set text "$hops hops, $pairs output and input pin pairs, [llength $jogs] not facing"
+    if {[llength $jogs]} {
+      append text ", first [lindex $jogs 0]"
+    }
+    list [expr {$hops == 8 && $pairs == 8 * 144 && ![llength $jogs]}] $text
+  }
 
   # The stop's abstract blocks every layer up to its own top layer over its
   # whole outline, and the top's grid keeps those layers off the stops, so

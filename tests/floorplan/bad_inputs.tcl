@@ -15,6 +15,15 @@ set cases(ring_stop) {
     rotate $sram R180
     describe "[$sram getName] turned from R0 to R180 in place"
   }
+  sram_lowered placed {{SRAM row} {SRAM edge} {SRAM keep-out}} {
+    set sram   [first_instance {*.u_sram.u_high}]
+    set box    [$sram getBBox]
+    set status [$sram getPlacementStatus]
+    $sram setPlacementStatus PLACED
+    $sram setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 0.27]}]
+    $sram setPlacementStatus $status
+    describe "[$sram getName] moved one row south, off the north edge"
+  }
   pin_moved placed {{pins vault1}} {
     set bterm [$block findBTerm vault1_req_valid]
     set box   [$bterm getBBox]
@@ -48,6 +57,15 @@ set cases(ostracod_arb) {
     set stop [$block findInst u_stop1]
     rotate $stop R0
     describe "u_stop1 turned from MY to R0 in place"
+  }
+  stop_shifted placed {{stop keep-out} {ring hops straight}} {
+    set stop   [$block findInst u_stop3]
+    set box    [$stop getBBox]
+    set status [$stop getPlacementStatus]
+    $stop setPlacementStatus PLACED
+    $stop setLocation [expr {[$box xMin] + [ord::microns_to_dbu 0.048]}] [$box yMin]
+    $stop setPlacementStatus $status
+    describe "u_stop3 moved one M5 track east"
   }
   link_pin_moved placed {{pins links}} {
     set bterm [$block findBTerm link0_req_valid]
