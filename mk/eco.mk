@@ -121,16 +121,17 @@ $(3)/eco_$(6).odb: $(3)/eco_$(6).sum
 
 $(3)/eco_$(6).def $(3)/eco_$(6).v $(3)/eco_$(6).round: $(3)/eco_$(6).odb
 
-# The round's row: its own figures and both modes on sign-off's extraction
-# of the result
+# The round's row: its own figures, and setup at SS and hold at FF in both
+# modes on sign-off's extraction of the result, one corner a session
 $(3)/eco_$(6).figures: $(3)/eco_$(6).round $(3)/signoff_eco_$(6)/parasitics/SS.spef flow/eco/timing.tcl
-	for mode in func shift; do \
-	  $(5) export LEVEL_BUILD=$(2) CLOCK_PERIOD=$(ECO_PERIOD) ECO_LEVEL=$(1) ECO_MODE=$$$$mode \
+	for session in func_SS func_FF shift_SS shift_FF; do \
+	  $(5) export LEVEL_BUILD=$(2) CLOCK_PERIOD=$(ECO_PERIOD) ECO_LEVEL=$(1) \
+	    ECO_MODE=$$$${session%_*} ECO_CORNER=$$$${session#*_} \
 	    ECO_DATABASE=$(3)/eco_$(6).odb ECO_PARASITICS=$(3)/signoff_eco_$(6)/parasitics \
-	    ECO_PREFIX=$(3)/eco_$(6)_after_$$$$mode; \
-	  $$(call layout,flow/eco/timing.tcl,$(3)/eco_$(6)_after_$$$$mode.log); \
+	    ECO_PREFIX=$(3)/eco_$(6)_after_$$$$session; \
+	  $$(call layout,flow/eco/timing.tcl,$(3)/eco_$(6)_after_$$$$session.log); \
 	done
-	cat $(3)/eco_$(6).round $(3)/eco_$(6)_after_func.figures $(3)/eco_$(6)_after_shift.figures > $$@
+	cat $(3)/eco_$(6).round $(3)/eco_$(6)_after_{func,shift}_{SS,FF}.figures > $$@
 
 endef
 

@@ -167,10 +167,13 @@ proc mend_hold_leftovers {corner cell prefix} {
 # Figures and paths
 # ============================================================================
 # Setup at the slow corner and hold at the fast one, with the count of ends
-# that miss each
-proc timing_figures {prefix} {
+# that miss each; with one corner named, only that corner's side
+proc timing_figures {prefix {only ""}} {
     set figures {}
     foreach {side corner name} {max SS setup min FF hold} {
+        if {$only ne "" && $corner ne $only} {
+            continue
+        }
         set misses [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
                                  -endpoint_path_count 1 -slack_max -1e-6]]
         lappend figures ${prefix}_${name}_wns_ps [format %.1f [sta::worst_slack -corner [sta::find_corner $corner] -$side]] \
@@ -191,9 +194,12 @@ proc write_figures {file figures} {
 
 # Worst setup ends at the slow corner and hold ends at the fast one, and the
 # worst path of each in full
-proc report_worst_paths {file} {
+proc report_worst_paths {file {only ""}} {
     set channel [open $file w]
     foreach {side corner} {max SS min FF} {
+        if {$only ne "" && $corner ne $only} {
+            continue
+        }
         with_output_to_variable ends {
             report_checks -path_delay $side -corner $corner -group_path_count 10 -format end -digits 1
         }
