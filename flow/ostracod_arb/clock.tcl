@@ -73,10 +73,12 @@ report_stage tree $build/tree.figures
 # ============================================================================
 # Repair and legal placement
 # ============================================================================
-# Hold keeps 5 ps beyond the 8 ps uncertainty, since the stops' views are read
-# as they stand and the stop's own hold reads worse in flat timing.
+# Setup only: hold is repaired on the extracted routes (route stage), where it
+# keeps 5 ps beyond the 8 ps uncertainty. On estimated wires the top's
+# registers read about 30 ps later against the stops' clock pins than on
+# extracted ones, and hold repair here and at global route put about 6,300
+# buffers on the vault outputs that the routed top did not need.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

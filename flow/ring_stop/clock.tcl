@@ -92,10 +92,11 @@ estimate_parasitics -placement
 # ============================================================================
 # Repair and legal placement
 # ============================================================================
-# Hold keeps 5 ps beyond the 8 ps uncertainty, since a stop's hold reads
-# worse in flat timing across the hierarchy than alone.
+# Setup only: hold is repaired on the extracted routes (route stage), where it
+# keeps 5 ps beyond the 8 ps uncertainty. Hold repair on estimated wires here
+# and at global route added about 1,800 buffers a stop that the routed stop
+# did not need.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

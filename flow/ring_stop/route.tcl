@@ -46,10 +46,10 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 read_tree_constraints $func_sdc {estimate_parasitics -global_routing}
 report_stage global_route $build/global_route.figures
 
-# Repair on the global routes, with the routes kept up to date
+# Setup repair on the global routes, with the routes kept up to date; hold
+# waits for the extracted routes
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 
