@@ -122,8 +122,12 @@ $(STOP)/final.odb: $(STOP)/final.sum
 $(STOP)/final.def $(STOP)/final.v $(STOP)/final.spef: $(STOP)/final.odb
 
 # GDS of the finished stop; the SRAM macro has an abstract only and stays an empty cell
-$(STOP)/ring_stop.gds: $(STOP)/final.def flow/lib/merge_gds.py
-	$(call merge_gds,$<,$@,fakeregfile_.*,$(STOP)/logs/gds.log)
+# on a content stamp, since the DEF is written by the finish stage's rule
+$(STOP)/gds.sum: $(STOP)/final.def flow/lib/merge_gds.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+
+$(STOP)/ring_stop.gds: $(STOP)/gds.sum
+	$(call merge_gds,$(STOP)/final.def,$@,fakeregfile_.*,$(STOP)/logs/gds.log)
 
 # Abstract and one timing view per corner, each in a session of its own
 $(STOP)/views.sum: $(STOP)/final.odb $(STOP_SETUP) flow/ring_stop/views.tcl FORCE

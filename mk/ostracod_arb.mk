@@ -114,8 +114,8 @@ $(ARB)/final_%.figures: $(ARB)/final.odb flow/ostracod_arb/timing.tcl
 # GDS of the finished top with the stop's GDS and the kit's cells; the stop's
 # GDS only enters the stamp, as its views do. The merge reads paths from the
 # DEF's folder, so the stop's files are given in full.
-$(ARB)/gds.sum: $(ARB)/final.def flow/lib/merge_gds.py FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^) $(wildcard $(STOP_GDS)),$(TOOL_VERSIONS))
+$(ARB)/gds.sum: $(ARB)/final.def flow/lib/merge_gds.py $(STOP_GDS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
 
 $(ARB)/ostracod_arb.gds: KIT_LEFS += $(abspath $(ARB_STOP_LEF))
 $(ARB)/ostracod_arb.gds: KIT_GDS  += $(abspath $(STOP_GDS))

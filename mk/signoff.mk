@@ -18,4 +18,9 @@ signoff-ostracod_arb:
 
 own-checks:
 	$(MAKE) --no-print-directory equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
-	  check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks flat-timing
+	  check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks flat-timing \
+	  cell-kinds-ring_stop cell-kinds-ostracod_arb
+	@$(MAKE) --no-print-directory flow-gate-ring_stop >/dev/null 2>&1; \
+	  scripts/pending_gate.sh flow-gate-ring_stop $(FLOW_GATE)/ring_stop/report.txt $$?
+	@$(MAKE) --no-print-directory flow-gate-ostracod_arb >/dev/null 2>&1; \
+	  scripts/pending_gate.sh flow-gate-ostracod_arb $(FLOW_GATE)/ostracod_arb/report.txt $$?
