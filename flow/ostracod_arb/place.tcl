@@ -323,6 +323,11 @@ set repeated  [dict create]
 # over one or two stops to the notch are driven by a repeater at the stop's
 # pin too: in run ostracod_arb-07 the stop's own port driver gave 392 ps of
 # slew at the far repeater of E0's 219 um leg at sign-off.
+# E0's legs, which cross E1 and E2, get a third repeater in the channel
+# between them: in run ostracod_arb-08 a 200 um leg over both stops read
+# 356 ps at sign-off with a repeater cell at each end. A repeater put on a
+# stop's output net goes next to the stop's driver, so those are put from the
+# far end inwards; one put at a stop's input pin goes next to the pin.
 foreach {position y} [list 0 $channel_a 4 $w3_w4 6 $notch_mid 7 $notch_mid] {
   set box [stop_box $position]
   foreach iterm [[$block findInst u_stop$position] getITerms] {
@@ -332,6 +337,9 @@ foreach {position y} [list 0 $channel_a 4 $w3_w4 6 $notch_mid 7 $notch_mid] {
     lassign [box_centre [$iterm getBBox]] x pin_y
     set placed [repeat_stop_pin $iterm $x $y]
     dict incr repeated host $placed
+    if {$placed && $position == 7} {
+      dict incr repeated host_channel [repeat_stop_pin $iterm $x $channel_b]
+    }
     if {$placed && $position in {6 7} && [$iterm isOutputSignal]} {
       set outside [expr {$pin_y > [ord::dbu_to_microns [$box yMax]] - 1.0 ? $pin_y + 1.0 : $pin_y - 1.0}]
       dict incr repeated host_pin_side [repeat_stop_pin $iterm $x $outside]

@@ -47,8 +47,12 @@ read_tree_constraints $func_sdc {estimate_parasitics -global_routing}
 report_stage global_route $build/global_route.figures
 
 # Setup repair on the global routes, with the routes kept up to date; hold
-# waits for the extracted routes
+# waits for the extracted routes. Slew is repaired to 45% below the limit
+# first: sign-off's extraction read the scan enable's nets to the clock gates
+# 1.8 times slower than the flow's (337.5 ps against 185.9 ps in run
+# ring_stop-11), and 320 ps / 1.82 is 176 ps.
 global_route -start_incremental
+repair_design -slew_margin 45
 repair_timing -setup
 detailed_placement
 global_route -end_incremental
