@@ -5,19 +5,25 @@
 .PHONY: signoff signoff-ring_stop signoff-ostracod_arb own-checks
 
 # One whole sign-off at a time: the stop first, since the top reads its views
+# Each step runs even when one before it fails; make fails at the end if any did.
 signoff: ring_stop ostracod_arb
-	$(MAKE) --no-print-directory signoff-ring_stop
-	$(MAKE) --no-print-directory signoff-ostracod_arb
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-ring_stop || status=1; \
+	  $(MAKE) --no-print-directory signoff-ostracod_arb || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  exit $$status
+
+# SIGNOFF_FLAGS=--record writes each whole run's figures to runs/signoff.csv
+SIGNOFF_FLAGS   ?=
 
 signoff-ring_stop:
-	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-ostracod_arb:
-	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks:
-	$(MAKE) --no-print-directory equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
+	$(MAKE) --no-print-directory -k equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
 	  check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks flat-timing \
 	  cell-kinds-ring_stop cell-kinds-ostracod_arb
 	@$(MAKE) --no-print-directory flow-gate-ring_stop >/dev/null 2>&1; \
