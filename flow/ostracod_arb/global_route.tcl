@@ -16,19 +16,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Bus layers
 # ============================================================================
 # The ring hops and the link buses keep to M4 to M7, where a long wire is fast:
-# every net from a stop's ring pin or a link port through its repeaters. So do
-# the host sides of W0 and W5, which cross a stop from the channel where their
-# repeaters stand: in run ostracod_arb-08 one of W0's, detoured through M2 and
-# M3 in the crowded channel between W0 and W1, read 349 ps at sign-off. The
-# host sides of E0 to E2 may take M2 for the short run east under the notch.
+# every net from a stop's ring pin or a link port through its repeaters. The
+# host sides may take M2 for the short run east under the notch. Holding the
+# host sides of W0 and W5 to M4-M7 as well (run ostracod_arb-09a) overflowed
+# the channel between W0 and W1, which the link repeaters fill, and left the
+# router 25,368 markers.
 set block [ord::get_db_block]
 set seeds {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ring_stop"} {
-    set west_host [expr {[$inst getName] in {u_stop0 u_stop4}}]
     foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {([string match ring_* $pin] || ($west_host && [string match host_* $pin])) && [$iterm getNet] ne "NULL"} {
+      if {[string match ring_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
         lappend seeds [$iterm getNet]
       }
     }
