@@ -2660,6 +2660,55 @@ module ostracod_arb_tb;
     end
   endtask
 
+  // The second stop of each quadrant answers from both its vaults, so its
+  // host response weight at the egress is 2, against vault 0 of the first
+  // stop at weight 1. One response of each of its vaults passes first, so
+  // that the weight is 2 before the two stops meet.
+  task automatic egress_weighted_lottery();
+    longint reset_end;
+    longint arrivals   [$];
+    int     contenders [$];
+    int     sources    [$];
+    open_ports();
+    restart_allocators(reset_end);
+    clear_logs();
+    for (int link = 0; link < LINKS; link++) begin
+      link_sequence[link].push_back(4 * link + 2);
+      link_sequence[link].push_back(4 * link + 3);
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    drain("weighted egress lottery, weights");
+    for (int link = 0; link < LINKS; link++) begin
+      vault_hold[4 * link]     = 1'b1;
+      vault_hold[4 * link + 2] = 1'b1;
+      vault_hold[4 * link + 3] = 1'b1;
+      repeat (LOTTERY_FLITS / 2) begin
+        link_sequence[link].push_back(4 * link);
+        link_sequence[link].push_back(4 * link + 2);
+        link_sequence[link].push_back(4 * link);
+        link_sequence[link].push_back(4 * link + 3);
+      end
+      link_rate[link] = 100;
+    end
+    wait_requests("weighted egress lottery preload");
+    open_ports();
+    drain("weighted egress lottery");
+    for (int link = 0; link < LINKS; link++) begin
+      arrivals.delete();
+      contenders.delete();
+      sources.delete();
+      foreach (link_response_log[link][position]) begin
+        arrivals.push_back(link_response_log[link][position]);
+        contenders.push_back(link_response_source[link][position] == 4 * link ? 0 : 1);
+        sources.push_back(link_response_source[link][position]);
+      end
+      lottery_trace($sformatf("link %0d egress, vaults %0d and %0d against vault %0d", link, 4 * link + 2,
+                              4 * link + 3, 4 * link), arrivals, contenders, 0, 1, 2,
+                    lfsr_start(registers.lfsr_seed, 0, 8 + link), reset_end, 1, sources, 1024);
+    end
+  endtask
+
   // A link's requests through its own stop's host request FIFO against
   // another link's on a ring buffer
   task automatic vault_lottery(int round);
@@ -3554,6 +3603,7 @@ module ostracod_arb_tb;
     host_lottery(1);
     step("Lottery outcomes of the two stops of a quadrant at the link egress");
     egress_lottery();
+    egress_weighted_lottery();
     step("Lottery outcomes of two links at each vault request queue");
     for (int round = 0; round < 8; round++)
       vault_lottery(round);
