@@ -2887,6 +2887,62 @@ module ostracod_arb_tb;
     response_credit(alone, waiting, "clockwise ring output", 60);
   endtask
 
+  // Link 3's requests to vault 10 leave stop 6 counter-clockwise from its
+  // host request FIFO alone, while link 0's requests, which passed that
+  // output on channel 1 a little earlier, earn credit there. Link 0 then
+  // sends to vault 11 and must win as many grants in a row. Each vault takes
+  // one of the two flows by the same path from that output, so their ports
+  // together show its grant order.
+  localparam int CHANNEL_CREDIT_ALONE = 30;
+
+  task automatic ring_channel_credit();
+    longint reset_end;
+    int     sources [$];
+    int     alone_at;
+    int     waiting_at;
+    restart_allocators(reset_end);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd255);
+    open_ports();
+    repeat (6)
+      link_sequence[0].push_back(11);
+    link_random_address[0] = 1'b0;
+    link_rate[0]           = 100;
+    drain("channel credit weight");
+    clear_logs();
+    repeat (CHANNEL_CREDIT_ALONE + LOTTERY_FLITS)
+      link_sequence[3].push_back(10);
+    link_random_address[3] = 1'b0;
+    link_rate[3]           = 100;
+    while (vault_request_log[10].size() < CHANNEL_CREDIT_ALONE)
+      @(negedge clk);
+    repeat (LOTTERY_FLITS)
+      link_sequence[0].push_back(11);
+    link_rate[0] = 100;
+    drain("channel credit contest");
+
+    // Both flows leave the output one flit per cycle, so their arrivals
+    // merge into one order with no cycle taken twice
+    alone_at   = 0;
+    waiting_at = 0;
+    while (alone_at < vault_request_log[10].size() || waiting_at < vault_request_log[11].size()) begin
+      if (waiting_at >= vault_request_log[11].size() ||
+          (alone_at < vault_request_log[10].size() &&
+           vault_request_log[10][alone_at] < vault_request_log[11][waiting_at])) begin
+        sources.push_back(3);
+        alone_at++;
+      end else begin
+        if (alone_at < vault_request_log[10].size() &&
+            vault_request_log[10][alone_at] == vault_request_log[11][waiting_at])
+          report_error($sformatf("stop 6 counter-clockwise output: vaults 10 and 11 took requests in one cycle %0d",
+                                 vault_request_log[11][waiting_at]));
+        sources.push_back(0);
+        waiting_at++;
+      end
+    end
+    credit_run("stop 6 counter-clockwise output, link 0 on channel 1 waiting", sources, 3, 0);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
+  endtask
+
   task automatic egress_credit();
     int alone   [4];
     int waiting [4];
@@ -3612,6 +3668,7 @@ module ostracod_arb_tb;
     host_credit(1);
     host_credit_other_inputs();
     ring_credit();
+    ring_channel_credit();
     egress_credit();
     for (int round = 0; round < 8; round++) begin
       vault_credit(round, 1'b1);
