@@ -179,3 +179,35 @@ The findings, their fixes and their cover are below.
 |       | local vault took 3 of 4 grants for the first |          | weight 0 and earns no credit.          |                                  |
 |       | 340 contested cycles.                        |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-1  | The stop's outermost rails lay on its north  | serious  | The stop's rows end one row inside its | planned: the stop's DRC and LVS  |
+|       | and south edges, half outside, with their    |          | north and south edges; every shape     | in the whole run; floorplan      |
+|       | vias up to M5 23 nm past the outline, while  |          | lies inside the outline.               | check SRAM edge (runs/ostracod_a |
+|       | its abstract was clipped to the outline (run |          |                                        | rb/09_closure.rst)               |
+|       | ring_stop-08).                               |          |                                        |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-2  | 275 of 288 ring input and output pins lay at | minor    | M5 straps on the M5 track pitch, and   | passed: floorplan checks, 288 of |
+|       | different x, so hops between stacked stops   |          | each input placed with its output on   | 288 pairs at one x in the stop   |
+|       | jogged in the channels.                      |          | tracks free at both edges.             | and 1,152 facing pairs at the    |
+|       |                                              |          |                                        | top                              |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-3  | The stop's M1 and M2 rail ends were supply   | serious  | The stop's supply pins are its M6      | passed: floorplan check supply   |
+|       | pins too, and the top's IR check fed each    |          | straps alone.                          | pins; the top's IR check on run  |
+|       | stop through one of them (VDD 2.17% in a     |          |                                        | ostracod_arb-08 (VDD 0.59%, VSS  |
+|       | trial on run ostracod_arb-07).               |          |                                        | 0.73%)                           |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-4  | Sign-off reads the slew of long wires up to  | serious  | Legs over stops driven by repeater     | planned: the electrical check of |
+|       | 1.8 times the flow's, because its extraction |          | cells at both ends, E0's legs split in | both whole runs;                 |
+|       | hangs a wire's coupling on one end; long     |          | the channel between E1 and E2; the     | runs/correlation.rst             |
+|       | legs over stops and the stop's scan enable   |          | stop repairs slew 45% under the limit  |                                  |
+|       | nets broke the 320 ps limit there.           |          | on its global routes.                  |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-5  | Hold repair on estimated wires before        | minor    | Hold is repaired on extracted routes   | passed: hold at FF in the flow   |
+|       | routing added about 1,800 buffers a stop and |          | only, with the 5 ps margin.            | of runs ring_stop-11 and         |
+|       | 6,300 at the top that the routed layout did  |          |                                        | ostracod_arb-08 (+5.1 and +5.0   |
+|       | not need.                                    |          |                                        | ps); cell counts in the plan,    |
+|       |                                              |          |                                        | section 13                       |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-6  | A rebuilt stop kept its old GDS, since the   | serious  | The stop's GDS is merged on a content  | passed: the stop's LVS on run    |
+|       | GDS rule took a DEF that no recipe of its    |          | stamp of its DEF, and the top's GDS    | ring_stop-12                     |
+|       | own writes.                                  |          | follows it.                            |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+

@@ -358,10 +358,12 @@ foreach iterm [[$block findInst u_stop4] getITerms] {
 }
 
 # W1's vault buses at the west end of their channels, each on the y of its pin.
-# The legs of the inputs, about 200 um along the channel from the east edge,
-# are driven by a repeater cell at the port too: in run ostracod_arb-07 a port
-# buffer that repair had sized gave 325 ps of slew at the far repeater at
-# sign-off.
+# The input legs, about 200 um along the channel from the east edge, get a
+# repeater half way too: from a port buffer sized by repair, the whole leg
+# read 325 ps of slew at sign-off in run ostracod_arb-07. As repeater cells,
+# the port buffers (runs ostracod_arb-08a to 09b) made these inputs so fast at
+# the fast corner that the routed repair put chains of hold buffers on them,
+# and W1's vault inputs missed 869.5 ps by up to 34 ps.
 set east_edge [ord::dbu_to_microns [[stop_box 6] xMin]]
 foreach {port vault} {0 2 1 3} {
   foreach iterm [[$block findInst u_stop1] getITerms] {
@@ -370,15 +372,16 @@ foreach {port vault} {0 2 1 3} {
       continue
     }
     set port_name [string cat vault${vault}_ [string range $name 7 end]]
-    set bterm     [$block findBTerm $port_name]
+    set bterm [$block findBTerm $port_name]
     lassign [box_centre [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] - y
     set placed [repeat_stop_pin $iterm [expr {$east_edge + 2.0}] $y]
     dict incr repeated vault $placed
     if {$placed && [$bterm getIoType] eq "INPUT" && [dict exists $buffer_port_of $port_name]} {
-      set buffer [$block findInst [dict get $buffer_port_of $port_name]]
-      $buffer swapMaster [[ord::get_db] findMaster $repeater_cell]
-      set_dont_touch [get_cells [$buffer getName]]
-      dict incr repeated vault_port_side
+      set leg [[[$block findInst [dict get $buffer_port_of $port_name]] findITerm Y] getNet]
+      set mid [expr {($east_edge + 2.0 + [ord::dbu_to_microns [[$block getDieArea] xMax]]) / 2}]
+      insert_buffer -buffer_cell $repeater_cell -net [get_nets [$leg getName]] -location [list $mid $y] \
+        -buffer_name bus_repeater -net_name bus_wire
+      dict incr repeated vault_mid
     }
   }
 }
