@@ -13,14 +13,16 @@ signoff: ring_stop ostracod_arb
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  exit $$status
 
-# SIGNOFF_FLAGS=--record writes each whole run's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes each whole run's figures to runs/signoff.csv;
+# SIGNOFF_JOBS sets sign-off's parallel jobs apart from the flow's threads
 SIGNOFF_FLAGS   ?=
+SIGNOFF_JOBS    ?= $(THREADS)
 
 signoff-ring_stop:
-	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-ostracod_arb:
-	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	$(MAKE) --no-print-directory -k equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
