@@ -28,3 +28,11 @@ ostracod_arb-07,7bc4c22,ostracod_arb,final,0.0,0.0,5.0,0,0,6901.0,47774,the top'
 ring_stop-09,b6713f6,ring_stop,signoff,-13.5,-33.6,7.3,0,0,8279.4,47028,whole sign-off of run 08 (netlist unchanged by the stop RTL of 7260344): OPEN with 26 checks passed and mutants open (25 of 30); setup 5.2 ps at 869.5 SS
 ostracod_arb-07s,19479e6,ostracod_arb,signoff,0.0,0.0,3.2,0,0,6901.0,47774,whole sign-off of run 07: FAIL with 24 checks passed; slew over the limit at 2 pins at SS (392.4 and 325.3 ps); mutants 25 of 30 and power/IR/levels open; DRC and routing pass where run 05b failed them
 ring_stop-10,05c3c68,ring_stop,signoff,-13.5,-33.6,7.3,0,0,8279.4,47028,whole sign-off of run 08 with the bench of 05c3c68: SIGNOFF PASS with 27 checks passed (mutants 26 of 30 and 16 of 20); setup 5.2 ps at 869.5 SS
+ring_stop-11a,d2323d7,ring_stop,final,1.2,0.0,7.2,0,0,8237.9,46938,rows one row inside the north and south edges; M5 straps on M5 track centres at a 56-track half pitch; ring pins facing (288 of 288 pairs at one x); M6-only supply pins; starting utilization 61.90%
+ostracod_arb-08a,3ff2e30,ostracod_arb,final,-117.7,-11198.4,5.1,0,0,6602.1,42617,on ring_stop-11a; E0 and E1 host outputs and W1 vault inputs driven by repeater cells at both ends; hold chains on the W1 vault inputs: -95.8 ps at 869.5 ps; 224 notch pin markers apart
+ring_stop-11,c719236,ring_stop,final,0.5,0.0,5.1,0,0,-,45119,hold repaired on extracted routes only; sign-off subset: 6 clock gate SE pins over the slew limit (worst 337.5 ps; flow 185.9 ps); LVS read the GDS of 11a (make rule)
+ostracod_arb-08,c719236,ostracod_arb,final,-11.3,-25.9,5.0,0,0,6268.7,39241,on ring_stop-11; hold on extracted routes only; 0.0 ps at 869.5 ps; sign-off subset: power and IR passed (VDD 0.59%, VSS 0.73%), electrical 2 pins over (356.3 ps E0 leg, 349.4 ps W0 host leg); 224 notch pin markers apart
+ring_stop-12,8b935c6,ring_stop,final,-3.2,-,4.3,0,0,8073.5,45328,slew repaired 45% under the limit on the global routes; sign-off subset: electrical, LVS, DRC, goals passed
+ostracod_arb-09a,8b935c6,ostracod_arb,route,-,-,-73.1,969,25368,-,-,on ring_stop-12; host sides of W0 and W5 held to M4-M7 overflowed the channel between W0 and W1; stopped at route
+ostracod_arb-09b,2793467,ostracod_arb,final,-56.2,-239.6,5.1,0,0,-,40939,on ring_stop-12; E0 host legs with a third repeater; W1 vault inputs -34.3 ps at 869.5 ps behind hold buffer chains
+ostracod_arb-09,348bd50,ostracod_arb,final,-1.6,-1.6,4.8,0,0,6697.8,44132,on ring_stop-12; W1 vault input legs with a repeater half way and port buffers sized by repair; 0.0 ps at 869.5 ps; 224 notch pin markers apart
