@@ -42,8 +42,8 @@ eco_start = $(if $(filter 1,$(1)),base,eco_$(word $(1),0 1 2 3 4 5 6 7 8 9))
 # Sign-off's extraction of a layout
 # ============================================================================
 # $(call eco_extraction,CONFIG,BASE,ECO,FOLDER,ROUND): runs only sign-off's
-# parasitics check on ECO/ROUND.def, with 4 jobs
-eco_extraction     = $(SIGNOFF) run $(1) --only parasitics -j 4 -D base=$(2) -D eco=$(3) -D round=$(5) \
+# parasitics check on ECO/ROUND.def, with 3 jobs
+eco_extraction     = $(SIGNOFF) run $(1) --only parasitics -j 3 -D base=$(2) -D eco=$(3) -D round=$(5) \
                      --out $(4) >$(4).log 2>&1; test -s $(4)/parasitics/SS.spef -a -s $(4)/parasitics/FF.spef \
                      || { tail -n 30 $(4).log; exit 1; }
 
@@ -140,9 +140,14 @@ $(eval $(call eco_level,ring_stop,$(STOP_ECO_BASE),$(STOP_ECO),$(STOP_ECO_CONFIG
 # ============================================================================
 # Stop hand-off views
 # ============================================================================
-# GDS and one timing view per corner of the ECO'd stop, as for the base
-$(STOP_ECO)/ring_stop.gds: $(STOP_ECO)/final.def flow/lib/merge_gds.py
-	$(call merge_gds,$<,$@,fakeregfile_.*,$(STOP_ECO)/gds.log)
+# GDS and one timing view per corner of the ECO'd stop, as for the base. The
+# GDS is merged on a content stamp of the DEF, which the result's rule copies
+# without a recipe of its own, so that a new round's DEF is seen.
+$(STOP_ECO)/gds.sum: $(STOP_ECO)/final.def flow/lib/merge_gds.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+
+$(STOP_ECO)/ring_stop.gds: $(STOP_ECO)/gds.sum
+	$(call merge_gds,$(STOP_ECO)/final.def,$@,fakeregfile_.*,$(STOP_ECO)/gds.log)
 
 $(STOP_ECO)/views/ring_stop.lef: $(STOP_ECO)/final.odb $(STOP_ECO)/final.spef $(STOP_SETUP) flow/ring_stop/views.tcl
 	@mkdir -p $(STOP_ECO)/views
@@ -162,9 +167,14 @@ ARB_ECO_VIEWS      := $(STOP_ECO)/views/ring_stop.lef $(STOP_ECO)/views/ring_sto
 
 $(eval $(call eco_level,ostracod_arb,$(ARB_ECO_BASE),$(ARB_ECO),$(ARB_ECO_CONFIG),$(ARB_ECO_SETUP) $(ARB_ECO_VIEWS),$(ARB_ECO_ENV),$(ARB_ECO_ROUNDS)))
 
-# GDS of the ECO'd top with the ECO'd stop's GDS; the merge reads paths from
-# the DEF's folder, so the stop's files are given in full
+# GDS of the ECO'd top with the ECO'd stop's GDS, on a content stamp of the
+# top's DEF and the stop's GDS and abstract. The merge reads paths from the
+# DEF's folder, so the stop's files are given in full.
+$(ARB_ECO)/gds.sum: $(ARB_ECO)/final.def flow/lib/merge_gds.py $(STOP_ECO)/ring_stop.gds \
+                    $(ARB_ECO_BASE)/stop_abstract/ring_stop.lef FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+
 $(ARB_ECO)/ostracod_arb.gds: KIT_LEFS += $(abspath $(ARB_ECO_BASE)/stop_abstract/ring_stop.lef)
 $(ARB_ECO)/ostracod_arb.gds: KIT_GDS  += $(abspath $(STOP_ECO)/ring_stop.gds)
-$(ARB_ECO)/ostracod_arb.gds: $(ARB_ECO)/final.def $(STOP_ECO)/ring_stop.gds flow/lib/merge_gds.py
-	$(call merge_gds,$<,$@,fakeregfile_.*,$(ARB_ECO)/gds.log)
+$(ARB_ECO)/ostracod_arb.gds: $(ARB_ECO)/gds.sum
+	$(call merge_gds,$(ARB_ECO)/final.def,$@,fakeregfile_.*,$(ARB_ECO)/gds.log)
