@@ -2,9 +2,9 @@
 .. 08_mutants.rst  Survivors of the top's mutant check
 .. ============================================================================
 
-===========================================
-Run 08: survivors of the top's mutant check
-===========================================
+===================================
+Survivors of the top's mutant check
+===================================
 
 The top's mutant check caught 25 of the 30 mutants drawn over all modules in
 the whole sign-off run of run 07 (commit 19479e6), one short of the bar of 26.
