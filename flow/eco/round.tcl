@@ -166,6 +166,23 @@ proc mend_hold_leftovers {corner cell prefix} {
 # ============================================================================
 # Figures and paths
 # ============================================================================
+# A session with one corner loaded defines no corner by name, and its one
+# corner is then the default
+proc corner_options {corner} {
+    if {[sta::find_corner $corner] eq "NULL"} {
+        return {}
+    }
+    return [list -corner $corner]
+}
+
+proc corner_object {corner} {
+    set found [sta::find_corner $corner]
+    if {$found eq "NULL"} {
+        set found [sta::cmd_corner]
+    }
+    return $found
+}
+
 # Setup at the slow corner and hold at the fast one, with the count of ends
 # that miss each; with one corner named, only that corner's side
 proc timing_figures {prefix {only ""}} {
@@ -174,10 +191,10 @@ proc timing_figures {prefix {only ""}} {
         if {$only ne "" && $corner ne $only} {
             continue
         }
-        set misses [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
+        set misses [llength [find_timing_paths -path_delay $side {*}[corner_options $corner] -group_path_count 100000 \
                                  -endpoint_path_count 1 -slack_max -1e-6]]
-        lappend figures ${prefix}_${name}_wns_ps [format %.1f [sta::worst_slack -corner [sta::find_corner $corner] -$side]] \
-                        ${prefix}_${name}_tns_ps [format %.1f [sta::total_negative_slack -corner [sta::find_corner $corner] -$side]] \
+        lappend figures ${prefix}_${name}_wns_ps [format %.1f [sta::worst_slack -corner [corner_object $corner] -$side]] \
+                        ${prefix}_${name}_tns_ps [format %.1f [sta::total_negative_slack -corner [corner_object $corner] -$side]] \
                         ${prefix}_${name}_ends   $misses
     }
     return $figures
@@ -200,11 +217,12 @@ proc report_worst_paths {file {only ""}} {
         if {$only ne "" && $corner ne $only} {
             continue
         }
+        set options [corner_options $corner]
         with_output_to_variable ends {
-            report_checks -path_delay $side -corner $corner -group_path_count 10 -format end -digits 1
+            report_checks -path_delay $side {*}$options -group_path_count 10 -format end -digits 1
         }
         with_output_to_variable worst {
-            report_checks -path_delay $side -corner $corner -fields {slew cap fanout} -digits 1
+            report_checks -path_delay $side {*}$options -fields {slew cap fanout} -digits 1
         }
         puts $channel $ends
         puts $channel $worst
