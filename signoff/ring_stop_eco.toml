@@ -84,15 +84,13 @@ load_ff    = 5
 # ============================================================================
 # Frozen against the base
 # ============================================================================
-# The ECO sizes, swaps and buffers cells of the routed base only. Fillers are
-# taken out before the round's changes are legalized and laid again after, so
-# the start's fillers are neither kept nor compared.
+# The ECO sizes, swaps and buffers cells of the routed base only, and every
+# start cell keeps its place. Fillers are laid again by each round, and the
+# check does not count them as start cells.
 
 [frozen]
 start  = "$base/final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers are removed before each round's changes are legalized and laid again afterwards, so the start's fillers move or go"
 
 # ============================================================================
 # ECO goals

@@ -95,8 +95,96 @@ proc counted_cells {cells} {
 # ============================================================================
 # Placement of the changed cells
 # ============================================================================
-# Unchanged cells are locked while the changed and new ones are legalized,
-# and placed again afterwards, so that only those move
+# Sized and swapped cells keep their places, since the frozen layout allows
+# no start cell to move. A larger size must fit where its cell stands: within
+# its row, clear of every other start cell as it now stands and of macros.
+# Cells added by the round are left out, as they are legalized afterwards.
+proc placed_boxes {start_cells} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set cells  {}
+    set blocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $start_cells [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks $entry
+        } else {
+            dict lappend cells [$box yMin] $entry
+        }
+    }
+    return [list $rows $cells $blocks]
+}
+
+proc fits_in_place {inst boxes} {
+    lassign $boxes rows cells blocks
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set in_row 0
+    if {[dict exists $rows $y0]} {
+        foreach span [dict get $rows $y0] {
+            if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+                set in_row 1
+            }
+        }
+    }
+    if {!$in_row} {
+        return 0
+    }
+    set others $blocks
+    if {[dict exists $cells $y0]} {
+        lappend others {*}[dict get $cells $y0]
+    }
+    foreach other $others {
+        lassign $other ox0 oy0 ox1 oy1 other_inst
+        if {$other_inst ne $inst && $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Repair places a resized cell again where it sees fit, and a new master
+# keeps the origin of a flipped cell, not its corner. Every start cell goes
+# back to its start place, and one whose new master does not fit there gets
+# its start master back.
+proc restore_misfits {start_cells} {
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $start_cells $name]} {
+            continue
+        }
+        lassign [dict get $start_cells $name] master x y orient
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend resized $inst $master
+        }
+    }
+    set boxes    [placed_boxes $start_cells]
+    set restored {}
+    foreach {inst master} $resized {
+        if {![fits_in_place $inst $boxes]} {
+            set location [$inst getLocation]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setLocation {*}$location
+            lappend restored [$inst getName]
+        }
+    }
+    return $restored
+}
+
+# Start cells are locked while the new ones are legalized, and placed again
+# afterwards, so that only the new ones move
 proc legalize_changed {unchanged} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -257,10 +345,11 @@ proc slack_state {} {
 }
 
 # Each cell that drives a stage of a path that misses setup by more than the
-# margin tries every twin; the best one stays where it raises the worst slack,
-# or the total with the worst kept, and hold keeps its margin or what it had.
-# Registers and other cells under dont_touch are left as they are.
-proc size_failing_paths {margin hold_margin passes} {
+# margin tries every twin that fits in its place; the best one stays where it
+# raises the worst slack, or the total with the worst kept, and hold keeps its
+# margin or what it had. Registers and other cells under dont_touch are left
+# as they are.
+proc size_failing_paths {margin hold_margin passes boxes} {
     set block [ord::get_db_block]
     set sized 0
     for {set pass 0} {$pass < $passes} {incr pass} {
@@ -279,11 +368,16 @@ proc size_failing_paths {margin hold_margin passes} {
                 }
                 set name     [get_full_name [get_cells -of_objects $pin]]
                 set original [[$inst getMaster] getName]
+                set location [$inst getLocation]
                 lassign [slack_state] best_wns best_tns hold
                 set hold_floor [expr {min($hold, $hold_margin)}]
                 set best $original
                 foreach twin [sized_twins $original] {
                     if {$twin eq $original || [catch {replace_cell $name $twin}]} {
+                        continue
+                    }
+                    $inst setLocation {*}$location
+                    if {![fits_in_place $inst $boxes]} {
                         continue
                     }
                     lassign [slack_state] wns tns twin_hold
@@ -295,6 +389,7 @@ proc size_failing_paths {margin hold_margin passes} {
                     }
                 }
                 replace_cell $name $best
+                $inst setLocation {*}$location
                 if {$best ne $original} {
                     puts "eco: $name $original -> $best, setup [format %.1f $best_wns] ps"
                     incr sized

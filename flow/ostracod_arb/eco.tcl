@@ -36,8 +36,9 @@ report_worst_paths $eco/${round}_before.rpt
 # ============================================================================
 # Registers, clock gates and the tree keep their cells, so no clock wire is
 # routed again. Repair sizes, swaps Vt and buffers only: no pin swaps, copies
-# or rebuilt logic, no buffer taken out and no cell moved, so that unchanged
-# cells keep their places and the netlist stays the base's but for buffers.
+# or rebuilt logic, no buffer taken out and no cell moved, so that every
+# start cell keeps its place and the netlist stays the base's but for buffers.
+# A size that does not fit where its cell stands is taken back.
 # Area counts for little against the period here, so repair may spend it.
 remove_fillers
 set start_cells [block_cells]
@@ -55,12 +56,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -skip_cell_moves -skip_placing_again
-set sized [size_failing_paths 3 5 4]
+set restored [restore_misfits $start_cells]
+set sized [size_failing_paths 3 5 4 [placed_boxes $start_cells]]
 puts "eco: $sized cells sized along the paths left"
 
 # Hold keeps 5 ps beyond the uncertainty, as in the base flow; ends that
 # already have it get no padding.
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves -skip_placing_again
+lappend restored {*}[restore_misfits $start_cells]
+puts "eco: [llength $restored] sizes taken back, since they did not fit in place"
 set leftovers [mend_hold_leftovers FF BUFx2_ASAP7_75t_L $round]
 puts "eco: $leftovers hold ends mended with a delay cell"
 
@@ -69,8 +73,7 @@ puts "eco: $leftovers hold ends mended with a delay cell"
 # ============================================================================
 set changes [cell_changes $start_cells [block_cells]]
 set changed [concat [dict get $changes resized] [dict get $changes swapped] [dict get $changes added]]
-set unchanged [dict remove $start_cells {*}$changed]
-legalize_changed $unchanged
+legalize_changed $start_cells
 check_placement -verbose
 
 set changes [cell_changes $start_cells [block_cells]]
@@ -143,7 +146,7 @@ set total_changed [expr {[llength [dict get $total resized]] + [llength [dict ge
                        + [llength [dict get $total added]]}]
 lappend figures total_changed $total_changed \
                 total_changed_pct [format %.2f [expr {100.0 * $total_changed / $base_count}]] \
-                hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
+                sizes_taken_back [llength $restored] hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
                 notch_pin_markers $at_notch \
                 runtime_s [expr {[clock seconds] - $started}]
 write_figures $eco/$round.round $figures
