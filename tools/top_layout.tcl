@@ -33,9 +33,12 @@ proc mend_routes {report} {
 }
 
 # Setup and hold repaired on extracted wires, with the changed nets routed
-# again; hold keeps 5 ps beyond the uncertainty, as in the earlier steps
+# again. Hold keeps 15 ps beyond the uncertainty: sign-off read hold at the
+# stops' vault inputs 12.4 ps worse than the flow (-7.6 against +4.8 ps at FF
+# in run ostracod_arb-09), from the slew that its extraction gives the long
+# clock wires to the stops' clk pins.
 proc routed_repair {} {
-    repair_routed_timing -hold_margin 5 \
+    repair_routed_timing -hold_margin 15 \
         -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules] \
         -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
