@@ -6,7 +6,11 @@
 
 # One whole sign-off at a time: the stop first, since the top reads its views
 # Each step runs even when one before it fails; make fails at the end if any did.
-signoff: ring_stop ostracod_arb
+# The top is made by a make of its own after the stop's, since its synthesis
+# reads the stop's timing view only if that exists when make reads its rules.
+signoff:
+	$(MAKE) --no-print-directory ring_stop
+	$(MAKE) --no-print-directory ostracod_arb
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-ring_stop || status=1; \
 	  $(MAKE) --no-print-directory signoff-ostracod_arb || status=1; \
