@@ -311,6 +311,14 @@ South  ``host_*``                                                 268   M5     0
 South  ``clk``, ``rst_n``, ``stop_id``, ``ctl_*``, test and scan  56    M5     0.94 to 0.995
 =====  =========================================================  ====  =====  =============
 
+Each ring input faces its output at the same place on the other side: the
+pins of a direction take the M5 tracks that the straps leave free at both the
+north and the south side, the nth input and the nth output at one x, so that
+a hop between stacked stops of one orientation runs straight (floorplan check,
+288 pairs in the stop and 1,152 at the top). The M5 straps lie on M5 track
+centres, VDD and VSS 56 tracks (2.688 um) apart, so that each gap leaves the
+same tracks.
+
 Each side carries pins on one layer only. A flipped placement maps a pin at
 offset ``y`` from the stop's origin to ``h - y``, and the placement origin must
 bring that back onto the top's track grid. With the kit's tracks (M4 at
@@ -648,8 +656,10 @@ mean (run ring_stop-08).
 ----------
 
 The stop's grid has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps
-0.288 um wide, with VDD and VSS alternating every 2.7 um on M5 and every
-2.16 um on M6. The M6 straps are the stop's supply pins. The SRAMs' supply pins
+0.288 um wide, with VDD and VSS alternating every 2.688 um (56 M5 tracks) on
+M5 and every 2.16 um on M6. The M6 straps are the stop's only supply pins. The
+rows end one row inside the stop's north and south edges, so that no rail or
+via reaches past the outline. The SRAMs' supply pins
 run on M4 and take vias to the M5 straps that cross them.
 
 The top's grid has M7 straps 0.544 um wide over the whole die, VDD and VSS
@@ -1244,3 +1254,40 @@ Against 320,000                                                      +23.6%
 The remaining excess over the specification's figure is mostly port buffers,
 the clock tree, setup and slew repair and the hold buffers that extraction
 still needs, which the timing and electrical targets ask for.
+
+13.7 Rebuilt levels
+-------------------
+
+The bases of the closure were rebuilt with hold repaired on extracted routes
+only (section 13.4.2), and with the changes of run record
+``runs/ostracod_arb/09_closure.rst``: the stop's slew repair 45% under the
+limit, the legs over the stops split by more repeaters, and the top's hold
+repair on extracted routes with 15 ps of margin, since sign-off read hold at
+the stops' vault inputs 12.4 ps worse than the flow. The counts below come
+from ``make cell-kinds-LEVEL`` on the clean build of ``make signoff`` at
+commit 72bbccc (runs ring_stop-12 and ostracod_arb-10).
+
+=====================  ============  ============  ============  ============
+Kind                   Stop, run 08  Stop, run 12  Top, run 07   Top, run 10
+=====================  ============  ============  ============  ============
+Synthesized logic      36,787        36,741        22,917        23,098
+Hold buffers           4,080         2,254         9,722         8,217
+Other repair           3,151         3,397         6,450         6,073
+Port buffers           1,417         1,417         5,309         5,309
+Clock tree             1,069         995           410           569
+Tie cells              524           524           42            42
+Bus repeaters          0             0             2,904         3,698
+Scan                   0             0             20            20
+Placed cells           47,028        45,328        47,774        47,026
+=====================  ============  ============  ============  ============
+
+The block then has 8 x 45,328 + 47,026 = 409,650 placed cells, 28.0% over the
+specification's 320,000 (423,998 and 32.5% before). The stop lost 1,826 hold
+buffers of its 4,080. At the top the 15 ps margin brought most of the hold
+buffers back (8,217 against 9,722): they now answer sign-off's reading at the
+stops' vault inputs, which the flow's own extraction does not show, rather
+than the estimated wires' error. A margin held to those inputs alone, or a
+clock wire to each stop's clk pin that sign-off reads with less slew, would
+spare most of them; neither was tried. The bus repeaters grew by 794 for the
+legs that sign-off's slew reading asked to split (section 3 of the run
+record).
