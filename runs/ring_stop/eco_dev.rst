@@ -113,3 +113,15 @@ copy, and the check failed on it with one shape missing and one added.
 The ECO'd stop's views, the top's round and flat timing with the ECO'd stop
 were not run for this record. DRC, LVS, equivalence and the remaining
 sign-off checks were not run on the round.
+
+7 Later
+=======
+
+The ECO was then made on the base of run ring_stop-12, whose round changes
+cells (runs/ring_stop/11_eco.rst). That round showed two faults of the
+scripts described here. Repair moved resized cells, which the frozen check's
+placement item fails, so every start cell is now kept in its place. The
+filler entry of the frozen table matches no change in any round, since the
+check does not count fillers, and was removed. Section 4's reading of that
+entry is therefore wrong. The one-corner sessions of the round's row stopped
+on a session with one corner loaded until commit 67d850e.
