@@ -175,3 +175,30 @@ prerequisite, and make did not see it change. Sign-off's LVS caught it
 (671,240 shapes of the database missing from the GDS). The stop's GDS is now
 merged on a content stamp of its DEF, and the top's GDS stamp takes the
 stop's GDS as a prerequisite.
+
+6 Hold as sign-off reads it at the stops
+========================================
+
+The subset of sign-off run on run ostracod_arb-09 (``--only
+electrical,slack,ir``) passed electrical (13 of 13 items) and failed hold at
+FF in both modes: -7.6 ps, 187 endpoints in the functional mode, worst
+vault8_rsp_flit[88] to u_stop4/vault0_rsp_flit[88], where the flow read +4.8
+ps. In sign-off's path the stop's clk pin is reached with 101 ps of slew over
+a long clock wire, and the stop's view then asks 125.2 ps of hold time. The
+top's repair on extracted routes now keeps 15 ps of hold beyond the
+uncertainty (``tools/top_layout.tcl``), 12.4 ps of measured gap and a little
+over. In the clean build of commit 72bbccc (run ostracod_arb-10) the flow
+reads hold +15.0 ps at FF and setup 0.0 ps at 869.5 ps (-1.5 ps at 833 ps),
+with 47,026 placed cells and 8,217 hold buffers (1,221 in run
+ostracod_arb-08 with the 5 ps margin).
+
+7 The clean build's own rule
+============================
+
+The first ``make signoff`` from a clean checkout (commit ed0bc22) built the
+top in the same make as the stop. The top's synthesis reads the stop's timing
+view only if it exists when make reads its rules, so the clean build took the
+stop as a black box, and its top missed 869.5 ps by 43.4 ps (route stage
+-61.6 ps at 833 ps), against -1.6 ps for the same scripts built after the
+stop. That run was stopped before the top's sign-off. ``make signoff`` now
+makes the top in a make of its own after the stop's; CI already did.
