@@ -60,6 +60,42 @@ set restored [restore_misfits $start_cells]
 set sized [size_failing_paths 3 5 4 [placed_boxes $start_cells]]
 puts "eco: $sized cells sized along the paths left"
 
+# The planned bus repeaters and the link legs' port buffers are held so that
+# they keep their place and size, and repair leaves them alone. Where a path
+# still misses setup, each such LVT buffer on it may take its SLVT twin,
+# which keeps both. The twin stays where it raises the worst slack, or the
+# total with the worst kept, and hold keeps its margin or what it had.
+set held_swapped 0
+set block [ord::get_db_block]
+lassign [slack_state] best_wns best_tns hold
+set hold_floor [expr {min($hold, 5)}]
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max 3] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || ![$inst isDoNotTouch]
+            || ![regexp {^BUF.*_ASAP7_75t_L$} [[$inst getMaster] getName] master]} {
+            continue
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]]
+        lassign [slack_state] wns tns twin_hold
+        if {$twin_hold >= $hold_floor && ($wns > $best_wns + 1e-3 || ($wns > $best_wns - 1e-3 && $tns > $best_tns + 1e-3))} {
+            set best_wns $wns
+            set best_tns $tns
+            incr held_swapped
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        $inst setDoNotTouch 1
+    }
+}
+puts "eco: $held_swapped held buffers swapped to SLVT, setup [format %.1f $best_wns] ps"
+
 # Hold keeps 5 ps beyond the uncertainty, as in the base flow; ends that
 # already have it get no padding.
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves -skip_placing_again
@@ -146,7 +182,7 @@ set total_changed [expr {[llength [dict get $total resized]] + [llength [dict ge
                        + [llength [dict get $total added]]}]
 lappend figures total_changed $total_changed \
                 total_changed_pct [format %.2f [expr {100.0 * $total_changed / $base_count}]] \
-                sizes_taken_back [llength $restored] hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
+                sizes_taken_back [llength $restored] held_swapped $held_swapped hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
                 notch_pin_markers $at_notch \
                 runtime_s [expr {[clock seconds] - $started}]
 write_figures $eco/$round.round $figures
