@@ -31,7 +31,7 @@ signoff-ostracod_arb:
 own-checks:
 	$(MAKE) --no-print-directory -k equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
 	  check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks flat-timing \
-	  cell-kinds-ring_stop cell-kinds-ostracod_arb mutants-own
+	  cell-kinds-ring_stop cell-kinds-ostracod_arb mutants-own check-stop-feed
 	@$(MAKE) --no-print-directory flow-gate-ring_stop >/dev/null 2>&1; \
 	  scripts/pending_gate.sh flow-gate-ring_stop $(FLOW_GATE)/ring_stop/report.txt $$?
 	@$(MAKE) --no-print-directory flow-gate-ostracod_arb >/dev/null 2>&1; \
