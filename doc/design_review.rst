@@ -179,10 +179,10 @@ The findings, their fixes and their cover are below.
 |       | local vault took 3 of 4 grants for the first |          | weight 0 and earns no credit.          |                                  |
 |       | 340 contested cycles.                        |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| CL-1  | The stop's outermost rails lay on its north  | serious  | The stop's rows end one row inside its | planned: the stop's DRC and LVS  |
-|       | and south edges, half outside, with their    |          | north and south edges; every shape     | in the whole run; floorplan      |
-|       | vias up to M5 23 nm past the outline, while  |          | lies inside the outline.               | check SRAM edge (runs/ostracod_a |
-|       | its abstract was clipped to the outline (run |          |                                        | rb/09_closure.rst)               |
+| CL-1  | The stop's outermost rails lay on its north  | serious  | The stop's rows end one row inside its | passed: the stop's and the top's |
+|       | and south edges, half outside, with their    |          | north and south edges; every shape     | DRC and LVS in the clean make    |
+|       | vias up to M5 23 nm past the outline, while  |          | lies inside the outline.               | signoff at 72bbccc; floorplan    |
+|       | its abstract was clipped to the outline (run |          |                                        | check SRAM edge                  |
 |       | ring_stop-08).                               |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | CL-2  | 275 of 288 ring input and output pins lay at | minor    | M5 straps on the M5 track pitch, and   | passed: floorplan checks, 288 of |
@@ -195,11 +195,12 @@ The findings, their fixes and their cover are below.
 |       | stop through one of them (VDD 2.17% in a     |          |                                        | ostracod_arb-08 (VDD 0.59%, VSS  |
 |       | trial on run ostracod_arb-07).               |          |                                        | 0.73%)                           |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| CL-4  | Sign-off reads the slew of long wires up to  | serious  | Legs over stops driven by repeater     | planned: the electrical check of |
-|       | 1.8 times the flow's, because its extraction |          | cells at both ends, E0's legs split in | both whole runs;                 |
-|       | hangs a wire's coupling on one end; long     |          | the channel between E1 and E2; the     | runs/correlation.rst             |
-|       | legs over stops and the stop's scan enable   |          | stop repairs slew 45% under the limit  |                                  |
-|       | nets broke the 320 ps limit there.           |          | on its global routes.                  |                                  |
+| CL-4  | Sign-off reads the slew of long wires up to  | serious  | Legs over stops driven by repeater     | passed: the electrical check of  |
+|       | 1.8 times the flow's, because its extraction |          | cells at both ends, E0's legs split in | both whole runs in the clean     |
+|       | hangs a wire's coupling on one end; long     |          | the channel between E1 and E2, W1's    | make signoff at 72bbccc (13 of   |
+|       | legs over stops and the stop's scan enable   |          | vault input legs split half way; the   | 13 items each);                  |
+|       | nets broke the 320 ps limit there.           |          | stop repairs slew 45% under the limit  | runs/correlation.rst             |
+|       |                                              |          | on its global routes.                  |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
 | CL-5  | Hold repair on estimated wires before        | minor    | Hold is repaired on extracted routes   | passed: hold at FF in the flow   |
 |       | routing added about 1,800 buffers a stop and |          | only, with the 5 ps margin.            | of runs ring_stop-11 and         |
@@ -210,4 +211,15 @@ The findings, their fixes and their cover are below.
 | CL-6  | A rebuilt stop kept its old GDS, since the   | serious  | The stop's GDS is merged on a content  | passed: the stop's LVS on run    |
 |       | GDS rule took a DEF that no recipe of its    |          | stamp of its DEF, and the top's GDS    | ring_stop-12                     |
 |       | own writes.                                  |          | follows it.                            |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-7  | Sign-off read hold at the stops' vault       | serious  | The top's repair on extracted routes   | passed: slack in the top's whole |
+|       | inputs 12.4 ps worse than the flow (-7.6 ps  |          | keeps 15 ps of hold beyond the         | run at 72bbccc (36 of 36 items)  |
+|       | at FF, run ostracod_arb-09), from the slew   |          | uncertainty.                           |                                  |
+|       | of the long clock wires to the stops' clk    |          |                                        |                                  |
+|       | pins.                                        |          |                                        |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| CL-8  | make signoff from a clean checkout           | serious  | make signoff builds the top in a make  | passed: the clean build at       |
+|       | synthesized the top before the stop's timing |          | of its own after the stop's.           | 72bbccc meets 869.5 ps in the    |
+|       | view existed, with the stop as a black box,  |          |                                        | flow and in sign-off             |
+|       | and the top missed 869.5 ps by 43.4 ps.      |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
