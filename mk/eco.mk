@@ -55,9 +55,16 @@ define eco_level
 
 $(3)/% check-grid-frozen-$(1) test-grid-frozen-$(1): THREADS := 4
 
+# The base's database and DEF enter the ECO by a content stamp of their own,
+# not as prerequisites, so that an ECO never starts a stage of the base. The
+# base is built by its own make, at its own thread count, and a missing base
+# stops the ECO here.
+$(3)/base.sum: FORCE
+	$$(call stamp,$$@,$(2)/final.odb $(2)/final.def,$(TOOL_VERSIONS))
+
 # Sign-off's extraction of the base, whose DEF the ECO config names as round
 # final of the base's folder
-$(3)/signoff_base/parasitics/SS.spef: $(2)/final.def $(4)
+$(3)/signoff_base/parasitics/SS.spef: $(3)/base.sum $(4)
 	@mkdir -p $(3)
 	$$(call eco_extraction,$(4),$(2),$(2),$(3)/signoff_base,final)
 
@@ -82,7 +89,7 @@ eco-figures-$(1): $(foreach round,$(7),$(3)/eco_$(round).figures)
 	@cat $$^
 
 # Supply wires of the ECO's result against the base's
-$(3)/grid_base.shapes: $(2)/final.odb scripts/check_grid_frozen.tcl
+$(3)/grid_base.shapes: $(3)/base.sum scripts/check_grid_frozen.tcl
 	@mkdir -p $(3)
 	export GRID_DATABASE=$(2)/final.odb GRID_SHAPES=$$@; \
 	$$(call layout,scripts/check_grid_frozen.tcl,$(3)/grid_base.log)
@@ -109,9 +116,15 @@ endef
 # $(call eco_round,LEVEL,BASE,ECO,SETUP,ENV,N,START)
 define eco_round
 
-$(3)/eco_$(6).sum: $(if $(filter base,$(7)),$(2)/final.odb,$(3)/$(7).odb) $(3)/signoff_$(7)/parasitics/SS.spef \
-                   $(2)/final.def $(4) flow/$(1)/eco.tcl $(ECO_SCRIPTS) FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^) $(3)/signoff_$(7)/parasitics/FF.spef,$(TOOL_VERSIONS) $(ECO_PERIOD) $(6))
+$(3)/eco_$(6).sum: $(if $(filter base,$(7)),$(3)/base.sum,$(3)/$(7).odb) $(3)/signoff_$(7)/parasitics/SS.spef \
+                   $(4) flow/$(1)/eco.tcl $(ECO_SCRIPTS) FORCE
+	$$(call stamp,$$@,$$(ECO_ROUND_INPUTS),$(TOOL_VERSIONS) $(ECO_PERIOD) $(6))
+
+# The stamp hashes the base's files in the place that they held as
+# prerequisites, so that a round's stamp reads as before
+$(3)/eco_$(6).sum: ECO_ROUND_INPUTS := $(if $(filter base,$(7)),$(2)/final.odb,$(3)/$(7).odb) \
+                   $(3)/signoff_$(7)/parasitics/SS.spef $(2)/final.def $(4) flow/$(1)/eco.tcl $(ECO_SCRIPTS) \
+                   $(3)/signoff_$(7)/parasitics/FF.spef
 
 $(3)/eco_$(6).odb: $(3)/eco_$(6).sum
 	@mkdir -p $(3)
