@@ -178,7 +178,11 @@ The ECO'd stop's GDS, abstract and Liberty views at SS, TT and FF were made
 by the same rule (``build/ring_stop/eco/views``), and the top's ECO reads
 them (runs/ostracod_arb/10_eco.rst). The stop is placed eight times and the
 ECO is made once, so those eight copies are timed at the top, by the top's
-sign-off with these views and by flat timing.
+sign-off with these views and by flat timing. Flat timing of the top's
+second ECO round at 833 ps, with this stop's netlist and extraction in all
+eight places, read +32.3 ps of setup at SS and +5.1 ps of hold at FF on
+paths inside the stops, and its only miss (-0.4 ps at SS) is a path from a
+top vault port into ``u_stop1``.
 
 The rest of the whole sign-off (bench, gate-level simulation, coverage,
 mutants, clocks, power, IR drop and the others) was not run on the round.
