@@ -149,9 +149,13 @@ markers (123 end-of-line keep-out, 21 metal spacing, 18 minimum width, 14
 corner spacing, 12 end-of-line spacing). Of nine nets named in those
 markers, eight have the same wires in the base's DEF as in the round's. Whether the check counts them, and whether the base has them too,
 is not known, since the check did not end and was not run on the base. The
-goals check, which prints after the others, did not report. Its figures are
-a period of 0.833 ns and 646 changed cells against the base's 44,132 (1.46%,
-limit 4%).
+goals check, which prints after the others, did not report. A second run
+with ``--only frozen,goals`` (``build/h_eco2/top_eco_goals``) passed frozen
+again, with 417 cells added, 229 resized (Vt swaps included), none moved or
+removed and 4,183 nets rewired, and ended in an error of goals: the top's
+limits hold the bench's throughput and latency goals and the die area, which
+such a subset does not measure. The ECO's own goals are a period of
+0.833 ns and 646 changed cells against the base's 44,132 (1.46%, limit 4%).
 
 Flat timing of the top at 833 ps with the ECO'd stop in all eight places
 (``make`` of the sessions ``833/flat-func-SS``, ``-TT`` and ``-FF`` with
