@@ -2,13 +2,13 @@
 .. 10_eco.rst  Timing ECO of the top at 833 ps
 .. ============================================================================
 
-====================================
+========================================
 Run 10: timing ECO of the top at 1.2 GHz
-====================================
+========================================
 
 The top's 1.2 GHz timing ECO was made on the routed base of run
 ostracod_arb-09 (44,132 cells, 4% limit 1,765 cells), with the ECO'd stop's
-views and GDS (runs/ring_stop/11_eco.rst) in all eight slots. The rounds ran
+views and GDS (runs/ring_stop/12_eco.rst) in all eight slots. The rounds ran
 with ``make eco-ostracod_arb ARB_ECO_BASE=build/h_eco2/arb_base
 ARB_ECO_ROUNDS="1 2"`` at commit 603b559. ``build/h_eco2/arb_base`` holds a
 copy of that base's final database, DEF, netlists and stop abstract, for the

@@ -118,7 +118,7 @@ sign-off checks were not run on the round.
 =======
 
 The ECO was then made on the base of run ring_stop-12, whose round changes
-cells (runs/ring_stop/11_eco.rst). That round showed two faults of the
+cells (runs/ring_stop/12_eco.rst). That round showed two faults of the
 scripts described here. Repair moved resized cells, which the frozen check's
 placement item fails, so every start cell is now kept in its place. The
 filler entry of the frozen table matches no change in any round, since the

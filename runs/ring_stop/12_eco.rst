@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 11_eco.rst  Timing ECO of the stop at 833 ps
+.. 12_eco.rst  Timing ECO of the stop at 833 ps
 .. ============================================================================
 
-=====================================
-Run 11: timing ECO of the stop at 1.2 GHz
-=====================================
+=========================================
+Run 12: timing ECO of the stop at 1.2 GHz
+=========================================
 
 The stop's 1.2 GHz timing ECO was made once, on the routed base of run
 ring_stop-12 (45,328 cells, 4% limit 1,813 cells), with ``make
@@ -136,13 +136,13 @@ ran on 36 of the die's 162 windows, as it does on this level, and its 25,191
 markers lie in the 11 rules that stock blocks break too. The slack figures
 of sign-off at each corner are below, in ps.
 
-======  ==========  ==========  ==========  ==========
-Corner  Setup func  Hold func   Setup shift Hold shift
-======  ==========  ==========  ==========  ==========
-SS      +11.3       +14.0       +5,607.4    +14.0
-TT      +51.3       +8.4        +5,704.1    +8.4
-FF      +61.8       +4.5        +5,758.2    +4.5
-======  ==========  ==========  ==========  ==========
+======  ==========  ==========  ===========  ==========
+Corner  Setup func  Hold func   Setup shift  Hold shift
+======  ==========  ==========  ===========  ==========
+SS      +11.3       +14.0       +5,607.4     +14.0
+TT      +51.3       +8.4        +5,704.1     +8.4
+FF      +61.8       +4.5        +5,758.2     +4.5
+======  ==========  ==========  ===========  ==========
 
 ``make check-grid-frozen-ring_stop`` found the 40,352 supply shapes of the
 result equal to the base's (0 missing, 0 added), and ``make
