@@ -36,3 +36,9 @@ ring_stop-12,8b935c6,ring_stop,final,-3.2,-,4.3,0,0,8073.5,45328,slew repaired 4
 ostracod_arb-09a,8b935c6,ostracod_arb,route,-,-,-73.1,969,25368,-,-,on ring_stop-12; host sides of W0 and W5 held to M4-M7 overflowed the channel between W0 and W1; stopped at route
 ostracod_arb-09b,2793467,ostracod_arb,final,-56.2,-239.6,5.1,0,0,-,40939,on ring_stop-12; E0 host legs with a third repeater; W1 vault inputs -34.3 ps at 869.5 ps behind hold buffer chains
 ostracod_arb-09,348bd50,ostracod_arb,final,-1.6,-1.6,4.8,0,0,6697.8,44132,on ring_stop-12; W1 vault input legs with a repeater half way and port buffers sized by repair; 0.0 ps at 869.5 ps; 224 notch pin markers apart
+ring_stop-12s,72bbccc,ring_stop,signoff,25.1,-,1.8,0,0,8073.5,45328,whole sign-off of run 12 from the clean make signoff: SIGNOFF PASS with 28 checks passed; setup at 869.5 ps SS; IR 1.07% VDD and 0.97% VSS; mutants 26 of 30
+ostracod_arb-10,72bbccc,ostracod_arb,final,-1.5,-1.5,15.0,0,0,6950.0,47026,clean make signoff; on ring_stop-12; hold repaired on extracted routes with 15 ps margin; 0.0 ps at 869.5 ps; 224 notch pin markers apart
+ostracod_arb-10s,72bbccc,ostracod_arb,signoff,0.0,-,2.5,0,0,6950.0,47026,whole sign-off of run 10 from the clean make signoff: FAIL with 27 checks passed; ir failed (each stop loaded as one point: 2.16% at its centre; the top's own cells 0.64%); mutants open (25 of 30)
+ring_stop-eco1,6caed06,ring_stop,eco round 1,-5.7,-21.6,4.0,-,0,8076.6,45366,timing ECO at 833 ps on ring_stop-12 for all eight placements: 38 hold buffers and 9 sizes (47 of 45328 cells or 0.10% against 4%); no start cell moved; 93 nets routed again; 0 router markers; flow timer on sign-off's extraction; sign-off setup +11.3 ps at SS and hold +4.5 ps at FF; sign-off slack electrical frozen routing placement goals equiv LVS and DRC pass
+ostracod_arb-eco1,603b559,ostracod_arb,eco round 1,-6.4,-6.4,4.3,-,0,-,44545,timing ECO round 1 at 833 ps on a copy of ostracod_arb-09 with the ECO'd stop's views: 639 cells or 1.45% of 44132; 0 router markers (+224 notch pin markers apart); sign-off -6.4 ps at u_stop1/vault1_rsp_flit[121]
+ostracod_arb-eco2,603b559,ostracod_arb,eco round 2,-0.6,-0.6,4.7,-,0,-,44549,round 2: 646 cells in all (1.46%); sign-off reads setup 0.0 (lockup latches) and hold +4.8 func and +1.8 shift; slack electrical placement frozen pass; routing check stopped unfinished; flat top at 833 ps -0.4 ps at SS on one W1 vault input; base run 09 is superseded by run 10, so the top's ECO is to be made again

@@ -15,17 +15,18 @@ ostracod_arb,bench_local_latency_cycles,7
 ostracod_arb,bench_vault6_share_link0_pct,50
 ostracod_arb,bench_vault6_share_link1_pct,50
 ostracod_arb,bench_vault_rate_pct,100
-ostracod_arb,cell_area_um2,6901.02
+ostracod_arb,cell_area_um2,6950.02
 ostracod_arb,core_area_um2,261156
 ostracod_arb,die_area_um2,261156
 ostracod_arb,excepted_endpoints,0
 ostracod_arb,exceptions,4
-ostracod_arb,hold_slack_ns,0.003232
+ostracod_arb,hold_slack_ns,0.002541
 ostracod_arb,period_ns,0.8695
+ostracod_arb,power_mw,821.558
 ostracod_arb,setup_slack_ns,0
-ostracod_arb,synth_cells,23167
+ostracod_arb,synth_cells,23300
 ostracod_arb,timed_endpoints,42892
-ostracod_arb,wire_length_um,1.5606e+06
+ostracod_arb,wire_length_um,1.57604e+06
 ring_stop,bench_activity_from_ns,2006.22
 ring_stop,bench_activity_to_ns,3311.22
 ring_stop,bench_hop_latency_cycles,3
@@ -42,15 +43,15 @@ ring_stop,bench_local_latency_cycles,7
 ring_stop,bench_vault6_share_link0_pct,50
 ring_stop,bench_vault6_share_link1_pct,50
 ring_stop,bench_vault_rate_pct,100
-ring_stop,cell_area_um2,8279.38
-ring_stop,core_area_um2,15452.5
+ring_stop,cell_area_um2,8073.54
+ring_stop,core_area_um2,15355.9
 ring_stop,die_area_um2,15452.5
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,4
-ring_stop,hold_slack_ns,0.007165
+ring_stop,hold_slack_ns,0.001849
 ring_stop,period_ns,0.8695
-ring_stop,power_mw,98.8946
-ring_stop,setup_slack_ns,0.005165
+ring_stop,power_mw,98.3104
+ring_stop,setup_slack_ns,0.025087
 ring_stop,synth_cells,37388
 ring_stop,timed_endpoints,53476
-ring_stop,wire_length_um,455672
+ring_stop,wire_length_um,455832
