@@ -2,9 +2,9 @@
 .. 11_clean_signoff.rst  Whole sign-off of the top from a clean build
 .. ============================================================================
 
-===================================================
+====================================================
 Run 11: whole sign-off of the top from a clean build
-===================================================
+====================================================
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` was run in a fresh
 clone of commit 72bbccc with an empty build folder. After the stop (run
