@@ -685,22 +685,35 @@ Sum               3%     21 mV
 
 Each SRAM is counted at 4 mW. Eight make 32 mW in a stop (46 mA at 0.70 V),
 and the 64 of the die make 256 mW (366 mA), all drawn through the top's M7
-straps. The stop's figures below come from the sign-off power and IR checks
-of the routed stop of run ring_stop-08 (``build/signoff_ring_stop_whole2.log``,
-both passed), with the activity of the testbench's workload at the typical
-corner. They rest on the SRAM's typical-only model, so they are
-estimates. The top's figures are not measured yet; the top's sign-off run on
-its routed database will measure them.
+straps. The figures below come from the sign-off power and IR checks of the
+clean ``make signoff`` at commit 72bbccc (runs ring_stop-12s and
+ostracod_arb-10s), with the activity of the testbench's workload at the
+typical corner. They rest on the SRAM's typical-only model, so they are
+estimates. The drops are read from the checks' voltage files: the largest
+drop at any instance of the level, and at the top also the largest drop at
+the top's own cells, apart from the one node that the check gives each stop.
 
-====================  =========================  ================
-Figure                ``ring_stop``              ``ostracod_arb``
-====================  =========================  ================
-Power (mW)            98.9 (estimate)            not measured yet
-Static drop, VDD (%)  0.97, 6.8 mV (estimate)    not measured yet
-Static drop, VSS (%)  1.08, 7.5 mV (estimate)    not measured yet
-====================  =========================  ================
+=========================  =====================  =====================  =====
+Figure                     ``ring_stop``          ``ostracod_arb``       Sum
+=========================  =====================  =====================  =====
+Power (mW)                 98.3                   821.6, each stop at    \-
+                                                  98.3
+Static drop, VDD (%)       1.07 (7.5 mV)          0.64 at the top's      1.71
+                                                  cells (4.5 mV)
+Static drop, VSS (%)       0.97 (6.8 mV)          0.72 at the top's      1.69
+                                                  cells (5.0 mV)
+Feed into a stop's pins    \-                     0.025 (0.17 mV) a      \-
+                                                  rail, own check
+=========================  =====================  =====================  =====
 
-Both of the stop's drops are within its 2% share.
+Both of the stop's drops are within its 2% share, the top's cells within
+its 1% share, and each sum within 3%. Sign-off's IR check of the top loads
+each stop as one point at its centre and reads 2.16% (VDD) and 0.93% (VSS)
+there; each stop's current in fact enters through its 60 M6 pin shapes a
+rail, fed by 320 V6 via arrays (6,720 VDD and 7,140 VSS cuts), which the
+project's ``make check-stop-feed`` counts: their drop is 0.025% a rail. The
+check's reading stands in signoff/pending (run record
+``runs/ostracod_arb/11_clean_signoff.rst``).
 
 11 Scan and clock gating
 ========================
