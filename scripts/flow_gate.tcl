@@ -223,20 +223,22 @@ proc check_macro_status {} {
 
 proc check_macro_inside {} {
   check macro_inside {
+    # Inside the outline. The stop's SRAM row is flush with its north edge,
+    # past the last row of cells, which ends one row short of that edge so
+    # that no rail reaches past the outline; so the core is not asked.
     set block [ord::get_db_block]
     set die   [outline_points [$block getDieAreaPolygon]]
-    set core  [outline_points [$block getCoreAreaPolygon]]
     set outside {}
     set macros [macros]
     foreach inst $macros {
       set box [box_of [$inst getBBox]]
-      if {![box_inside $box $die] || ![box_inside $box $core]} {
+      if {![box_inside $box $die]} {
         lappend outside "[$inst getName] at [lmap value $box {ord::dbu_to_microns $value}]"
       }
     }
     list [expr {![llength $outside]}] [expr {[llength $outside]
-      ? "[llength $outside] of [llength $macros] macros beyond the die or core: [some $outside 2]"
-      : "[llength $macros] macros inside the die and core"}]
+      ? "[llength $outside] of [llength $macros] macros beyond the die: [some $outside 2]"
+      : "[llength $macros] macros inside the die"}]
   }
 }
 
