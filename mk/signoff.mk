@@ -28,11 +28,20 @@ signoff-ring_stop:
 signoff-ostracod_arb:
 	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Each own check runs even when one before it fails; a check that writes
+# PASS and FAIL lines, and flat timing, are gated on signoff/pending.
 own-checks:
-	$(MAKE) --no-print-directory -k equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
-	  check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks flat-timing \
-	  cell-kinds-ring_stop cell-kinds-ostracod_arb mutants-own check-stop-feed
-	@$(MAKE) --no-print-directory flow-gate-ring_stop >/dev/null 2>&1; \
-	  scripts/pending_gate.sh flow-gate-ring_stop $(FLOW_GATE)/ring_stop/report.txt $$?
-	@$(MAKE) --no-print-directory flow-gate-ostracod_arb >/dev/null 2>&1; \
-	  scripts/pending_gate.sh flow-gate-ostracod_arb $(FLOW_GATE)/ostracod_arb/report.txt $$?
+	@status=0; \
+	  $(MAKE) --no-print-directory -k equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
+	    check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks \
+	    cell-kinds-ring_stop cell-kinds-ostracod_arb mutants-own check-stop-feed || status=1; \
+	  mkdir -p build/checks; \
+	  $(MAKE) --no-print-directory flat-timing > build/checks/flat_timing.log 2>&1; flat=$$?; \
+	  if [ $$flat -eq 0 ]; then echo "PASS  flat-timing" > build/checks/flat_timing.report; \
+	  else tail -n 5 build/checks/flat_timing.log; echo "FAIL  flat-timing  see build/checks/flat_timing.log" > build/checks/flat_timing.report; fi; \
+	  scripts/pending_gate.sh checks build/checks/flat_timing.report $$flat || status=1; \
+	  $(MAKE) --no-print-directory flow-gate-ring_stop >/dev/null 2>&1; \
+	  scripts/pending_gate.sh flow-gate-ring_stop $(FLOW_GATE)/ring_stop/report.txt $$? || status=1; \
+	  $(MAKE) --no-print-directory flow-gate-ostracod_arb >/dev/null 2>&1; \
+	  scripts/pending_gate.sh flow-gate-ostracod_arb $(FLOW_GATE)/ostracod_arb/report.txt $$? || status=1; \
+	  exit $$status
