@@ -82,7 +82,10 @@ stops' pins and via arrays do not do; the item stands in signoff/pending with
 a reason starting with ``tool:``, and ``make check-stop-feed`` stands in for
 the top's share (seen to fail at 7.88% on a copy with u_stop3's VDD fed by
 one via array). The row was added after this run had started, so the run
-reports the item as failed, not open.
+reports the item as failed, not open. The IR check alone was run again on
+the same build with the row in place (``signoff run signoff/ostracod_arb.toml
+-j 4 --only ir``, commit 72bbccc with the pending list of this record's
+commit, 18 minutes): it read the same 2.1601% and reported ``OPEN  ir``.
 
 ``mutants``: 25 of 30 over all modules (bar 26), 17 of 20 in control logic
 (bar 14, passes), listed in signoff/pending: the check flattens the top and
