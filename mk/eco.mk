@@ -33,7 +33,7 @@ ARB_ECO_ENV         = export STOP_VIEWS=$(STOP_ECO)/views STOP_LEF=$(ARB_ECO_BAS
 
 eco: eco-ring_stop eco-ostracod_arb
 eco-ring_stop: $(STOP_ECO)/ring_stop.gds $(STOP_ECO)/views/ring_stop.lef eco-figures-ring_stop
-eco-ostracod_arb: $(ARB_ECO)/ostracod_arb.gds eco-figures-ostracod_arb
+eco-ostracod_arb: $(ARB_ECO)/ostracod_arb.gds $(ARB_ECO)/final.spef eco-figures-ostracod_arb
 
 # A round's start: the base for round 1, else the round before
 eco_start = $(if $(filter 1,$(1)),base,eco_$(word $(1),0 1 2 3 4 5 6 7 8 9))

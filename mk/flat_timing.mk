@@ -11,17 +11,22 @@ FLAT_STOP        ?= build/ring_stop
 FLAT_CORNERS     := SS TT FF
 
 # Sessions are named PERIOD/LEVEL-MODE-CORNER. The top with every stop flat
-# is timed in both modes at the base period and in its functional mode at the
-# ECO period too, and the stop alone beside it for comparison. Shift mode runs
-# at its SDC's own 10 ns whatever the period. Each flat session counts its
-# port budgets from the reference register of the top alone (top-*) in the
-# same mode and corner.
-FLAT_SESSIONS    := $(foreach corner,$(FLAT_CORNERS),869.5/flat-func-$(corner) 869.5/flat-shift-$(corner) \
-                      833/flat-func-$(corner) 869.5/top-func-$(corner) 869.5/top-shift-$(corner) \
-                      833/top-func-$(corner) 869.5/stop-func-$(corner) 869.5/stop-shift-$(corner) \
-                      833/stop-func-$(corner))
-FLAT_GATING      := $(filter %/flat-func-SS %/flat-func-TT %/flat-func-FF %/flat-shift-SS %/flat-shift-TT \
-                      %/flat-shift-FF,$(FLAT_SESSIONS))
+# is timed in both modes at the revision's period (FLAT_PERIOD: 869.5 ps for
+# the base, 833 ps for the ECO), which decides, and in its functional mode at
+# each period of FLAT_EXTRA_PERIODS for comparison only (the base at the ECO's
+# 833 ps). The top alone and the stop alone are timed beside them for
+# comparison. Shift mode runs at its SDC's own 10 ns whatever the period. Each
+# flat session counts its port budgets from the reference register of the top
+# alone (top-*) in the same mode and corner.
+FLAT_PERIOD        ?= 869.5
+FLAT_EXTRA_PERIODS ?= 833
+FLAT_SESSIONS    := $(foreach corner,$(FLAT_CORNERS),$(FLAT_PERIOD)/flat-func-$(corner) \
+                      $(FLAT_PERIOD)/flat-shift-$(corner) $(FLAT_PERIOD)/top-func-$(corner) \
+                      $(FLAT_PERIOD)/top-shift-$(corner) $(FLAT_PERIOD)/stop-func-$(corner) \
+                      $(FLAT_PERIOD)/stop-shift-$(corner) \
+                      $(foreach period,$(FLAT_EXTRA_PERIODS),$(period)/flat-func-$(corner) \
+                        $(period)/top-func-$(corner) $(period)/stop-func-$(corner)))
+FLAT_GATING      := $(filter $(FLAT_PERIOD)/flat-%,$(FLAT_SESSIONS))
 
 # One corner loaded per session, so that generated clocks keep that corner's
 # latency, and two sessions of 4 threads at a time
@@ -38,7 +43,7 @@ flat_level = $(if $(filter stop,$(1)),ring_stop,$(if $(filter top,$(1)),top_alon
 # The top alone's session in the same period, mode and corner
 flat_alone = $(dir $(1))$(subst flat-,top-,$(notdir $(1)))
 
-$(foreach session,$(FLAT_GATING),$(eval $(FLAT)/$(session)/summary.txt: $(FLAT)/$(call flat_alone,$(session))/summary.txt))
+$(foreach session,$(filter %/flat-func-% %/flat-shift-%,$(FLAT_SESSIONS)),$(eval $(FLAT)/$(session)/summary.txt: $(FLAT)/$(call flat_alone,$(session))/summary.txt))
 
 # The netlists and extractions are not prerequisites, so that this check
 # never starts a layout run, and a missing one fails the session. A session that
@@ -58,7 +63,8 @@ flat-timing-sessions: $(FLAT_SESSIONS:%=$(FLAT)/%/summary.txt)
 # ============================================================================
 # Table
 # ============================================================================
-# The top and the stop alone are for comparison, so only the flat sessions
+# The top and the stop alone, and the flat sessions at other periods than the
+# revision's, are for comparison, so only the flat sessions at FLAT_PERIOD
 # decide.
 flat-timing:
 	@$(MAKE) --no-print-directory -j2 flat-timing-sessions
@@ -88,8 +94,8 @@ flat-timing:
 # at TT and names the check that must turn from PASS to FAIL, and the script
 # must exit non-zero.
 FLAT_TEST        := $(FLAT)/test
-FLAT_BASE        := $(FLAT)/869.5/flat-func-TT
-FLAT_BASE_ALONE  := $(FLAT)/869.5/top-func-TT
+FLAT_BASE        := $(FLAT)/$(FLAT_PERIOD)/flat-func-TT
+FLAT_BASE_ALONE  := $(FLAT)/$(FLAT_PERIOD)/top-func-TT
 FLAT_TEST_CASES  := $(sort $(wildcard tests/flat_timing/*.case))
 
 $(FLAT_TEST)/stop_net_dropped.spef: tests/flat_timing/drop_net.awk FORCE
@@ -105,7 +111,7 @@ test-flat-timing: $(FLAT_BASE)/summary.txt $(FLAT_TEST)/stop_net_dropped.spef
 	  rm -rf $$folder; \
 	  mkdir -p $$folder; \
 	  expect=$$(sed -n 's/^EXPECT=//p' $$case); \
-	  ( $(flat_env) export FLAT_LEVEL=ostracod_arb FLAT_MODE=func FLAT_CORNER=TT CLOCK_PERIOD=869.5 \
+	  ( $(flat_env) export FLAT_LEVEL=ostracod_arb FLAT_MODE=func FLAT_CORNER=TT CLOCK_PERIOD=$(FLAT_PERIOD) \
 	      FLAT_REFERENCE=$(FLAT_BASE_ALONE)/reference.txt FLAT_OUT=$$folder; \
 	    set -a; . ./$$case; set +a; \
 	    $(call layout,$(FLAT_SCRIPT),$$folder/flat_timing.log) ) >/dev/null; status=$$?; \
@@ -122,3 +128,16 @@ test-flat-timing: $(FLAT_BASE)/summary.txt $(FLAT_TEST)/stop_net_dropped.spef
 	done; \
 	rm -f $(FLAT_TEST)/stop_net_dropped.spef; \
 	exit $$failures
+
+# ============================================================================
+# ECO revision
+# ============================================================================
+# The ECO'd top with the ECO'd stop in all eight places, at the ECO's period,
+# both modes, every corner; extractions are sign-off's, as the ECO's results
+# hold them
+FLAT_ECO         := build/flat_timing_eco
+
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing FLAT=$(FLAT_ECO) FLAT_STOP=$(STOP_ECO) FLAT_TOP=$(ARB_ECO) \
+	  FLAT_PERIOD=$(ECO_PERIOD) FLAT_EXTRA_PERIODS=

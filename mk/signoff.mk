@@ -2,31 +2,39 @@
 # signoff.mk  Whole sign-off of every level and the project's own checks
 # ============================================================================
 
-.PHONY: signoff signoff-ring_stop signoff-ostracod_arb own-checks
+.PHONY: signoff signoff-ring_stop signoff-ostracod_arb signoff-ring_stop_eco signoff-ostracod_arb_eco \
+        own-checks own-checks-eco
 
-# One whole sign-off at a time: the stop first, since the top reads its views
-# Each step runs even when one before it fails; make fails at the end if any did.
-# The top is made by a make of its own after the stop's, since its synthesis
-# reads the stop's timing view only if that exists when make reads its rules.
+# Both revisions of both levels are built, then the four whole sign-offs run
+# one at a time: each revision's stop first, since its top reads the stop's
+# views. Each step runs even when one before it fails; make fails at the end
+# if any did. The base top is made by a make of its own after the stop's,
+# since its synthesis reads the stop's timing view only if that exists when
+# make reads its rules. The ECO starts from the routed bases.
 signoff:
 	$(MAKE) --no-print-directory ring_stop
 	$(MAKE) --no-print-directory ostracod_arb
+	$(MAKE) --no-print-directory eco-ring_stop
+	$(MAKE) --no-print-directory eco-ostracod_arb
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-ring_stop || status=1; \
 	  $(MAKE) --no-print-directory signoff-ostracod_arb || status=1; \
+	  $(MAKE) --no-print-directory signoff-ring_stop_eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-ostracod_arb_eco || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	  exit $$status
 
 # SIGNOFF_FLAGS=--record writes each whole run's figures to runs/signoff.csv;
-# SIGNOFF_JOBS sets sign-off's parallel jobs apart from the flow's threads
+# SIGNOFF_JOBS sets sign-off's parallel jobs apart from the flow's threads.
+# A configuration with no row in signoff/pending runs with --release, which
+# allows nothing open.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_JOBS    ?= $(THREADS)
+signoff_release  = $(if $(shell grep -sqE '^$(1):' signoff/pending && echo open),,--release)
 
-signoff-ring_stop:
-	$(SIGNOFF) run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-ostracod_arb:
-	$(SIGNOFF) run signoff/ostracod_arb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-ring_stop signoff-ostracod_arb signoff-ring_stop_eco signoff-ostracod_arb_eco: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call signoff_release,$*)
 
 # Each own check runs even when one before it fails; a check that writes
 # PASS and FAIL lines, and flat timing, are gated on signoff/pending.
@@ -44,4 +52,18 @@ own-checks:
 	  scripts/pending_gate.sh flow-gate-ring_stop $(FLOW_GATE)/ring_stop/report.txt $$? || status=1; \
 	  $(MAKE) --no-print-directory flow-gate-ostracod_arb >/dev/null 2>&1; \
 	  scripts/pending_gate.sh flow-gate-ostracod_arb $(FLOW_GATE)/ostracod_arb/report.txt $$? || status=1; \
+	  exit $$status
+
+# Own checks of the ECO revision: its netlists proved equal to the frozen
+# ones, its supply wires against the base's, and flat timing of the ECO'd top
+# with the ECO'd stop at the ECO's period, gated on signoff/pending
+own-checks-eco:
+	@status=0; \
+	  $(MAKE) --no-print-directory -k equiv-eco check-grid-frozen-ring_stop check-grid-frozen-ostracod_arb || status=1; \
+	  mkdir -p build/checks; \
+	  $(MAKE) --no-print-directory flat-timing-eco > build/checks/flat_timing_eco.log 2>&1; flat=$$?; \
+	  if [ $$flat -eq 0 ]; then echo "PASS  flat-timing-eco" > build/checks/flat_timing_eco.report; \
+	  else tail -n 5 build/checks/flat_timing_eco.log; \
+	    echo "FAIL  flat-timing-eco  see build/checks/flat_timing_eco.log" > build/checks/flat_timing_eco.report; fi; \
+	  scripts/pending_gate.sh checks build/checks/flat_timing_eco.report $$flat || status=1; \
 	  exit $$status
