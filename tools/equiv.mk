@@ -4,6 +4,7 @@
 
 EQUIVALENCE     := eqcheck
 EQUIV_JOB       := tools/equiv.yaml
+EQUIV_PAIR_JOB  := tools/equiv_netlists.yaml
 EQUIV_THREADS   := 4
 EQUIV_SECONDS   := 900
 EQUIV_MEMORY    := 16
@@ -36,6 +37,14 @@ equiv_job        = sed -e "s|@TOP@|$(3)|g" -e "s|@REFERENCE@|$(4)|" -e "s|@BOXES
                    -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_$(3))|" -e "s|@HINTS@|$(call equiv_quote,$(7))|" \
                    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@SECONDS@|$(EQUIV_SECONDS)|" -e "s|@MEMORY@|$(EQUIV_MEMORY)|" \
                    -e "s|@REPORT@|$(2).json|" -e "s|@LOG@|$(2).log|" $(EQUIV_JOB) >$(1)/$(2).yaml \
+                   && ! grep -n '@[A-Z_]*@' $(1)/$(2).yaml || { echo "FAIL: job $(1)/$(2).yaml is incomplete"; exit 1; }
+
+# Job file FOLDER/NAME.yaml of two netlists of one level, with paths below FOLDER
+# $(call equiv_netlists_job,FOLDER,NAME,TOP,GOLDEN,NETLIST,BOXES,CLOCKS)
+equiv_netlists_job = sed -e "s|@TOP@|$(3)|g" -e "s|@GOLDEN@|$(4)|" -e "s|@NETLIST@|$(5)|" -e "s|@BOXES@|$(6)|g" \
+                   -e "s|@LIBERTY@|$(call equiv_quote,$(EQUIV_LIBERTY))|" -e "s|@CLOCKS@|$(call equiv_quote,$(7))|" \
+                   -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@SECONDS@|$(EQUIV_SECONDS)|" -e "s|@MEMORY@|$(EQUIV_MEMORY)|" \
+                   -e "s|@REPORT@|$(2).json|" -e "s|@LOG@|$(2).log|" $(EQUIV_PAIR_JOB) >$(1)/$(2).yaml \
                    && ! grep -n '@[A-Z_]*@' $(1)/$(2).yaml || { echo "FAIL: job $(1)/$(2).yaml is incomplete"; exit 1; }
 
 # Proof of FOLDER/NAME.yaml, leaving the exit status in $status
