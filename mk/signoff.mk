@@ -28,10 +28,11 @@ signoff:
 # SIGNOFF_FLAGS=--record writes each whole run's figures to runs/signoff.csv;
 # SIGNOFF_JOBS sets sign-off's parallel jobs apart from the flow's threads.
 # A configuration with no row in signoff/pending runs with --release, which
-# allows nothing open.
+# allows nothing open and compares the figures with the recorded run, unless
+# this run writes the record.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_JOBS    ?= $(THREADS)
-signoff_release  = $(if $(shell grep -sqE '^$(1):' signoff/pending && echo open),,--release)
+signoff_release  = $(if $(filter --record,$(SIGNOFF_FLAGS)),,$(if $(shell grep -sqE '^$(1):' signoff/pending && echo open),,--release))
 
 signoff-ring_stop signoff-ostracod_arb signoff-ring_stop_eco signoff-ostracod_arb_eco: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call signoff_release,$*)
