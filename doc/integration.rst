@@ -130,11 +130,29 @@ Stop's ``clk`` pin to its SRAM clock pins, mean            227.0                
 =========================================================  ======================  ======================  ======================
 
 The stops' registers are clocked 6.7 ps after the top's on average at SS.
-The ECO leaves both clock trees as they are. The ECO'd stop (ECO round 1 on
-run ring_stop-12) reads 238.6 ps from its ``clk`` pin to its registers at SS,
-180.9 ps at TT and 148.0 ps at FF. The top's figures of the ECO revision are
-not measured yet, because its ECO rounds on run ostracod_arb-10 had not
-finished when these were taken.
+
+The ECO leaves both clock trees as they are. The figures of the ECO revision
+below were measured in the same way on the ECO's final databases (ECO round 2
+on run ostracod_arb-10 and ECO round 1 on run ring_stop-12), with sign-off's
+extraction of each, which the ECO was timed on.
+
+=========================================================  ======================  ======================  ======================
+Figure (ps, ECO revision)                                  SS                      TT                      FF
+=========================================================  ======================  ======================  ======================
+``clk`` pin to the top's ``clk`` registers, mean           454.0                   343.6                   281.7
+``clk`` pin to the ``cfg_clk`` registers, mean             478.2                   356.6                   287.9
+``clk`` pin to the stops' ``clk`` pins, mean (min to max)  226.2 (202.9 to 254.4)  177.3 (151.3 to 207.4)  150.2 (122.3 to 180.7)
+Stop's ``clk`` pin to its registers, mean (min to max)     238.6 (223.1 to 263.9)  180.9 (169.6 to 203.1)  148.0 (139.0 to 168.2)
+Stop's ``clk`` pin to its SRAM clock pins, mean            228.6                   174.6                   143.7
+``clk`` pin to the stops' registers, mean                  464.8                   358.2                   298.2
+=========================================================  ======================  ======================  ======================
+
+The stops' registers are clocked 10.8 ps after the top's at SS. The two
+revisions differ by the extraction, not by the trees. A session of the same
+script on the top's base database with sign-off's extraction of it
+(``build/ostracod_arb/eco/signoff_base``) gives the ECO's arrival at the
+stops' pins at SS, 226.2 ps (202.7 to 254.8 ps), where the layout tool's own
+extraction gives 222.6 ps (204.6 to 240.0 ps).
 
 The ``cfg_clk`` registers are clocked through the divide-by-2 register, which
 the tree clocks early so that they arrive 24 ps after the ``clk`` registers at
@@ -378,16 +396,17 @@ level's macro.
 ----------
 
 The views of each level and revision were built and checked on the clean
-build of commit 72bbccc, as below.
+build of commit 72bbccc, as below. One ``make handoff`` built all four folders
+in 3 minutes 40 seconds on 4 threads, with at most 1.5 GB in one session.
 
-=====================  ===============================  ===================================
-Level and revision     Database                         Check
-=====================  ===============================  ===================================
-``ring_stop`` base     run ring_stop-12                 15 of 15 items passed
-``ring_stop`` ECO      ECO round 1 on run ring_stop-12  15 of 15 items passed
-``ostracod_arb`` base  run ostracod_arb-10              15 of 15 items passed
-``ostracod_arb`` ECO   ECO on run ostracod_arb-10       not built, the ECO had not finished
-=====================  ===============================  ===================================
+=====================  ==================================  =====================
+Level and revision     Database                            Check
+=====================  ==================================  =====================
+``ring_stop`` base     run ring_stop-12                    15 of 15 items passed
+``ring_stop`` ECO      ECO round 1 on run ring_stop-12     15 of 15 items passed
+``ostracod_arb`` base  run ostracod_arb-10                 15 of 15 items passed
+``ostracod_arb`` ECO   ECO round 2 on run ostracod_arb-10  15 of 15 items passed
+=====================  ==================================  =====================
 
 The stop's Liberty and LEF views of both revisions are byte for byte those
 that the flow itself wrote into the stop's ``views`` folders, which the top's
