@@ -42,7 +42,7 @@ The clocks are listed below. No clock is asynchronous to another.
 Clock        Source                           Base period    ECO period
 ===========  ===============================  =============  ==============
 ``clk``      port ``clk``                     869.5 ps       833 ps
-``cfg_clk``  ``clk`` divided by 2 at the top  1739 ps        1667 ps
+``cfg_clk``  ``clk`` divided by 2 at the top  1739 ps        1666 ps
 ===========  ===============================  =============  ==============
 
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the ``cfg_clk`` domain is

@@ -582,7 +582,7 @@ The clocks are below. No clock is asynchronous to another.
 Clock                 Source                Base                 ECO               Drives
 ====================  ====================  ===================  ================  ======================================
 ``clk``               port ``clk``          869.5 ps (1.15 GHz)  833 ps (1.2 GHz)  every register but the AXI4-Lite slave
-``cfg_clk``           ``clk`` divided by 2  1,739 ps             1,667 ps          the AXI4-Lite slave
+``cfg_clk``           ``clk`` divided by 2  1,739 ps             1,666 ps          the AXI4-Lite slave
 ``clk`` in ``shift``  port ``clk``          10 ns                10 ns             every register
 ====================  ====================  ===================  ================  ======================================
 
@@ -774,7 +774,7 @@ Both revisions are delivered.
 Revision  ``clk``              ``cfg_clk``  Databases
 ========  ===================  ===========  =======================================
 Base      869.5 ps (1.15 GHz)  1,739 ps     built from the frozen RTL and scripts
-ECO       833 ps (1.2 GHz)     1,667 ps     the base databases after the ECO rounds
+ECO       833 ps (1.2 GHz)     1,666 ps     the base databases after the ECO rounds
 ========  ===================  ===========  =======================================
 
 12.2 RTL freeze

@@ -56,11 +56,13 @@ own-checks:
 	  exit $$status
 
 # Own checks of the ECO revision: its netlists proved equal to the frozen
-# ones, its supply wires against the base's, and flat timing of the ECO'd top
-# with the ECO'd stop at the ECO's period, gated on signoff/pending
+# ones, its supply wires against the base's, the hand-off views of both
+# revisions built and checked, and flat timing of the ECO'd top with the ECO'd
+# stop at the ECO's period, gated on signoff/pending
 own-checks-eco:
 	@status=0; \
-	  $(MAKE) --no-print-directory -k equiv-eco check-grid-frozen-ring_stop check-grid-frozen-ostracod_arb || status=1; \
+	  $(MAKE) --no-print-directory -k equiv-eco check-grid-frozen-ring_stop check-grid-frozen-ostracod_arb \
+	    handoff || status=1; \
 	  mkdir -p build/checks; \
 	  $(MAKE) --no-print-directory flat-timing-eco > build/checks/flat_timing_eco.log 2>&1; flat=$$?; \
 	  if [ $$flat -eq 0 ]; then echo "PASS  flat-timing-eco" > build/checks/flat_timing_eco.report; \
