@@ -9,13 +9,15 @@ ECO_PERIOD         := 833
 
 # Each level's ECO stands in eco/ beside its base. A round starts from the
 # last saved one, or from the base, and reads sign-off's own extraction of
-# that start. More rounds are named on the command line (ECO_ROUNDS="1 2").
+# that start. The defaults are the rounds of the recorded ECO (the stop one,
+# the top two; runs/ring_stop/12_eco.rst, runs/ostracod_arb/12_eco.rst); other
+# rounds are named on the command line (ARB_ECO_ROUNDS="1 2 3").
 STOP_ECO_BASE      ?= $(STOP)
 STOP_ECO           := $(STOP_ECO_BASE)/eco
 STOP_ECO_ROUNDS    ?= 1
 ARB_ECO_BASE       ?= build/ostracod_arb
 ARB_ECO            := $(ARB_ECO_BASE)/eco
-ARB_ECO_ROUNDS     ?= 1
+ARB_ECO_ROUNDS     ?= 1 2
 
 STOP_ECO_CONFIG    := signoff/ring_stop_eco.toml
 ARB_ECO_CONFIG     := signoff/ostracod_arb_eco.toml
