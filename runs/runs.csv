@@ -42,3 +42,4 @@ ostracod_arb-10s,72bbccc,ostracod_arb,signoff,0.0,-,2.5,0,0,6950.0,47026,whole s
 ring_stop-eco1,6caed06,ring_stop,eco round 1,-5.7,-21.6,4.0,-,0,8076.6,45366,timing ECO at 833 ps on ring_stop-12 for all eight placements: 38 hold buffers and 9 sizes (47 of 45328 cells or 0.10% against 4%); no start cell moved; 93 nets routed again; 0 router markers; flow timer on sign-off's extraction; sign-off setup +11.3 ps at SS and hold +4.5 ps at FF; sign-off slack electrical frozen routing placement goals equiv LVS and DRC pass
 ostracod_arb-eco1,603b559,ostracod_arb,eco round 1,-6.4,-6.4,4.3,-,0,-,44545,timing ECO round 1 at 833 ps on a copy of ostracod_arb-09 with the ECO'd stop's views: 639 cells or 1.45% of 44132; 0 router markers (+224 notch pin markers apart); sign-off -6.4 ps at u_stop1/vault1_rsp_flit[121]
 ostracod_arb-eco2,603b559,ostracod_arb,eco round 2,-0.6,-0.6,4.7,-,0,-,44549,round 2: 646 cells in all (1.46%); sign-off reads setup 0.0 (lockup latches) and hold +4.8 func and +1.8 shift; slack electrical placement frozen pass; routing check stopped unfinished; flat top at 833 ps -0.4 ps at SS on one W1 vault input; base run 09 is superseded by run 10, so the top's ECO is to be made again
+ring_stop-eco1s,f6026fc,ring_stop,eco signoff,11.3,-,4.5,0,0,8076.6,45366,whole sign-off of the ECO round 1 on ring_stop-12 at 833 ps (signoff/ring_stop_eco.toml): SIGNOFF PASS with 29 checks passed; frozen 0 changes; ECO share 0.104%; IR 1.10% VDD and 1.00% VSS; power 101.1 mW; mutants 26 of 30

@@ -55,3 +55,32 @@ ring_stop,setup_slack_ns,0.025087
 ring_stop,synth_cells,37388
 ring_stop,timed_endpoints,53476
 ring_stop,wire_length_um,455832
+ring_stop_eco,bench_activity_from_ns,1923.2
+ring_stop_eco,bench_activity_to_ns,3174.2
+ring_stop_eco,bench_hop_latency_cycles,3
+ring_stop_eco,bench_hop_rate_pct,100
+ring_stop_eco,bench_link0_share_vault0_pct,12
+ring_stop_eco,bench_link0_share_vault4_pct,20
+ring_stop_eco,bench_link0_share_vault6_pct,36
+ring_stop_eco,bench_link0_share_vault8_pct,33
+ring_stop_eco,bench_links_vault6_share_link0_pct,17
+ring_stop_eco,bench_links_vault6_share_link1_pct,16
+ring_stop_eco,bench_links_vault6_share_link2_pct,34
+ring_stop_eco,bench_links_vault6_share_link3_pct,33
+ring_stop_eco,bench_local_latency_cycles,7
+ring_stop_eco,bench_vault6_share_link0_pct,50
+ring_stop_eco,bench_vault6_share_link1_pct,50
+ring_stop_eco,bench_vault_rate_pct,100
+ring_stop_eco,cell_area_um2,8076.63
+ring_stop_eco,core_area_um2,15355.9
+ring_stop_eco,die_area_um2,15452.5
+ring_stop_eco,eco_changed_share,0.00103689
+ring_stop_eco,excepted_endpoints,0
+ring_stop_eco,exceptions,4
+ring_stop_eco,hold_slack_ns,0.004482
+ring_stop_eco,period_ns,0.833
+ring_stop_eco,power_mw,101.126
+ring_stop_eco,setup_slack_ns,0.011274
+ring_stop_eco,synth_cells,37388
+ring_stop_eco,timed_endpoints,53476
+ring_stop_eco,wire_length_um,455847
