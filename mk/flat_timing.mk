@@ -43,7 +43,7 @@ flat_level = $(if $(filter stop,$(1)),ring_stop,$(if $(filter top,$(1)),top_alon
 # The top alone's session in the same period, mode and corner
 flat_alone = $(dir $(1))$(subst flat-,top-,$(notdir $(1)))
 
-$(foreach session,$(filter %/flat-func-% %/flat-shift-%,$(FLAT_SESSIONS)),$(eval $(FLAT)/$(session)/summary.txt: $(FLAT)/$(call flat_alone,$(session))/summary.txt))
+$(foreach session,$(foreach name,$(FLAT_SESSIONS),$(if $(findstring /flat-,$(name)),$(name))),$(eval $(FLAT)/$(session)/summary.txt: $(FLAT)/$(call flat_alone,$(session))/summary.txt))
 
 # The netlists and extractions are not prerequisites, so that this check
 # never starts a layout run, and a missing one fails the session. A session that
