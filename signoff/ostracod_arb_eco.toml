@@ -64,17 +64,22 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # ============================================================================
 # The ECO sizes, swaps and buffers cells of the routed base only, and every
 # start cell keeps its place. Fillers are laid again by each round, and the
-# check does not count them as start cells.
+# check does not count them as start cells. The ECO takes out a base hold
+# buffer on a path that misses setup where the path's end has 30 ps of hold
+# at FF (flow/ostracod_arb/eco.tcl); those are named below.
 
 [frozen]
 start  = "$base/final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["hold69318", "hold69698"]
+reason = "base hold buffers taken out by the ECO: each stood on a stop vault input path that missed setup at 833 ps while its end had at least 30 ps of hold at FF (hold69318 in round 1: u_stop1/vault1_req_ready from vault3_req_ready, one of four in a chain, 73 ps of hold at FF; hold69698 in round 2, on a u_stop1 vault input path); the loads moved to the buffer's input net, which was routed again (runs/ostracod_arb/12_eco.rst)"
 
 # ============================================================================
 # ECO goals
 # ============================================================================
-# The ECO's period, and the cells resized, swapped or added against the base's
-# own count, which is the ECO's cells less those added plus those removed
+# The ECO's period, and the cells resized, swapped, added or taken out against
+# the base's own count, which is the ECO's cells less those added plus those
+# removed
 
 [[goal]]
 figure = "period_ns"
@@ -82,7 +87,7 @@ max    = 0.833
 
 [[goal]]
 figure = "eco_changed_share"
-value  = "(cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
+value  = "(cells_added + cells_resized + cells_removed) / (placed_cells - cells_added + cells_removed)"
 max    = 0.04
 
 # ============================================================================

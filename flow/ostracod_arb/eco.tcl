@@ -36,9 +36,10 @@ report_worst_paths $eco/${round}_before.rpt
 # ============================================================================
 # Registers, clock gates and the tree keep their cells, so no clock wire is
 # routed again. Repair sizes, swaps Vt and buffers only: no pin swaps, copies
-# or rebuilt logic, no buffer taken out and no cell moved, so that every
-# start cell keeps its place and the netlist stays the base's but for buffers.
-# A size that does not fit where its cell stands is taken back.
+# or rebuilt logic and no cell moved, so that every start cell keeps its place
+# and the netlist stays the base's but for buffers. The only cells taken out
+# are base hold buffers on paths that still miss setup, where hold has room
+# (below). A size that does not fit where its cell stands is taken back.
 # Area counts for little against the period here, so repair may spend it.
 remove_fillers
 set start_cells [block_cells]
@@ -96,6 +97,70 @@ foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100
 }
 puts "eco: $held_swapped held buffers swapped to SLVT, setup [format %.1f $best_wns] ps"
 
+# The base's hold repair kept 15 ps beyond the uncertainty on extracted
+# routes, and put chains of hold buffers on the stops' vault inputs. Where a
+# path still misses setup within the margin and its end has at least 30 ps of
+# hold at FF, one base hold buffer (hold*) on it is taken out: its loads move
+# to its input net, which is routed again. 30 ps is the 5 ps kept below and
+# about twice the largest hold buffer's delay at FF, and the hold repair that
+# follows puts a buffer back on any end left short.
+proc take_out_buffer {inst} {
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    return $in_net
+}
+
+# The candidates are named first and taken out after, since the paths are
+# not read again once the netlist has changed
+set candidates {}
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max 3] {
+    set end [get_property $path endpoint]
+    if {[get_property $end slack_min] < 30} {
+        continue
+    }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {[regexp {^hold[0-9]+$} $name] && $inst ne "NULL" && ![$inst isDoNotTouch]
+            && [string match BUF* [[$inst getMaster] getName]]} {
+            dict set candidates $name 1
+            break
+        }
+    }
+}
+set taken_out {}
+set taken_out_nets {}
+foreach name [dict keys $candidates] {
+    set net [take_out_buffer [$block findInst $name]]
+    if {$net ne ""} {
+        lappend taken_out $name
+        lappend taken_out_nets $net
+    }
+}
+lassign [slack_state] wns tns hold
+puts "eco: [llength $taken_out] base hold buffers taken out ([join $taken_out {, }]),\
+      setup [format %.1f $wns] ps, hold [format %.1f $hold] ps"
+
 # Hold keeps 5 ps beyond the uncertainty, as in the base flow; ends that
 # already have it get no padding.
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves -skip_placing_again
@@ -115,6 +180,11 @@ check_placement -verbose
 set changes [cell_changes $start_cells [block_cells]]
 set touched [lsort -unique [concat $changed [dict get $changes moved]]]
 set nets    [touched_nets $touched]
+foreach net $taken_out_nets {
+    if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+    }
+}
 destroy_wires $nets
 global_route -end_incremental
 puts "eco: [llength $touched] cells changed or moved, [llength $nets] nets routed again"
@@ -178,11 +248,13 @@ close $channel
 foreach kind {resized swapped added removed} {
     lappend figures round_$kind [llength [dict get $changes $kind]] total_$kind [llength [dict get $total $kind]]
 }
+# A base cell taken out counts as a change too
 set total_changed [expr {[llength [dict get $total resized]] + [llength [dict get $total swapped]] \
-                       + [llength [dict get $total added]]}]
+                       + [llength [dict get $total added]] + [llength [dict get $total removed]]}]
 lappend figures total_changed $total_changed \
                 total_changed_pct [format %.2f [expr {100.0 * $total_changed / $base_count}]] \
-                sizes_taken_back [llength $restored] held_swapped $held_swapped hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
+                sizes_taken_back [llength $restored] held_swapped $held_swapped hold_taken_out [llength $taken_out] \
+                hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
                 notch_pin_markers $at_notch \
                 runtime_s [expr {[clock seconds] - $started}]
 write_figures $eco/$round.round $figures
