@@ -842,25 +842,72 @@ Limit                                ``ring_stop``  ``ostracod_arb``
 ===================================  =============  ================
 Instances resized, swapped or added  at most 4%     at most 4%
 At the planned cell counts           1,480          1,080
-At the measured instance counts      1,881          1,910
+At the final bases' counts           1,813          1,881
 SLVT share of cells after the ECO    at most 32%    at most 32%
 ===================================  =============  ================
 
 RTL, outlines, pins, macros, power grid and clock tree stay frozen. The stop's
 ECO is made once, on the one ``ring_stop`` database, and holds for all eight
-placements, since every placement has the same budgets (section 8.2). Each
-round records WNS, TNS and the instances touched. The final databases are
-proved equivalent to the frozen netlist. The stop's measured count is the
-47,028 cells of its routed base (run ring_stop-08) and the top's the 47,774
-cells of its routed base (run ostracod_arb-07), taps aside. No ECO round has
-been run yet, so the table holds the base rounds only.
+placements, since every placement has the same budgets (section 8.2). The
+counts are the final bases' cells, taps and fill aside: 45,328 at the stop
+(run ring_stop-12) and 47,026 at the top (run ostracod_arb-10), both of the
+clean build of commit 72bbccc.
 
-=====  ================  ==================  ============  =================
-Round  Level             WNS at 833 ps (ps)  TNS (ps)      Instances touched
-=====  ================  ==================  ============  =================
-Base   ``ring_stop``     -13.5               -33.6         0
-Base   ``ostracod_arb``  0.0                 0.0           0
-=====  ================  ==================  ============  =================
+12.6 ECO rounds
+---------------
+
+A round (``flow/eco/round.tcl`` with ``flow/ring_stop/eco.tcl`` or
+``flow/ostracod_arb/eco.tcl``, one make stage each) reads its start database
+with sign-off's own extraction of it at SS and FF, repairs slew and load,
+setup at SS and hold at FF (8 ps uncertainty, 5% OCV, 5 ps of hold margin) by
+sizing, Vt swap and buffers, keeps every start cell in its place, routes only
+the nets of changed cells, and fails on any router marker or on a total over
+4%. The top reads the ECO'd stop's views. Each round's row is in
+runs/runs.csv, and the records are runs/ring_stop/12_eco.rst and
+runs/ostracod_arb/12_eco.rst. Setup is at SS and hold at FF, in ps, on
+sign-off's extraction, from the flow's timer one corner a session.
+
+=====  ================  ==========  ==========  ==========  ======================  ===========
+Round  Level             Setup WNS   Setup TNS   Hold WNS    Cells changed (total)   Share
+=====  ================  ==========  ==========  ==========  ======================  ===========
+Base   ``ring_stop``     -4.0        -10.8       +1.9        0                       0
+1      ``ring_stop``     -5.7        -21.6       +4.0        47 (47)                 0.10%
+Base   ``ostracod_arb``  -9.8        -51.8       -1.5        0                       0
+1      ``ostracod_arb``  -23.5       -30.6       +5.9        342 (342)               0.73%
+2      ``ostracod_arb``  0.0         0.0         +5.9        8 (348)                 0.74%
+=====  ================  ==========  ==========  ==========  ======================  ===========
+
+What limited them:
+
+* The stop's failing ends in the flow's timer are ring output ports, which
+  sign-off passes (+26.1 ps at SS): the flow counts an output's budget from
+  the reference register's early clock arrival with common-path credit and
+  sign-off from its late arrival (runs/correlation.rst, section 2.2). The
+  paths run from an SLVT flop at its largest size through one SLVT inverter
+  to an SLVT port buffer, so nothing is left to size. Sign-off reads the
+  stop's round at +11.3 ps of setup and +4.5 ps of hold.
+* The top's misses are the stops' vault inputs at W1, where the link legs
+  are longest. Its hold buffers there are the base's 15 ps of hold margin:
+  one path kept four with 73 ps of hold at FF, and every other size of them
+  was slower. A round therefore takes out one base hold buffer on a path
+  that still misses setup where its end has 30 ps of hold at FF (two in
+  all, listed under the ECO configuration's frozen ``except``).
+* A round's own routing moves neighbours: round 1 put a rerouted net beside
+  a 92 um M6 link leg, whose load rose from 16.0 to 26.0 fF on sign-off's
+  extraction, and made the -24.4 ps end, which round 2 repaired.
+* The rounds time SS and FF in one session, where the port budgets'
+  reference register is chosen at both corners: before the take-out step a
+  round read the top's last end at -0.0 ps where one corner alone read
+  -0.5 ps and sign-off -1.2 ps, so a third round found nothing to repair.
+  After round 2 with the step, a third round changed no cell either, and the
+  ECO is two rounds at the top.
+* Whole ECO sign-off: the stop's passes (runs/ring_stop/13_eco_signoff.rst);
+  the top's first sequence failed only on that end (-1.2 ps), and the final
+  sequence's run is recorded in runs/ostracod_arb/12_eco.rst. Flat timing of
+  the final ECO at 833 ps passes in both modes at every corner (top to stop
+  +5.1 ps, inside the stops +32.3 ps at SS).
+* Sizes that did not fit in place were taken back (11 at the stop, 20 at the
+  top), which left the stop's hold at +4.5 ps against the 5 ps aimed at.
 
 13 Placed cells by kind
 =======================

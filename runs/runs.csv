@@ -43,3 +43,6 @@ ring_stop-eco1,6caed06,ring_stop,eco round 1,-5.7,-21.6,4.0,-,0,8076.6,45366,tim
 ostracod_arb-eco1,603b559,ostracod_arb,eco round 1,-6.4,-6.4,4.3,-,0,-,44545,timing ECO round 1 at 833 ps on a copy of ostracod_arb-09 with the ECO'd stop's views: 639 cells or 1.45% of 44132; 0 router markers (+224 notch pin markers apart); sign-off -6.4 ps at u_stop1/vault1_rsp_flit[121]
 ostracod_arb-eco2,603b559,ostracod_arb,eco round 2,-0.6,-0.6,4.7,-,0,-,44549,round 2: 646 cells in all (1.46%); sign-off reads setup 0.0 (lockup latches) and hold +4.8 func and +1.8 shift; slack electrical placement frozen pass; routing check stopped unfinished; flat top at 833 ps -0.4 ps at SS on one W1 vault input; base run 09 is superseded by run 10, so the top's ECO is to be made again
 ring_stop-eco1s,f6026fc,ring_stop,eco signoff,11.3,-,4.5,0,0,8076.6,45366,whole sign-off of the ECO round 1 on ring_stop-12 at 833 ps (signoff/ring_stop_eco.toml): SIGNOFF PASS with 29 checks passed; frozen 0 changes; ECO share 0.104%; IR 1.10% VDD and 1.00% VSS; power 101.1 mW; mutants 26 of 30
+ostracod_arb-eco1,dc27286,ostracod_arb,eco round 1,-23.5,-30.6,5.9,-,0,-,47134,timing ECO round 1 at 833 ps on ostracod_arb-10 with the ECO'd stop's views: 342 cells or 0.73% of 47026 (205 resized; 27 Vt swaps; 109 added; hold69318 taken out); 0 router markers (+224 notch pin markers apart); -23.5 ps at u_stop1/vault0_rsp_flit[78] from a neighbour routed again beside its M6 leg
+ostracod_arb-eco2,dc27286,ostracod_arb,eco round 2,0.0,0.0,5.9,-,0,-,47133,round 2: 348 cells in all (0.74%); hold69698 taken out; flow setup 0.0 (lockup latches) and +4.9 ps next; hold +5.9 func and shift; equivalent to the base netlist and the RTL; grid 0 missing 0 added; flat timing at 833 ps passes (top to stop +5.1 ps at SS)
+ostracod_arb-eco2a-s,29439ed,ostracod_arb,eco signoff,-1.2,-1.2,-,0,0,-,47135,whole ECO sign-off of the first sequence's round 2 (without the hold take-out step): FAIL on slack only (-1.2 ps vault3_req_ready to u_stop1/vault1_req_ready); ir and mutants open (tool rows); routing DRC LVS frozen levels goals pass; superseded by the final sequence
