@@ -5,34 +5,52 @@
 .PHONY: signoff signoff-ring_stop signoff-ostracod_arb signoff-ring_stop_eco signoff-ostracod_arb_eco \
         own-checks own-checks-eco
 
-# Both revisions of both levels are built, then the four whole sign-offs run
-# one at a time: each revision's stop first, since its top reads the stop's
-# views. Each step runs even when one before it fails; make fails at the end
-# if any did. The base top is made by a make of its own after the stop's,
-# since its synthesis reads the stop's timing view only if that exists when
-# make reads its rules. The ECO starts from the routed bases.
+# Both revisions of both levels are built and the four whole sign-offs run,
+# never two at a time: each revision's stop first, since its top reads the
+# stop's views. Builds go on beside the sign-offs where their inputs are
+# ready: the stop's ECO and both stop sign-offs beside the base top's build,
+# the top's ECO beside the base top's sign-off, and the own checks beside
+# the ECO top's sign-off. Each step runs even when one before it fails; make
+# fails at the end if any did. The base top is made by a make of its own
+# after the stop's, since its synthesis reads the stop's timing view only if
+# that exists when make reads its rules. The ECO starts from the routed bases.
+# A sign-off beside a build runs SIGNOFF_SIDE_JOBS jobs, so that the two stay
+# within the machine's cores. The own checks' output goes to
+# build/checks/own_checks.log, and its last lines are shown at the end.
+SIGNOFF_SIDE_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory ring_stop
-	$(MAKE) --no-print-directory ostracod_arb
-	$(MAKE) --no-print-directory eco-ring_stop
-	$(MAKE) --no-print-directory eco-ostracod_arb
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff-ring_stop || status=1; \
-	  $(MAKE) --no-print-directory signoff-ostracod_arb || status=1; \
-	  $(MAKE) --no-print-directory signoff-ring_stop_eco || status=1; \
+	@status=0; mkdir -p build/checks; \
+	  $(MAKE) --no-print-directory ostracod_arb & top=$$!; \
+	  ( s=0; \
+	    $(MAKE) --no-print-directory eco-ring_stop || s=1; \
+	    $(MAKE) --no-print-directory signoff-ring_stop SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || s=1; \
+	    $(MAKE) --no-print-directory signoff-ring_stop_eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || s=1; \
+	    exit $$s ) & stop=$$!; \
+	  wait $$top || status=1; wait $$stop || status=1; \
+	  $(MAKE) --no-print-directory eco-ostracod_arb & eco=$$!; \
+	  $(MAKE) --no-print-directory signoff-ostracod_arb SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || status=1; \
+	  wait $$eco || status=1; \
+	  ( s=0; \
+	    $(MAKE) --no-print-directory -k own-checks || s=1; \
+	    $(MAKE) --no-print-directory -k own-checks-eco || s=1; \
+	    exit $$s ) > build/checks/own_checks.log 2>&1 & own=$$!; \
 	  $(MAKE) --no-print-directory signoff-ostracod_arb_eco || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks-eco || status=1; \
+	  wait $$own || { status=1; echo "own checks failed: build/checks/own_checks.log"; }; \
+	  tail -n 40 build/checks/own_checks.log; \
 	  exit $$status
 
 # SIGNOFF_FLAGS=--record writes each whole run's figures to runs/signoff.csv;
 # SIGNOFF_JOBS sets sign-off's parallel jobs apart from the flow's threads.
 # A configuration with no row in signoff/pending runs with --release, which
 # allows nothing open and compares the figures with the recorded run, unless
-# this run writes the record.
-SIGNOFF_FLAGS   ?=
-SIGNOFF_JOBS    ?= $(THREADS)
-signoff_release  = $(if $(filter --record,$(SIGNOFF_FLAGS)),,$(if $(shell grep -sqE '^$(1):' signoff/pending && echo open),,--release))
+# this run writes the record. One with a row in signoff/pending cannot run
+# with --release, and records its figures (SIGNOFF_RECORD_OPEN=no leaves
+# them unrecorded).
+SIGNOFF_FLAGS       ?=
+SIGNOFF_JOBS        ?= $(THREADS)
+SIGNOFF_RECORD_OPEN ?= yes
+signoff_release  = $(if $(filter --record,$(SIGNOFF_FLAGS)),,$(if $(shell grep -sqE '^$(1):' signoff/pending && echo open),$(if $(filter yes,$(SIGNOFF_RECORD_OPEN)),--record),--release))
 
 signoff-ring_stop signoff-ostracod_arb signoff-ring_stop_eco signoff-ostracod_arb_eco: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call signoff_release,$*)
