@@ -6,14 +6,16 @@
         own-checks own-checks-eco
 
 # Both revisions of both levels are built and the four whole sign-offs run,
-# never two at a time: each revision's stop first, since its top reads the
-# stop's views. Builds go on beside the sign-offs where their inputs are
-# ready: the stop's ECO and both stop sign-offs beside the base top's build,
-# the top's ECO beside the base top's sign-off, and the own checks beside
-# the ECO top's sign-off. Each step runs even when one before it fails; make
-# fails at the end if any did. The base top is made by a make of its own
-# after the stop's, since its synthesis reads the stop's timing view only if
-# that exists when make reads its rules. The ECO starts from the routed bases.
+# never two at a time: each revision's stop before its top, since the top
+# reads the stop's views and its levels check the stop's PASS. The ECO
+# revision's top is signed off before the base's, whose build it starts from,
+# so that the revision shipped is judged first. Builds go on beside the
+# sign-offs where their inputs are ready: the base top's build beside the
+# stop's ECO and both stop sign-offs, and the own checks beside the ECO top's
+# sign-off. Each step runs even when one before it fails; make fails at the
+# end if any did. The base top is made by a make of its own after the
+# stop's, since its synthesis reads the stop's timing view only if that
+# exists when make reads its rules. The ECO starts from the routed bases.
 # A sign-off beside a build runs SIGNOFF_SIDE_JOBS jobs, so that the two stay
 # within the machine's cores. The own checks' output goes to
 # build/checks/own_checks.log, and its last lines are shown at the end.
@@ -24,18 +26,18 @@ signoff:
 	  $(MAKE) --no-print-directory ostracod_arb & top=$$!; \
 	  ( s=0; \
 	    $(MAKE) --no-print-directory eco-ring_stop || s=1; \
-	    $(MAKE) --no-print-directory signoff-ring_stop SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || s=1; \
 	    $(MAKE) --no-print-directory signoff-ring_stop_eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || s=1; \
+	    $(MAKE) --no-print-directory signoff-ring_stop SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || s=1; \
 	    exit $$s ) & stop=$$!; \
-	  wait $$top || status=1; wait $$stop || status=1; \
-	  $(MAKE) --no-print-directory eco-ostracod_arb & eco=$$!; \
-	  $(MAKE) --no-print-directory signoff-ostracod_arb SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || status=1; \
-	  wait $$eco || status=1; \
+	  wait $$top || status=1; \
+	  $(MAKE) --no-print-directory eco-ostracod_arb || status=1; \
+	  wait $$stop || status=1; \
 	  ( s=0; \
 	    $(MAKE) --no-print-directory -k own-checks || s=1; \
 	    $(MAKE) --no-print-directory -k own-checks-eco || s=1; \
 	    exit $$s ) > build/checks/own_checks.log 2>&1 & own=$$!; \
 	  $(MAKE) --no-print-directory signoff-ostracod_arb_eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-ostracod_arb || status=1; \
 	  wait $$own || { status=1; echo "own checks failed: build/checks/own_checks.log"; }; \
 	  tail -n 40 build/checks/own_checks.log; \
 	  exit $$status

@@ -175,8 +175,9 @@ same sessions read -0.3 ps at SS (top to stop, ``u_stop1/vault1_req_ready``).
 ==========
 
 ``make handoff`` built and checked the four hand-off folders on the first
-sequence's round 2 (doc/integration.rst, section 8); the final round's
-top views were being rebuilt when this record was written.
+sequence's round 2 (doc/integration.rst, section 8). On the final round 2,
+``make handoff-ostracod_arb-eco`` built the top's ECO folder again and its
+check passed all 15 items.
 
 6 Sign-off
 ==========
@@ -204,7 +205,12 @@ that result.
 ------------------
 
 ``signoff run signoff/ostracod_arb_eco.toml -j 8 --record -D base=build/arb_b
--D eco=build/arb_b/eco`` on the final round 2 (commit 9f1d777) was running
-when this record was written; its checks that had ended by then (frozen with
-the two hold buffers under ``except``, rtl, bench, coverage and gate-level
-simulation among them) had passed.
+-D eco=build/arb_b/eco`` on the final round 2 (commit 9f1d777) ran for about
+36 minutes and was then ended with the machine, before its verdict. Its log
+and folder were in the build cache and were lost with it, so no figure of it
+is recorded. The checks that had reported by then had passed: frozen (with
+the two hold buffers under ``except``), rtl, bench, coverage, gate-level
+simulation, grid, electrical and slack; mutants was open, as in its row of
+signoff/pending. DRC, IR, routing and the rest had not reported. The final
+sequence's whole sign-off is therefore still to run; ``make signoff`` runs it
+last, after the builds of both revisions.
