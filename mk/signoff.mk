@@ -24,8 +24,8 @@ signoff:
 	$(MAKE) --no-print-directory ring_stop
 	@status=0; mkdir -p build/checks; \
 	  $(MAKE) --no-print-directory ostracod_arb & top=$$!; \
+	  $(MAKE) --no-print-directory eco-ring_stop || status=1; \
 	  ( s=0; \
-	    $(MAKE) --no-print-directory eco-ring_stop || s=1; \
 	    $(MAKE) --no-print-directory signoff-ring_stop_eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || s=1; \
 	    $(MAKE) --no-print-directory signoff-ring_stop SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || s=1; \
 	    exit $$s ) & stop=$$!; \
