@@ -17,7 +17,8 @@ faults that a case could show were reported. Each finding below was accepted
 and the plan was fixed. Cases SR-1 to SR-4 come from a second pass over the
 allocator and reset rules, which the interface specification already fixes.
 Cases IM-1 and IM-2 were found later, by the routed stop and by the
-testbench.
+testbench. Cases CL-1 to CL-8 were found in the closure of the base revision
+and cases EC-1 to EC-4 in the 1.2 GHz timing ECO, by their runs.
 
 A cover is marked as passed once its run has passed and been recorded, and
 stays marked as planned until then. Bench runs are named by their ``test``
@@ -222,4 +223,30 @@ The findings, their fixes and their cover are below.
 |       | synthesized the top before the stop's timing |          | of its own after the stop's.           | 72bbccc meets 869.5 ps in the    |
 |       | view existed, with the stop as a black box,  |          |                                        | flow and in sign-off             |
 |       | and the top missed 869.5 ps by 43.4 ps.      |          |                                        |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| EC-1  | The top's ECO rounds without a take-out step | serious  | A round takes out one base hold buffer | planned: slack in the top's      |
+|       | left the W1 vault input vault3_req_ready to  |          | on each path still missing setup       | whole ECO sign-off on the final  |
+|       | u_stop1 at -1.2 ps in sign-off at 833 ps:    |          | within 3 ps whose end has at least 30  | rounds                           |
+|       | its path ran through four base hold buffers  |          | ps of hold at FF; hold repair after it | (runs/ostracod_arb/12_eco.rst,   |
+|       | with 73 ps of hold at FF, and no size of     |          | puts a buffer back on any end left     | section 6.2); flow setup 0.0 ps  |
+|       | them was faster.                             |          | short. The two taken out are listed    | and flat timing at 833 ps passed |
+|       |                                              |          | under the ECO configuration's frozen   |                                  |
+|       |                                              |          | except.                                |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| EC-2  | An ECO round's own routing moved a neighbour | minor    | Each round reads sign-off's extraction | passed: round 2 of the top's ECO |
+|       | beside a 92 um M6 link leg, whose load rose  |          | of its own result, and a second round  | (run ostracod_arb-eco2, setup    |
+|       | from 16.0 to 26.0 fF on sign-off's           |          | repairs what the first one's routing   | 0.0 ps in the flow on sign-off's |
+|       | extraction, and made a -24.4 ps end.         |          | made.                                  | extraction)                      |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| EC-3  | A round that times SS and FF in one session  | minor    | The ECO's figures are taken one corner | planned: slack in the top's      |
+|       | chose the port budgets' reference register   |          | a session, and the decision to stop    | whole ECO sign-off on the final  |
+|       | at both corners, and read the top's last end |          | after round 2 rests on sign-off's      | rounds                           |
+|       | at -0.0 ps where one corner alone read -0.5  |          | slack of the final round.              |                                  |
+|       | ps and sign-off -1.2 ps.                     |          |                                        |                                  |
++-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
+| EC-4  | The stop's ECO timed its ring output ports   | minor    | No change: the ports are judged by     | passed: the stop's whole ECO     |
+|       | short in the flow, where the flow counts an  |          | sign-off's slack                       | sign-off (run ring_stop-eco1s,   |
+|       | output's budget from the reference           |          | (runs/correlation.rst, section 2.2),   | output ports +26.1 ps at SS)     |
+|       | register's early arrival and sign-off from   |          | which the ECO's flow figures do not    |                                  |
+|       | its late arrival.                            |          | replace.                               |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
