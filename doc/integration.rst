@@ -132,9 +132,11 @@ Stop's ``clk`` pin to its SRAM clock pins, mean            227.0                
 The stops' registers are clocked 6.7 ps after the top's on average at SS.
 
 The ECO leaves both clock trees as they are. The figures of the ECO revision
-below were measured in the same way on the ECO's final databases (ECO round 2
-on run ostracod_arb-10 and ECO round 1 on run ring_stop-12), with sign-off's
-extraction of each, which the ECO was timed on.
+below were measured in the same way on the ECO's databases (ECO round 2 of
+the top's first sequence on run ostracod_arb-10, runs/ostracod_arb/12_eco.rst
+section 2.1, and ECO round 1 on run ring_stop-12), with sign-off's extraction
+of each, which the ECO was timed on. The top's final sequence keeps the tree's
+cells and was not measured again.
 
 =========================================================  ======================  ======================  ======================
 Figure (ps, ECO revision)                                  SS                      TT                      FF
@@ -407,6 +409,10 @@ Level and revision     Database                            Check
 ``ostracod_arb`` base  run ostracod_arb-10                 15 of 15 items passed
 ``ostracod_arb`` ECO   ECO round 2 on run ostracod_arb-10  15 of 15 items passed
 =====================  ==================================  =====================
+
+The top's ECO row is the first sequence's round 2; ``make
+handoff-ostracod_arb-eco`` on the final sequence's round 2 passed 15 of 15
+items as well.
 
 The stop's Liberty and LEF views of both revisions are byte for byte those
 that the flow itself wrote into the stop's ``views`` folders, which the top's
