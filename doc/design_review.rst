@@ -224,7 +224,7 @@ The findings, their fixes and their cover are below.
 |       | view existed, with the stop as a black box,  |          |                                        | flow and in sign-off             |
 |       | and the top missed 869.5 ps by 43.4 ps.      |          |                                        |                                  |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| EC-1  | The top's ECO rounds without a take-out step | serious  | A round takes out one base hold buffer | planned: slack in the top's      |
+| EC-1  | The top's ECO rounds without a take-out step | serious  | A round takes out one base hold buffer | passed: slack in the top's       |
 |       | left the W1 vault input vault3_req_ready to  |          | on each path still missing setup       | whole ECO sign-off on the final  |
 |       | u_stop1 at -1.2 ps in sign-off at 833 ps:    |          | within 3 ps whose end has at least 30  | rounds                           |
 |       | its path ran through four base hold buffers  |          | ps of hold at FF; hold repair after it | (runs/ostracod_arb/12_eco.rst,   |
@@ -238,7 +238,7 @@ The findings, their fixes and their cover are below.
 |       | from 16.0 to 26.0 fF on sign-off's           |          | repairs what the first one's routing   | 0.0 ps in the flow on sign-off's |
 |       | extraction, and made a -24.4 ps end.         |          | made.                                  | extraction)                      |
 +-------+----------------------------------------------+----------+----------------------------------------+----------------------------------+
-| EC-3  | A round that times SS and FF in one session  | minor    | The ECO's figures are taken one corner | planned: slack in the top's      |
+| EC-3  | A round that times SS and FF in one session  | minor    | The ECO's figures are taken one corner | passed: slack in the top's       |
 |       | chose the port budgets' reference register   |          | a session, and the decision to stop    | whole ECO sign-off on the final  |
 |       | at both corners, and read the top's last end |          | after round 2 rests on sign-off's      | rounds                           |
 |       | at -0.0 ps where one corner alone read -0.5  |          | slack of the final round.              |                                  |

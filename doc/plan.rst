@@ -903,7 +903,9 @@ What limited them:
   ECO is two rounds at the top.
 * Whole ECO sign-off: the stop's passes (runs/ring_stop/13_eco_signoff.rst);
   the top's first sequence failed only on that end (-1.2 ps), and the final
-  sequence's run is recorded in runs/ostracod_arb/12_eco.rst. Flat timing of
+  sequence's run is SIGNOFF OPEN with 28 checks passed, setup 0.0 ps and hold
+  +5.4 ps, and only the IR and mutant tool rows open
+  (runs/make_signoff_cda1fbf.rst). Flat timing of
   the final ECO at 833 ps passes in both modes at every corner (top to stop
   +5.1 ps, inside the stops +32.3 ps at SS).
 * Sizes that did not fit in place were taken back (11 at the stop, 20 at the

@@ -77,7 +77,7 @@ signoff/pending:
 
 The ECO top's whole sign-off (``signoff run signoff/ostracod_arb_eco.toml -j 8
 --record``, on the final rounds with the hold take-out step) started at
-15:19. By 16:44 these checks had reported::
+15:19. Among its result lines were::
 
     PASS  frozen       8 of 8 items passed, 360 s
     PASS  gatesim      24 of 24 items passed, 564 s
@@ -91,11 +91,23 @@ The ECO top's whole sign-off (``signoff run signoff/ostracod_arb_eco.toml -j 8
 with lock, size, structure, design, equiv, rtl, bench, coverage, placement,
 crossings, parasitics and corners passed as well. The mutant check is open
 as its row in signoff/pending says (25 of 30, the stop mutated in one copy).
-The run's verdict is in section 5 where it ended before the session did.
-The base top's sign-off runs after it and could not end within the session.
 
 5 Verdict
 =========
 
-VERDICT
+The run ended after 6,255 seconds with::
+
+    PASS  routing      6 of 6 items passed, 6255 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN ostracod_arb_eco (not signed off): 28 passed; open: mutants, ir; not applicable: antenna, rebuilt, faults, record
+
+Its report gives setup 0.0 ps at 833 ps at SS (the lockup latches), hold
++5.4 ps at FF, a change share of 0.740% and 845.6 mW. Every check passed but
+the two listed with a reason that starts with ``tool:``: IR, which loads each
+hardened stop as one point at its centre and reads 2.222% at ``u_stop0``,
+and mutants (25 of 30). Its 29 figures, written by ``--record`` to
+``runs/signoff.csv`` as the rows of ``ostracod_arb_eco``, are committed with
+this record. The base top's sign-off then started and was stopped with the
+session.
 

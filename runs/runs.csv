@@ -46,3 +46,4 @@ ring_stop-eco1s,f6026fc,ring_stop,eco signoff,11.3,-,4.5,0,0,8076.6,45366,whole 
 ostracod_arb-eco1,dc27286,ostracod_arb,eco round 1,-23.5,-30.6,5.9,-,0,-,47134,timing ECO round 1 at 833 ps on ostracod_arb-10 with the ECO'd stop's views: 342 cells or 0.73% of 47026 (205 resized; 27 Vt swaps; 109 added; hold69318 taken out); 0 router markers (+224 notch pin markers apart); -23.5 ps at u_stop1/vault0_rsp_flit[78] from a neighbour routed again beside its M6 leg
 ostracod_arb-eco2,dc27286,ostracod_arb,eco round 2,0.0,0.0,5.9,-,0,-,47133,round 2: 348 cells in all (0.74%); hold69698 taken out; flow setup 0.0 (lockup latches) and +4.9 ps next; hold +5.9 func and shift; equivalent to the base netlist and the RTL; grid 0 missing 0 added; flat timing at 833 ps passes (top to stop +5.1 ps at SS)
 ostracod_arb-eco2a-s,29439ed,ostracod_arb,eco signoff,-1.2,-1.2,-,0,0,-,47135,whole ECO sign-off of the first sequence's round 2 (without the hold take-out step): FAIL on slack only (-1.2 ps vault3_req_ready to u_stop1/vault1_req_ready); ir and mutants open (tool rows); routing DRC LVS frozen levels goals pass; superseded by the final sequence
+ostracod_arb-eco2s,cda1fbf,ostracod_arb,eco signoff,0.0,-,5.4,0,0,6955.4,47133,whole ECO sign-off of the final rounds (hold take-out step) from the make signoff of a clean checkout: SIGNOFF OPEN with 28 checks passed; open only ir (2.222% one-point stop load) and mutants (25 of 30); tool rows listed

@@ -27,6 +27,35 @@ ostracod_arb,setup_slack_ns,0
 ostracod_arb,synth_cells,23300
 ostracod_arb,timed_endpoints,42892
 ostracod_arb,wire_length_um,1.57604e+06
+ostracod_arb_eco,bench_activity_from_ns,1923.2
+ostracod_arb_eco,bench_activity_to_ns,3174.2
+ostracod_arb_eco,bench_hop_latency_cycles,3
+ostracod_arb_eco,bench_hop_rate_pct,100
+ostracod_arb_eco,bench_link0_share_vault0_pct,12
+ostracod_arb_eco,bench_link0_share_vault4_pct,20
+ostracod_arb_eco,bench_link0_share_vault6_pct,36
+ostracod_arb_eco,bench_link0_share_vault8_pct,33
+ostracod_arb_eco,bench_links_vault6_share_link0_pct,17
+ostracod_arb_eco,bench_links_vault6_share_link1_pct,16
+ostracod_arb_eco,bench_links_vault6_share_link2_pct,34
+ostracod_arb_eco,bench_links_vault6_share_link3_pct,33
+ostracod_arb_eco,bench_local_latency_cycles,7
+ostracod_arb_eco,bench_vault6_share_link0_pct,50
+ostracod_arb_eco,bench_vault6_share_link1_pct,50
+ostracod_arb_eco,bench_vault_rate_pct,100
+ostracod_arb_eco,cell_area_um2,6955.4
+ostracod_arb_eco,core_area_um2,261156
+ostracod_arb_eco,die_area_um2,261156
+ostracod_arb_eco,eco_changed_share,0.00740016
+ostracod_arb_eco,excepted_endpoints,0
+ostracod_arb_eco,exceptions,4
+ostracod_arb_eco,hold_slack_ns,0.005383
+ostracod_arb_eco,period_ns,0.833
+ostracod_arb_eco,power_mw,845.623
+ostracod_arb_eco,setup_slack_ns,0
+ostracod_arb_eco,synth_cells,23300
+ostracod_arb_eco,timed_endpoints,42892
+ostracod_arb_eco,wire_length_um,1.5844e+06
 ring_stop,bench_activity_from_ns,2006.22
 ring_stop,bench_activity_to_ns,3311.22
 ring_stop,bench_hop_latency_cycles,3

@@ -212,5 +212,11 @@ is recorded. The checks that had reported by then had passed: frozen (with
 the two hold buffers under ``except``), rtl, bench, coverage, gate-level
 simulation, grid, electrical and slack; mutants was open, as in its row of
 signoff/pending. DRC, IR, routing and the rest had not reported. The final
-sequence's whole sign-off is therefore still to run; ``make signoff`` runs it
-last, after the builds of both revisions.
+sequence's whole sign-off was then run by the ``make signoff`` of commit
+cda1fbf on a clean build that repeated both rounds cell for cell
+(runs/make_signoff_cda1fbf.rst): SIGNOFF OPEN with 28 checks passed, setup
+0.0 ps at 833 ps (the lockup latches), hold +5.4 ps at FF, the frozen check
+with the two hold buffers under ``except``, and only IR (2.222% on the
+one-point stop load) and mutants open, each listed with a reason that starts
+with ``tool:``. Its figures are the ``ostracod_arb_eco`` rows of
+runs/signoff.csv.
