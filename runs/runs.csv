@@ -18,7 +18,7 @@ ring_stop-06d,83bb92d,ring_stop,route,-0.9,-1.3,8.3,0,1633,8235.8,46932,register
 ring_stop-06e,5cc2d4f,ring_stop,final,-7.8,-28.7,7.2,0,0,8237.3,47032,density limits at the SRAM gaps and under the row; at 869.5 ps -0.5; sign-off slack and clocks pass (setup 21.2 ps at 869.5 SS) but 11 pins over the slew limit
 ring_stop-07a,11d9596,ring_stop,final,-35.7,-156.1,1.3,0,0,8204.9,46985,RTL and flow of 06e with chain tails that keep functional buffers; netlist proved equal to RTL (06e was not); at 869.5 ps -23.0 and -30.9; 10 slew and load violators
 ring_stop-07b,11d9596,ring_stop,final,-127.8,-292.7,7.3,0,0,8276.9,47020,committed RTL with clock gate test enable; netlist proved equal; at 869.5 ps -115.1 and -197.8; hold buffers of the route stage on long input nets at 450 ps slew; 24 slew and load violators
-ring_stop-08,11d9596,ring_stop,final,-13.5,-33.6,7.3,0,0,8279.4,47028,repair on extracted routes mends 21 slew violators; at 869.5 ps -0.7; sign-off slack, electrical and clocks pass (setup 5.2 ps at 869.5 SS); final netlist proved equal to RTL; kept
+ring_stop-08,11d9596,ring_stop,final,-13.5,-33.6,7.3,0,0,8279.4,47028,"repair on extracted routes mends 21 slew violators; at 869.5 ps -0.7; sign-off slack, electrical and clocks pass (setup 5.2 ps at 869.5 SS); final netlist proved equal to RTL; kept"
 ostracod_arb-02,fabd073,ostracod_arb,place,0.0,0.0,25.7,4,-,5668.0,35525,outline 404.028 x 646.380 um with every channel at most 12 um and edge strips sized for their buses; planned bus repeaters; port buffers held at their pins; routed stop's views with the abstract clipped to its outline; 833 ps; ideal clocks; 4 tracks over on M6 over W1 at placement and none after the tree
 ostracod_arb-03,fabd073,ostracod_arb,clock,-11.5,-14.9,5.7,-,-,5950.1,38489,tree to the top's registers and the stop clk pins against the stop view's insertion delay; top registers within 12.6 ps at SS; cfg_clk behind the divider; SDC read again with the tree built; 2397 hold buffers; setup at SS and hold at FF
 ostracod_arb-04,fabd073,ostracod_arb,final,0.0,0.0,8.3,0,0,6677.0,46219,routed M2 to M7 with M7 alone over the stops; 224 router markers of the AXI4-Lite pins at the notch counted apart; repair on extracted wires from -105.1 ps; at 869.5 ps 0.0; sign-off slack passes but one link leg at 321 ps of slew and the divider at scan_out[15] 260 ps before the mean
@@ -31,8 +31,8 @@ ring_stop-10,05c3c68,ring_stop,signoff,-13.5,-33.6,7.3,0,0,8279.4,47028,whole si
 ring_stop-11a,d2323d7,ring_stop,final,1.2,0.0,7.2,0,0,8237.9,46938,rows one row inside the north and south edges; M5 straps on M5 track centres at a 56-track half pitch; ring pins facing (288 of 288 pairs at one x); M6-only supply pins; starting utilization 61.90%
 ostracod_arb-08a,3ff2e30,ostracod_arb,final,-117.7,-11198.4,5.1,0,0,6602.1,42617,on ring_stop-11a; E0 and E1 host outputs and W1 vault inputs driven by repeater cells at both ends; hold chains on the W1 vault inputs: -95.8 ps at 869.5 ps; 224 notch pin markers apart
 ring_stop-11,c719236,ring_stop,final,0.5,0.0,5.1,0,0,-,45119,hold repaired on extracted routes only; sign-off subset: 6 clock gate SE pins over the slew limit (worst 337.5 ps; flow 185.9 ps); LVS read the GDS of 11a (make rule)
-ostracod_arb-08,c719236,ostracod_arb,final,-11.3,-25.9,5.0,0,0,6268.7,39241,on ring_stop-11; hold on extracted routes only; 0.0 ps at 869.5 ps; sign-off subset: power and IR passed (VDD 0.59%, VSS 0.73%), electrical 2 pins over (356.3 ps E0 leg, 349.4 ps W0 host leg); 224 notch pin markers apart
-ring_stop-12,8b935c6,ring_stop,final,-3.2,-,4.3,0,0,8073.5,45328,slew repaired 45% under the limit on the global routes; sign-off subset: electrical, LVS, DRC, goals passed
+ostracod_arb-08,c719236,ostracod_arb,final,-11.3,-25.9,5.0,0,0,6268.7,39241,"on ring_stop-11; hold on extracted routes only; 0.0 ps at 869.5 ps; sign-off subset: power and IR passed (VDD 0.59%, VSS 0.73%), electrical 2 pins over (356.3 ps E0 leg, 349.4 ps W0 host leg); 224 notch pin markers apart"
+ring_stop-12,8b935c6,ring_stop,final,-3.2,-,4.3,0,0,8073.5,45328,"slew repaired 45% under the limit on the global routes; sign-off subset: electrical, LVS, DRC, goals passed"
 ostracod_arb-09a,8b935c6,ostracod_arb,route,-,-,-73.1,969,25368,-,-,on ring_stop-12; host sides of W0 and W5 held to M4-M7 overflowed the channel between W0 and W1; stopped at route
 ostracod_arb-09b,2793467,ostracod_arb,final,-56.2,-239.6,5.1,0,0,-,40939,on ring_stop-12; E0 host legs with a third repeater; W1 vault inputs -34.3 ps at 869.5 ps behind hold buffer chains
 ostracod_arb-09,348bd50,ostracod_arb,final,-1.6,-1.6,4.8,0,0,6697.8,44132,on ring_stop-12; W1 vault input legs with a repeater half way and port buffers sized by repair; 0.0 ps at 869.5 ps; 224 notch pin markers apart
@@ -41,9 +41,13 @@ ostracod_arb-10,72bbccc,ostracod_arb,final,-1.5,-1.5,15.0,0,0,6950.0,47026,clean
 ostracod_arb-10s,72bbccc,ostracod_arb,signoff,0.0,-,2.5,0,0,6950.0,47026,whole sign-off of run 10 from the clean make signoff: FAIL with 27 checks passed; ir failed (each stop loaded as one point: 2.16% at its centre; the top's own cells 0.64%); mutants open (25 of 30)
 ring_stop-eco1,6caed06,ring_stop,eco round 1,-5.7,-21.6,4.0,-,0,8076.6,45366,timing ECO at 833 ps on ring_stop-12 for all eight placements: 38 hold buffers and 9 sizes (47 of 45328 cells or 0.10% against 4%); no start cell moved; 93 nets routed again; 0 router markers; flow timer on sign-off's extraction; sign-off setup +11.3 ps at SS and hold +4.5 ps at FF; sign-off slack electrical frozen routing placement goals equiv LVS and DRC pass
 ostracod_arb-eco1,603b559,ostracod_arb,eco round 1,-6.4,-6.4,4.3,-,0,-,44545,timing ECO round 1 at 833 ps on a copy of ostracod_arb-09 with the ECO'd stop's views: 639 cells or 1.45% of 44132; 0 router markers (+224 notch pin markers apart); sign-off -6.4 ps at u_stop1/vault1_rsp_flit[121]
-ostracod_arb-eco2,603b559,ostracod_arb,eco round 2,-0.6,-0.6,4.7,-,0,-,44549,round 2: 646 cells in all (1.46%); sign-off reads setup 0.0 (lockup latches) and hold +4.8 func and +1.8 shift; slack electrical placement frozen pass; routing check stopped unfinished; flat top at 833 ps -0.4 ps at SS on one W1 vault input; base run 09 is superseded by run 10, so the top's ECO is to be made again
+ostracod_arb-eco2,603b559,ostracod_arb,eco round 2,-0.6,-0.6,4.7,-,0,-,44549,"round 2: 646 cells in all (1.46%); sign-off reads setup 0.0 (lockup latches) and hold +4.8 func and +1.8 shift; slack electrical placement frozen pass; routing check stopped unfinished; flat top at 833 ps -0.4 ps at SS on one W1 vault input; base run 09 is superseded by run 10, so the top's ECO is to be made again"
 ring_stop-eco1s,f6026fc,ring_stop,eco signoff,11.3,-,4.5,0,0,8076.6,45366,whole sign-off of the ECO round 1 on ring_stop-12 at 833 ps (signoff/ring_stop_eco.toml): SIGNOFF PASS with 29 checks passed; frozen 0 changes; ECO share 0.104%; IR 1.10% VDD and 1.00% VSS; power 101.1 mW; mutants 26 of 30
 ostracod_arb-eco1,dc27286,ostracod_arb,eco round 1,-23.5,-30.6,5.9,-,0,-,47134,timing ECO round 1 at 833 ps on ostracod_arb-10 with the ECO'd stop's views: 342 cells or 0.73% of 47026 (205 resized; 27 Vt swaps; 109 added; hold69318 taken out); 0 router markers (+224 notch pin markers apart); -23.5 ps at u_stop1/vault0_rsp_flit[78] from a neighbour routed again beside its M6 leg
 ostracod_arb-eco2,dc27286,ostracod_arb,eco round 2,0.0,0.0,5.9,-,0,-,47133,round 2: 348 cells in all (0.74%); hold69698 taken out; flow setup 0.0 (lockup latches) and +4.9 ps next; hold +5.9 func and shift; equivalent to the base netlist and the RTL; grid 0 missing 0 added; flat timing at 833 ps passes (top to stop +5.1 ps at SS)
 ostracod_arb-eco2a-s,29439ed,ostracod_arb,eco signoff,-1.2,-1.2,-,0,0,-,47135,whole ECO sign-off of the first sequence's round 2 (without the hold take-out step): FAIL on slack only (-1.2 ps vault3_req_ready to u_stop1/vault1_req_ready); ir and mutants open (tool rows); routing DRC LVS frozen levels goals pass; superseded by the final sequence
 ostracod_arb-eco2s,cda1fbf,ostracod_arb,eco signoff,0.0,-,5.4,0,0,6955.4,47133,whole ECO sign-off of the final rounds (hold take-out step) from the make signoff of a clean checkout: SIGNOFF OPEN with 28 checks passed; open only ir (2.222% one-point stop load) and mutants (25 of 30); tool rows listed
+ring_stop-12r,64a61d7,ring_stop,signoff,25.1,-,1.8,0,0,8073.5,45328,release run (make signoff of a clean checkout): whole sign-off of the rebuilt run 12 with --release: SIGNOFF PASS with 29 checks passed; record 30 of 30 figures equal
+ring_stop-eco1r,64a61d7,ring_stop,eco signoff,11.3,-,4.5,0,0,8076.6,45366,release run: whole sign-off of the rebuilt ECO round 1 with --release: SIGNOFF PASS with 30 checks passed; record 31 of 31 figures equal; ECO share 0.104%
+ostracod_arb-10r,64a61d7,ostracod_arb,signoff,0.0,-,2.5,0,0,6950.0,47026,release run: whole sign-off of the rebuilt run 10: SIGNOFF OPEN with 27 checks passed; open only ir (2.1601% one-point stop load) and mutants (25 of 30); tool rows listed; 821.6 mW; 5812 s
+ostracod_arb-eco2r,64a61d7,ostracod_arb,eco signoff,0.0,-,5.4,0,0,6955.4,47133,release run: whole sign-off of the rebuilt final ECO rounds: SIGNOFF OPEN with 28 checks passed; open only ir (2.222% one-point stop load) and mutants (25 of 30); tool rows listed; ECO share 0.740%; 845.6 mW; 5448 s
