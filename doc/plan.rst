@@ -905,7 +905,8 @@ What limited them:
   the top's first sequence failed only on that end (-1.2 ps), and the final
   sequence's run is SIGNOFF OPEN with 28 checks passed, setup 0.0 ps and hold
   +5.4 ps, and only the IR and mutant tool rows open
-  (runs/make_signoff_cda1fbf.rst). Flat timing of
+  (runs/make_signoff_cda1fbf.rst), and the release run of commit 64a61d7
+  repeated it figure for figure (runs/make_signoff_64a61d7.rst). Flat timing of
   the final ECO at 833 ps passes in both modes at every corner (top to stop
   +5.1 ps, inside the stops +32.3 ps at SS).
 * Sizes that did not fit in place were taken back (11 at the stop, 20 at the

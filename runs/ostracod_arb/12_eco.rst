@@ -219,4 +219,6 @@ cda1fbf on a clean build that repeated both rounds cell for cell
 with the two hold buffers under ``except``, and only IR (2.222% on the
 one-point stop load) and mutants open, each listed with a reason that starts
 with ``tool:``. Its figures are the ``ostracod_arb_eco`` rows of
-runs/signoff.csv.
+runs/signoff.csv. The release run, the ``make signoff`` of commit 64a61d7,
+repeated that verdict and every one of those figures
+(runs/make_signoff_64a61d7.rst).
