@@ -74,7 +74,8 @@ ci-flow-top:
 # ============================================================================
 # The layout sign-off subset judges the stop's constraints, legality, supplies,
 # routes and slack; the flow gate holds the finished stop to the flow's own
-# pass conditions and reports.
+# pass conditions and reports, and the view check its timing views to the
+# corners' order of clock-to-output.
 ci-stop:
 	@$(call timed,layout-ring_stop,$(SIGNOFF) run signoff/ring_stop.toml -j 6 --only $(CI_LAYOUT) \
 	  --out $(CI)/signoff_ring_stop_layout)
@@ -86,6 +87,7 @@ ci-stop:
 	  build/checks/layout_targets/ring_stop/report.txt)
 	@$(call whole_check,scan-ring_stop,checks)
 	@$(call whole_check,xcheck-ring_stop,checks)
+	@$(call own_check,check-view-corners-ring_stop,view-corners,$(VIEW_CORNERS)/ring_stop.txt)
 
 # ============================================================================
 # Checks of the top, after its flow

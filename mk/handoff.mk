@@ -181,18 +181,22 @@ $(eval $(call handoff_views,ostracod_arb,eco,$(HANDOFF_ARB_ECO),$(HANDOFF_ARB_EC
 # Check of the check
 # ============================================================================
 # A copy of the stop's base views, linked but for one file that is removed or
-# damaged in each case, must fail the check on that file's line
+# damaged in each case, must fail the check on that file's line; a FF view
+# with doubled clock-to-output, as a session with the slow corner loaded
+# beside it would write, must fail the corners line
 HANDOFF_TEST      = $(HANDOFF)/test
 HANDOFF_TEST_FROM = $(HANDOFF)/ring_stop/base
 
 test-handoff: handoff-ring_stop-base
-	@for case in missing_lib same_corners bad_period no_macro; do \
+	@for case in missing_lib same_corners slow_fast_view bad_period no_macro; do \
 	  copy=$(HANDOFF_TEST)/$$case/ring_stop/base; rm -rf $(HANDOFF_TEST)/$$case; mkdir -p $$copy; \
 	  for file in $(HANDOFF_FILES_ring_stop_base) logs; do ln -s $(abspath $(HANDOFF_TEST_FROM))/$$file $$copy/$$file; done; \
 	  case $$case in \
 	    missing_lib)  rm $$copy/ring_stop_TT.lib; expect='ring_stop_TT.lib'; also='corners' ;; \
 	    same_corners) rm $$copy/ring_stop_FF.lib; sed 's/ring_stop_TT/ring_stop_FF/; s/nom_voltage : 0.70;/nom_voltage : 0.77;/' \
 	                    $(HANDOFF_TEST_FROM)/ring_stop_TT.lib > $$copy/ring_stop_FF.lib; expect='corners'; also='' ;; \
+	    slow_fast_view) rm $$copy/ring_stop_FF.lib; awk -v scale=2 -f tests/view_corners/slow_arcs.awk \
+	                    $(HANDOFF_TEST_FROM)/ring_stop_FF.lib > $$copy/ring_stop_FF.lib; expect='corners'; also='' ;; \
 	    bad_period)   rm $$copy/ring_stop_func.sdc; sed 's/-period 869.500/-period 833.000/' \
 	                    $(HANDOFF_TEST_FROM)/ring_stop_func.sdc > $$copy/ring_stop_func.sdc; expect='ring_stop_func.sdc'; also='' ;; \
 	    no_macro)     rm $$copy/ring_stop.lef; sed 's/^MACRO ring_stop/MACRO ring_stop_copy/' \

@@ -4,7 +4,8 @@
 # Every view must be there, non-empty, and readable as its format at a basic
 # level: the GDS has a structure of the level's name, the LEF its macro with
 # the Liberty's signal pins and both supply pins, each Liberty the level's
-# cell at its corner's voltage with the three corners different, the netlist
+# cell at its corner's voltage with the three corners different and their
+# clock-to-output ordered FF < TT < SS (check_view_corners.tcl), the netlist
 # its module, each SPEF the level's design to the end of the file, and each
 # SDC its clock at the revision's period. At the top, each corner's view
 # must have been made on the stop's view of the same revision.
@@ -12,6 +13,7 @@
 # Run with tclsh: check_handoff.tcl FOLDER LEVEL PERIOD_PS STOP_VIEWS
 
 lassign $argv folder level period stop_views
+source [file join [file dirname [info script]] check_view_corners.tcl]
 
 set corners      {SS TT FF}
 set voltages     {SS 0.63 TT 0.7 FF 0.77}
@@ -127,7 +129,8 @@ if {[dict size $timing] == 3} {
     if {[llength $same]} {
         result FAIL corners "the same timing at [join $same {, }]"
     } else {
-        result PASS corners "SS, TT and FF differ"
+        lassign [view_corner_order $folder $level] verdict detail
+        result $verdict corners [expr {$verdict eq "PASS" ? "SS, TT and FF differ; $detail" : $detail}]
     }
 } else {
     result FAIL corners "not every corner's Liberty is readable"
