@@ -385,14 +385,31 @@ holds a folder to form: every view is there and not empty, the GDS holds a
 structure of the level's name, the LEF the level's macro with the Liberty's
 signal pins and both supply pins, each Liberty the level's cell at its
 corner's voltage (0.63, 0.70 and 0.77 V) with the three corners' timing
-different, the netlist the level's module, each SPEF the level's design read
-to its end, and each SDC ``clk`` at the revision's period (and ``cfg_clk``
-divided by 2 at the top). It also checks that each timing view was made
-without port drivers and, at the top, on the stop's view of the same corner
-and revision. ``make test-handoff`` passes only if the check fails on four
-damaged copies of the stop's base views: a Liberty file removed, two corners
-with the same timing, a period of the wrong revision, and a LEF without the
+different and the clock-to-output of every output shorter at FF than at TT,
+and at TT than at SS, the netlist the level's module, each SPEF the level's
+design read to its end, and each SDC ``clk`` at the revision's period (and
+``cfg_clk`` divided by 2 at the top). It also checks that each timing view
+was made without port drivers and, at the top, on the stop's view of the
+same corner and revision. ``make test-handoff`` passes only if the check
+fails on five damaged copies of the stop's base views: a Liberty file
+removed, two corners with the same timing, a FF view whose clock-to-output
+delays are doubled, a period of the wrong revision, and a LEF without the
 level's macro.
+
+The clock-to-output order guards against a view written in a session with
+more than one corner loaded, which gives the fast view the slow corner's
+clock-to-output and hides hold misses at the level that reads it
+(``scripts/check_view_corners.tcl``). Each view is written in a session of its
+own, and ``make check-view-corners-ring_stop`` and
+``check-view-corners-ring_stop_eco`` hold the stop's views that the top's
+layout, ECO and sign-off read to the same order; ``make test-view-corners``
+passes only if that check fails on a copy of the stop's views whose FF view
+has its clock-to-output doubled. On the build of the release run (commit
+64a61d7, run record ``runs/ring_stop/14_view_corners.rst``) every output of
+every view set is in order; the closest is the stop's
+``ring_cw_out_flit[103]``, at 217.3, 262.7 and 342.8 ps (FF, TT and SS) in
+the base and 216.7, 261.8 and 341.1 ps in the ECO, and the top's
+``link2_rsp_flit[93]``, at 484.1, 572.7 and 725.4 ps in the base.
 
 8.2 Builds
 ----------
