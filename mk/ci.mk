@@ -95,6 +95,8 @@ ci-stop:
 # The top's layout sign-off subset is left to the whole sign-off run: its
 # routing check alone outlasts CI. The flow gate fails on every class that
 # CI must catch there, from the finished database and the flow's reports.
+# The divided clock check holds cfg_clk's latency and hold at FF in a session
+# with both corners, as the flow repairs, to a session with FF alone.
 ci-top:
 	@$(MAKE) --no-print-directory -j 2 ci-top-checks ci-flat
 
@@ -108,6 +110,7 @@ ci-top-checks:
 	  build/checks/layout_targets/ostracod_arb/report.txt)
 	@$(call whole_check,scan-ostracod_arb,checks)
 	@$(call whole_check,xcheck-ostracod_arb,checks)
+	@$(call own_check,check-divided-clock-ostracod_arb,divided-clock,$(DIVCLK)/ostracod_arb/report.txt)
 
 # Timing of the top with its eight stops read flat, every mode and corner
 ci-flat:

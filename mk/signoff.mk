@@ -63,7 +63,8 @@ own-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory -k equiv check-floorplan-ring_stop check-floorplan-ostracod_arb \
 	    check-layout-targets-ring_stop check-layout-targets-ostracod_arb checks \
-	    cell-kinds-ring_stop cell-kinds-ostracod_arb mutants-own check-stop-feed check-view-corners-ring_stop || status=1; \
+	    cell-kinds-ring_stop cell-kinds-ostracod_arb mutants-own check-stop-feed check-view-corners-ring_stop \
+	    check-divided-clock-ostracod_arb || status=1; \
 	  mkdir -p build/checks; \
 	  $(MAKE) --no-print-directory flat-timing > build/checks/flat_timing.log 2>&1; flat=$$?; \
 	  if [ $$flat -eq 0 ]; then echo "PASS  flat-timing" > build/checks/flat_timing.report; \
@@ -77,13 +78,13 @@ own-checks:
 
 # Own checks of the ECO revision: its netlists proved equal to the frozen
 # ones, its supply wires against the base's, the ECO'd stop's timing views
-# by corner, the hand-off views of both
+# by corner, the ECO'd top's divided clock at FF, the hand-off views of both
 # revisions built and checked, and flat timing of the ECO'd top with the ECO'd
 # stop at the ECO's period, gated on signoff/pending
 own-checks-eco:
 	@status=0; \
 	  $(MAKE) --no-print-directory -k equiv-eco check-grid-frozen-ring_stop check-grid-frozen-ostracod_arb \
-	    check-view-corners-ring_stop_eco handoff || status=1; \
+	    check-view-corners-ring_stop_eco check-divided-clock-ostracod_arb_eco handoff || status=1; \
 	  mkdir -p build/checks; \
 	  $(MAKE) --no-print-directory flat-timing-eco > build/checks/flat_timing_eco.log 2>&1; flat=$$?; \
 	  if [ $$flat -eq 0 ]; then echo "PASS  flat-timing-eco" > build/checks/flat_timing_eco.report; \
