@@ -630,24 +630,39 @@ Each stop builds its own tree from its ``clk`` pin, once, for all eight
 placements. The top's tree drives the eight stop clock pins, the top's
 registers and the divider, and balances the stop pins against the top's port
 registers with the insertion delay in the stop's timing view. The figures
-below are at the slow corner, midway between early and late arrival. The
-stop's are from its routed base (run ring_stop-08), and the top's are not
-measured yet on routed wires, which the first routed top will give. No ECO has
-been run.
+below are at the slow corner, midway between early and late arrival, from
+the hand-off's timing view sessions on the final databases (runs
+ostracod_arb-10 and ring_stop-12 for the base, the ECO's databases with
+sign-off's extraction for the ECO), as doc/integration.rst section 3.2 gives
+them at every corner. The ECO leaves both trees as they are.
 
-===========================================================  ================  ============
-Figure                                                       Base              ECO
-===========================================================  ================  ============
-Insertion from ``clk`` to the top's port registers (ps)      not measured yet  not run
-Insertion from the stop's ``clk`` pin to its registers (ps)  289.5 (mean)      not run
-Registers' largest distance from that mean in a stop (ps)    19.9              not run
-Insertion to the ``cfg_clk`` registers (ps)                  not measured yet  not run
-Skew at the top's port registers (ps)                        not measured yet  not run
-===========================================================  ================  ============
+===========================================================  ================  ================
+Figure (SS)                                                  Base              ECO
+===========================================================  ================  ================
+Insertion from ``clk`` to the top's ``clk`` registers (ps)   454.1 (mean)      454.0 (mean)
+Insertion from ``clk`` to the stops' ``clk`` pins (ps)       222.6 (mean)      226.2 (mean)
+Insertion from the stop's ``clk`` pin to its registers (ps)  238.2 (mean)      238.6 (mean)
+Registers' largest distance from that mean in a stop (ps)    23.4              25.3
+Insertion from ``clk`` to the stops' registers (ps)          460.8 (mean)      464.8 (mean)
+Insertion to the ``cfg_clk`` registers (ps)                  478.3 (mean)      478.2 (mean)
+===========================================================  ================  ================
 
-The stop's registers lie between 276.6 and 309.4 ps at SS and between 162.3
-and 187.7 ps at FF, and its SRAM clock pins within 8 ps of the registers'
-mean (run ring_stop-08).
+The skew at the top's port registers is judged by sign-off's ``clocks``
+check, which passed at both levels in both revisions in the release run
+(runs/make_signoff_64a61d7.rst).
+
+The top's hold repair loads SS and FF in one session, and a divided clock can
+take the slow corner's latency at FF there. ``make
+check-divided-clock-ostracod_arb`` (and ``_eco``) compares ``cfg_clk``'s
+latency and hold at FF in such a session with a session with FF alone: on the
+release run's build they are equal at every register end, in both revisions,
+and the worst ``cfg_clk`` end reads 15.05 ps where sign-off reads 15.0 ps
+(runs/ostracod_arb/13_divided_clock.rst).
+
+On the stop's routed base before its repair (run ring_stop-08), in the
+stop's own flow session, its registers lay between 276.6 and 309.4 ps at SS
+(mean 289.5 ps) and between 162.3 and 187.7 ps at FF, and its SRAM clock pins
+within 8 ps of the registers' mean.
 
 10 Power grid and IR drop
 =========================
