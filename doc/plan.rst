@@ -430,9 +430,28 @@ E0 to W0 (dateline)  south edge                                         274     
 The notch hop is the longest, at about 550 um clockwise. Its wire share of the
 cycle is 45% (section 8.2), 375 ps at 833 ps. At the planning rate of about
 0.6 ps per um with repeaters at the slow corner it needs about 330 ps. The
-lengths above are at the planning estimate. The routed lengths and delays are
-not measured yet, because no routed top has been recorded; the first routed
-run of the top will measure them.
+lengths above are at the planning estimate.
+
+The routed lengths below are those of the longest bit of each hop's data
+(``make top-paths-ostracod_arb``, runs/ostracod_arb/14_top_paths.rst), on the
+base's final database of the release run. They exceed the estimate because
+each bus spreads over its stop's side and the estimate puts it at the middle.
+
+===================  ==============  ======================
+Hop                  Clockwise (um)  Counter-clockwise (um)
+===================  ==============  ======================
+W0 to W1             176.5           69.7
+W1 to W3             311.0           207.0
+W3 to W4, W4 to W5   12.4            12.1
+W5 to E2 (notch)     750.7           746.7
+E2 to E1, E1 to E0   12.5, 12.4      12.5, 12.1
+E0 to W0 (dateline)  403.4           314.3
+===================  ==============  ======================
+
+The notch hop's data takes 371.1 ps (clockwise) and 406.1 ps
+(counter-clockwise) at SS, about 0.5 ps per um, and meets setup with 90.4
+ps at 869.5 ps and 54.4 ps at 833 ps; its counter-clockwise credit has the
+least slack of any hop, 81.0 and 45.7 ps.
 
 7 Ring and path timing
 ======================
@@ -557,18 +576,25 @@ Stop ports                                                                     O
 =============================================================================  ================  ===============  ============================================================
 
 The routed stop meets these budgets at 869.5 ps in sign-off timing, with
-5.2 ps of setup at the slow corner (run ring_stop-08). The figures of the top
-below are not measured yet, because no routed top has been recorded. The first
-routed run of the top will measure them.
+5.2 ps of setup at the slow corner (run ring_stop-08), and its final base and
+ECO pass sign-off at 869.5 and 833 ps (runs/make_signoff_64a61d7.rst). The
+figures of the top below are from the release run's final databases, timed at
+SS with the stop's views and sign-off's extraction (``make
+top-paths-ostracod_arb`` and ``top-paths-ostracod_arb_eco``,
+runs/ostracod_arb/14_top_paths.rst). The wire and delay are those of the
+class's path with the longest routed wire, from the stop's pin to the top's
+register or port, or to the next stop's pin, repeaters included; the delay
+is the base's.
 
-==================  =====================  ===================  ==========================
-Path                Longest top wire (um)  Top wire delay (ps)  Worst slack at 833 ps (ps)
-==================  =====================  ===================  ==========================
-Notch hop           not measured yet       not measured yet     not measured yet
-Host ports          not measured yet       not measured yet     not measured yet
-W1 vault ports      not measured yet       not measured yet     not measured yet
-Settings and reset  not measured yet       not measured yet     not measured yet
-==================  =====================  ===================  ==========================
+==================  =====================  ==============  ==========================  ========================
+Path                Longest top wire (um)  Its delay (ps)  Worst slack at 869.5 ps,    Worst slack at 833 ps,
+                                                           base (ps)                   ECO (ps)
+==================  =====================  ==============  ==========================  ========================
+Notch hop           750.7                  371.1           81.0                        45.7
+Host ports          610.9                  390.0           73.5                        21.2
+W1 vault ports      286.3                  254.7           15.1                        11.4
+Settings and reset  854.0                  455.0           82.1                        47.8
+==================  =====================  ==============  ==========================  ========================
 
 9 Clocks and modes
 ==================
@@ -756,8 +782,11 @@ One load takes ``L_top`` shift cycles of 10 ns. The figures below are those
 of the scan netlists. The stop's chains are from its routed database, where
 the scan shift simulation passed through all four (runs ring_stop-07b and
 ring_stop-08). The top's are as stitched at its placement
-(``build/ostracod_arb/logs/place.log``); the top's scan shift simulation has
-not been recorded yet, and the first routed top will run it.
+(``build/ostracod_arb/logs/place.log``). The top's scan shift simulation
+(``make scan-ostracod_arb``, on the routed database with the stop's netlist)
+shifted through all 16 chains with no mismatch in the release run of commit
+64a61d7, with shift lengths of 6,739 and 6,740 cycles, and 6,741 for chain
+15.
 
 ===========================  ===============================================
 Figure                       Value
