@@ -34,6 +34,9 @@ module lottery_allocator #(
   logic [INPUTS-1:0][7:0]         starve_count;
   logic [INPUTS-1:0][7:0]         starve_count_next;
   logic [INPUTS-1:0]              starved;
+  logic [INPUTS-1:0]              starved_before;
+  logic [INPUTS-1:0][INPUTS-1:0]  starve_order;
+  logic [INPUTS-1:0][INPUTS-1:0]  starve_ahead;
   logic [POINTER_WIDTH-1:0]       pointer;
   logic [POINTER_WIDTH-1:0]       pointer_next;
   logic [INPUTS-1:0][INPUTS-1:0]  beats_round_robin;
@@ -95,7 +98,9 @@ module lottery_allocator #(
 
   // Pairwise order: starved first, then credit and score, then round-robin
   // Each pair is compared once and the mirrored entry is its complement, so the
-  // order is strict and exactly one eligible input beats all others.
+  // order is strict and exactly one eligible input beats all others. Two
+  // starved inputs go in the order in which their counters passed the
+  // threshold, and round-robin when they passed it in the same cycle.
   always_comb begin
     logic first;
     logic greater;
@@ -113,6 +118,7 @@ module lottery_allocator #(
           beats_round_robin[i][j] = 1'b1;
           beats_lottery[i][j]     = 1'b1;
           key_equal[i][j]         = 1'b0;
+          starve_ahead[i][j]      = 1'b0;
         end else if (i < j) begin
           first         = !((pointer > POINTER_WIDTH'(i)) && (pointer <= POINTER_WIDTH'(j)));
           greater       = {credit[i], score[i]} > {credit[j], score[j]};
@@ -120,15 +126,38 @@ module lottery_allocator #(
           same_starve   = starved[i] == starved[j];
           lottery_order = greater || (equal && first);
 
-          beats_round_robin[i][j] = same_starve ? first : starved[i];
-          beats_lottery[i][j]     = same_starve ? (starved[i] ? first : lottery_order) : starved[i];
+          // An input starved in the previous cycle and still starved has
+          // stayed above the threshold without a grant in between
+          if (starved_before[i] && starved_before[j]) begin
+            starve_ahead[i][j] = starve_order[i][j];
+          end else if (starved_before[i] != starved_before[j]) begin
+            starve_ahead[i][j] = starved_before[i];
+          end else begin
+            starve_ahead[i][j] = first;
+          end
+
+          beats_round_robin[i][j] = same_starve ? (starved[i] ? starve_ahead[i][j] : first) : starved[i];
+          beats_lottery[i][j]     = same_starve ? (starved[i] ? starve_ahead[i][j] : lottery_order) : starved[i];
           key_equal[i][j]         = equal;
 
+          starve_ahead[j][i]      = 1'b0;
           beats_round_robin[j][i] = !beats_round_robin[i][j];
           beats_lottery[j][i]     = !beats_lottery[i][j];
           key_equal[j][i]         = equal;
         end
       end
+    end
+  end
+
+  // Order of entry into the starved set, kept for the pairs above the
+  // diagonal; it matters only for pairs starved in both cycles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starved_before <= '0;
+      starve_order   <= '0;
+    end else begin
+      starved_before <= starved;
+      starve_order   <= starve_ahead;
     end
   end
 
