@@ -369,8 +369,10 @@ at the end of that cycle. The rules below apply in order.
    input whose flow weight is not zero earns priority credit equal to its flow
    weight.
 2. *Starvation.* Otherwise, if an eligible input's starvation counter is above
-   the threshold, the eligible inputs whose counters are above it are served
-   round-robin.
+   the threshold, the eligible input whose counter has stayed above it for the
+   most cycles is granted. Inputs whose counters pass it in the same cycle are
+   ordered round-robin in the first cycle in which they are above it, and keep
+   that order.
 3. *Round-robin.* Otherwise, if any eligible input is *fresh*, all eligible
    inputs are served round-robin. An input is fresh when it has a head flit in
    this cycle and had none in the previous cycle, so no draw was made for it.
