@@ -200,8 +200,8 @@ Both resets are synchronous to ``clk`` and active low. They act only while
 ``clk`` runs, so ``clk`` must run during every reset. ``rst_n`` passes two
 ``clk`` registers before it acts, the first at the top and the second in each
 stop and in the top's own logic, so the whole ``clk`` domain is in reset from
-the second rising edge of ``clk`` after the pin is sampled low, in every stop
-and at the top in the same cycle. ``cfg_rst_n`` is registered on ``clk``,
+the first rising edge of ``clk`` after the edge that samples the pin low, in
+every stop and at the top in the same cycle. ``cfg_rst_n`` is registered on ``clk``,
 extended at the top and registered again on ``cfg_clk``.
 
 =============  ==================================================  ===========  ================

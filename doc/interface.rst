@@ -68,11 +68,14 @@ The second stage is in each stop and, for the top's own logic, at the top. The
 reset. Its registers take their reset values at the end of each such cycle, in
 every stop and at the top in the same cycle. If ``rst_n`` is low at rising edge
 ``n`` of ``clk``, the domain is in reset in the cycle that starts at edge
-``n+2``.
+``n+1``, and its registers hold their reset values from edge ``n+2``.
 
 ``cfg_rst_n`` is registered on ``clk`` and extended at the top (section 2.3),
 then registered on ``cfg_clk``. The ``cfg_clk`` domain is in reset in every
-``cfg_clk`` cycle in which that last register holds reset.
+``cfg_clk`` cycle in which that last register holds reset. ``cfg_rst_n`` is
+the reset of the AXI4-Lite port, so the master holds its valids low while it
+is low. The port's outputs are undefined until the ``cfg_clk`` domain has been
+in reset once.
 
 The minimum reset widths are one ``clk`` cycle for ``rst_n`` and two ``clk``
 cycles for ``cfg_rst_n``. A shorter ``cfg_rst_n`` pulse may be missed.
@@ -279,6 +282,9 @@ Port                              Dir    Width  Use
 ``scan_out``                      out    4      scan chain outputs
 ================================  =====  =====  ===============================================
 
+The stop registers each ``ctl_*`` input, so a change acts one cycle after it
+arrives.
+
 Clockwise runs from stop ``s`` to stop ``(s+1) mod 8``. At the top,
 ``ring_cw_out_*`` of stop ``s`` drives ``ring_cw_in_*`` of stop ``s+1``,
 ``ring_ccw_out_*`` of stop ``s`` drives ``ring_ccw_in_*`` of stop ``s-1``, and
@@ -326,7 +332,8 @@ Each SRAM queue is two ``fakeregfile_128x64`` macros side by side behind the
 queue's head. A flit written while the SRAM part is empty and the prefetch
 buffer has room goes straight into the prefetch buffer (bypass). The 128
 entries of a queue count every flit from its write register to its head, so
-the SRAM part never overflows.
+the SRAM part never overflows. Each vault request queue feeds its port
+through a two-entry output stage, which its 128 entries do not count.
 
 6.2 Outputs and their inputs
 ----------------------------
@@ -421,10 +428,13 @@ LFSR                 16 bits  per allocator, x^16 + x^14 + x^13 + x^11 + 1,
 ===================  =======  ==================================================
 
 The draw ``r`` of input ``i`` is nibble ``i`` of the LFSR state for ``i`` below
-4, and nibble ``i - 4`` of the previous cycle's state otherwise, so that the
-draws of one cycle share no bit. The LFSR loads
+4, and nibble ``i - 4`` of the previous cycle's state otherwise. The LFSR loads
 ``seed ^ (stop_id << 13) ^ (index << 9)`` in reset and on ``ctl_seed_load``,
-with ``16'h0001`` in place of a zero result, so it is never zero. At the top,
+with ``16'h0001`` in place of a zero result, so it is never zero. A load writes
+the same value into the previous cycle's state, so the draws of one cycle share
+no bit except in the first cycle after a load, where input ``i + 4`` draws what
+input ``i`` draws. The LFSR holds the loaded value in the first cycle after
+reset and in the second cycle after a ``ctl_seed_load`` pulse. At the top,
 the link egress allocators take ``stop_id`` 0 and index ``8 + L``.
 
 The lottery follows the reference's product of draw and weight, not a draw
@@ -437,7 +447,10 @@ credit share grants about 15% to 85%.
 An input's flow weight at an output is the number of distinct sources among
 the flits that the input sent to that output in the current and the previous
 weight window, saturating at 15. A window is ``ctl_weight_window`` cycles long;
-a value of 0 is taken as 1. An input that sent nothing in that time has weight
+a value of 0 is taken as 1. The first window ends in the first cycle after
+reset. A grant in the last cycle of a window counts in that window. A new
+``ctl_weight_window`` applies from the first window that starts after it
+acts. An input that sent nothing in that time has weight
 0 and earns no credit; when it contends it takes weight 1. Flits carry their
 source in the route field (section 3.3), so a weight counts the sources merged
 upstream. A grant in cycle ``t`` first counts in the weight used in cycle
@@ -455,7 +468,11 @@ Its entry is freed at the end of cycle ``t + 3`` at the earliest, the credit
 pulse is on the wire in cycle ``t + 4``, and the upstream counter can use the
 credit from cycle ``t + 5``, so the credit loop is five cycles. A depth of 6
 covers it with one entry to spare, and a depth ``d`` below 5 gives ``d``/5
-flits per cycle, above the ``d``/6 that the requirement asks. A request from a link port
+flits per cycle, above the ``d``/6 that the requirement asks. A flit that a
+vault response port accepts in cycle ``t`` can be granted in cycle ``t + 2``,
+so it is in the host response output stage or the ring output register from
+cycle ``t + 3``. A flit granted to the host response output in cycle ``t`` is
+presented at the host response port in cycle ``t + 1``. A request from a link port
 to a vault of the link's own quadrant takes at most nine cycles from the cycle
 in which the link port accepts it to the cycle in which the vault port
 presents it.
@@ -470,7 +487,9 @@ The ingress of link ``L`` registers each accepted request, writes ``L`` into
 its link field, looks up its vault and passes it with the vault number to the
 chosen stop's host request port. The egress of link ``L`` merges the host
 response ports of stops ``2L`` and ``2L+1`` with a two-input allocator of the
-same design, whose flow weights are the stops' ``host_rsp_weight``, taken as
+same design, whose input 0 is the host response port of stop ``2L`` and input
+1 that of stop ``2L+1``, whose flow weights are the stops' ``host_rsp_weight``,
+taken as
 0 for an input whose host response port delivered no flit in the current and
 the previous weight window, so that an idle input earns no credit, as in
 section 6.4. Each egress times its own weight windows from
@@ -528,17 +547,19 @@ read. Its readies are registers and are 1 while it is idle, so the write
 address and the write data are each accepted on their own handshake.
 ``cfg_awready`` and ``cfg_wready`` stay low from their handshake until the
 write response handshake, and ``cfg_arready`` from its handshake until the
-read data handshake. A write and a read held together run write first.
-Address bits [1:0] are ignored.
+read data handshake. A write and a read held together run write first. A
+write is held once both its address and its data are accepted. Address bits
+[1:0] are ignored.
 
 Each access acts once, in the first ``clk`` cycle of a ``cfg_clk`` cycle. A
-write takes effect in the first ``clk`` cycle of the ``cfg_clk`` cycle before
-``cfg_bvalid`` rises. A ``clk``-domain reset that falls between the acceptance
-and that cycle delays the write until after the reset. A reset in or after the
-cycle where ``cfg_bvalid`` rises returns the register to its default. Every
-register below is a ``clk``-domain register. Byte strobes apply to every writable field. An
-address outside the map reads 0 and returns ``SLVERR`` (2'b10); every other
-access returns ``OKAY``.
+write takes effect, and a read samples its register, in the first ``clk`` cycle
+of the ``cfg_clk`` cycle before ``cfg_bvalid`` or ``cfg_rvalid`` rises. A
+``clk``-domain reset that falls between the acceptance and that cycle delays
+the access until after the reset. A reset in or after the cycle where
+``cfg_bvalid`` rises returns the register to its default. Every register below
+is a ``clk``-domain register. Byte strobes apply to every writable field. Bits
+outside a field read 0 and ignore writes. An address outside the map reads 0
+and returns ``SLVERR`` (2'b10); every other access returns ``OKAY``.
 
 =============  =====================  ======  ==========  ==========================================
 Address        Name                   Access  Reset       Content
@@ -547,8 +568,8 @@ Address        Name                   Access  Reset       Content
 0x004          ``COMMIT``             WO      0           [0] 1 copies the shadow copy, reads 0
 0x008          ``STARVE_THRESHOLD``   RW      32          [7:0] starvation threshold
 0x00C          ``WEIGHT_WINDOW``      RW      1024        [15:0] window in cycles
-0x010          ``LFSR_SEED``          RW      0xACE1      [15:0] lottery seed, a write reloads
-                                                          every LFSR
+0x010          ``LFSR_SEED``          RW      0xACE1      [15:0] lottery seed, every write reloads
+                                                          every LFSR, whatever its strobes
 0x020 + 4L     ``LINK_FLITS[L]``      RO      0           [31:0] requests accepted at link ``L``,
                                                           wrapping
 0x100 + 4i     ``INTERLEAVE[i]``      RW      i mod 16    [3:0] shadow table entry ``i``, ``i`` = 0

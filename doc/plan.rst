@@ -550,8 +550,9 @@ Ports                                                  Clock                 Out
 =====================================================  ====================  =======  =========  ========
 ``link*``                                              ``clk``               50%      434.8      416.5
 ``vault*``                                             ``clk``               40%      347.8      333.2
-AXI4-Lite ``cfg_*``                                    ``cfg_clk``           45%      782.6      750.2
-``rst_n``, ``cfg_rst_n``, ``div_phase``                ``clk``               40%      347.8      333.2
+AXI4-Lite ``cfg_*``                                    ``cfg_clk``           45%      782.6      749.7
+``cfg_rst_n``                                          ``clk``               45%      391.3      374.9
+``rst_n``, ``div_phase``                               ``clk``               40%      347.8      333.2
 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  ``clk`` in ``shift``  40%      4,000      4,000
 =====================================================  ====================  =======  =========  ========
 
