@@ -15,8 +15,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # ============================================================================
 # Room for wires at the SRAMs: each pair's gap enters 420 SRAM pins on M4, and the
 # ring buses whose pins lie over the row come down along its south edge. Cells
-# there are held to a lower density while they are spread. The blockages go
-# before legal placement, whose check would count the taps under them as faults.
+# there are held to a lower density while they are spread. A band as wide runs
+# up the row's west face, where the queues' output stages and the clockwise
+# output register gather at the row's corner. The blockages go before legal
+# placement, whose check would count the taps under them as faults.
 set block        [ord::get_db_block]
 set gap_density  55
 set edge_density 45
@@ -53,6 +55,9 @@ set die [$block getDieArea]
 lappend blockages [create_blockage -max_density $edge_density -region [list \
     [ord::dbu_to_microns $row_west] [ord::dbu_to_microns [expr {$row_low - $edge_band}]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $row_low]]]
+lappend blockages [create_blockage -max_density $edge_density -region [list \
+    [ord::dbu_to_microns [expr {$row_west - $edge_band}]] [ord::dbu_to_microns $row_low] \
+    [ord::dbu_to_microns $row_west] [ord::dbu_to_microns [$die yMax]]]]
 
 global_placement -timing_driven -routability_driven -density 0.65
 foreach blockage $blockages {
