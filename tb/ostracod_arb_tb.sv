@@ -288,8 +288,10 @@ module ostracod_arb_tb;
   int          link_entry_pick     [LINKS];   // table entry by index order, -1 drawn
   int          link_sequence       [LINKS][$]; // vaults sent first, in order
   int          link_ready_percent  [LINKS];
+  logic [3:0]  link_ready_pattern  [LINKS];   // ready where bit (cycle mod 4) is set, 0 for the percent
 
   int          vault_ready_percent [VAULTS];
+  logic [3:0]  vault_ready_pattern [VAULTS];
   int          vault_offer_percent [VAULTS];
   bit          vault_hold          [VAULTS];  // responses kept back
   int          vault_delay_limit   = 12;
@@ -309,9 +311,11 @@ module ostracod_arb_tb;
       link_random_address[link] = 1'b0;
       link_entry_pick[link]     = -1;
       link_ready_percent[link]  = 100;
+      link_ready_pattern[link]  = 4'b0000;
     end
     for (int vault = 0; vault < VAULTS; vault++) begin
       vault_ready_percent[vault] = 100;
+      vault_ready_pattern[vault] = 4'b0000;
       vault_offer_percent[vault] = 100;
       vault_hold[vault]          = 1'b0;
     end
@@ -929,10 +933,16 @@ module ostracod_arb_tb;
         end else
           link_req_valid[link] <= 1'b0;
       end
-      link_rsp_ready[link] <= chance(link_ready_percent[link]);
+      if (link_ready_pattern[link] != 4'b0000)
+        link_rsp_ready[link] <= link_ready_pattern[link][cycle % 4];
+      else
+        link_rsp_ready[link] <= chance(link_ready_percent[link]);
     end
     for (int vault = 0; vault < VAULTS; vault++) begin
-      vault_req_ready[vault] <= chance(vault_ready_percent[vault]);
+      if (vault_ready_pattern[vault] != 4'b0000)
+        vault_req_ready[vault] <= vault_ready_pattern[vault][cycle % 4];
+      else
+        vault_req_ready[vault] <= chance(vault_ready_percent[vault]);
       if (!vault_rsp_valid[vault] || vault_accepted[vault]) begin
         if (vault_backlog[vault].size() > 0 && vault_backlog[vault][0].due <= current + 1 &&
             !vault_hold[vault] && chance(vault_offer_percent[vault])) begin
@@ -980,10 +990,13 @@ module ostracod_arb_tb;
   endfunction
 
   task automatic open_ports();
-    for (int link = 0; link < LINKS; link++)
+    for (int link = 0; link < LINKS; link++) begin
       link_ready_percent[link] = 100;
+      link_ready_pattern[link] = 4'b0000;
+    end
     for (int vault = 0; vault < VAULTS; vault++) begin
       vault_ready_percent[vault] = 100;
+      vault_ready_pattern[vault] = 4'b0000;
       vault_offer_percent[vault] = 100;
       vault_hold[vault]          = 1'b0;
     end
@@ -2016,6 +2029,12 @@ module ostracod_arb_tb;
     clockwise_ring_filled();
     response_past_stalled_vault();
     requests_behind_stalled_vault();
+
+    // The starvation run is close to the watchdog, so these go here
+    step("Backlogged responses at threshold 0, vaults 8 and 9 ready one cycle in four");
+    backlogged_responses(0, 4'b0001, 4'b0101);
+    step("Backlogged responses at threshold 1, vaults 8 and 9 ready one cycle in two");
+    backlogged_responses(1, 4'b0101, 4'b0011);
   endtask
 
   // ==========================================================================
@@ -2203,6 +2222,142 @@ module ostracod_arb_tb;
     check_responses_flowing(300);
     vault_ready_percent[STOPPED_VAULT] = 100;
     drain("vault restarted", 6000);
+  endtask
+
+  // ==========================================================================
+  // Backlogged response flows behind crowded request channels
+  // ==========================================================================
+
+  // Links 0 and 1 keep the clockwise request channels toward vaults 8 and 9
+  // full, and those vaults take a request only now and then. Vaults 4 to 7
+  // offer responses for link 2 in every cycle, loaded before the run so that
+  // link 2 sends no requests. Vaults 6 and 7 leave stop 3 clockwise on
+  // channel 2 as inputs 5 and 6 of that output, and vaults 4 and 5 reach it
+  // as input 2, merged one hop earlier as inputs 5 and 6 of stop 2's output.
+  // The requests take inputs 0 and 4 on channel 0, so the inputs of stop 3's
+  // output are eligible in different cycles.
+  localparam int BACKLOG_CYCLES  = 12000;
+  localparam int BACKLOG_WINDOW  = 10000;
+  localparam int BACKLOG_PRELOAD = 3400;   // half of link 2's rate for 12,000 cycles and a full queue
+
+  function automatic int backlog_share(int flits, int others);
+    return (flits - others) / (others + 1);
+  endfunction
+
+  // Every response at link 2 took a channel 2 credit at stop 3's clockwise
+  // output, and the responses keep that order up to the port. A vault queue
+  // held full keeps a head flit, so input 5 or 6 is eligible in every cycle
+  // that grants channel 2. Section 6.3 then puts at most threshold + 6 other
+  // responses between two of its own and before its first and after its
+  // last in the window, so of D responses it delivers at least
+  // (D - threshold - 6) / (threshold + 7). Input 2 carries vaults 4 and 5 and
+  // gets the same share of D, and each of the two gets that share again of
+  // input 2's flits at stop 2, while input 2 keeps a head flit.
+  task automatic backlog_shares(int threshold, longint from_cycle, longint to_cycle);
+    int     others_limit;
+    int     total;
+    int     count;
+    int     least;
+    int     others;
+    int     longest_others;
+    longint previous;
+    longint longest_gap;
+
+    others_limit = threshold + 6;
+    total        = count_between(link_response_log[2], from_cycle, to_cycle);
+    for (int vault = 4; vault < 8; vault++) begin
+      least = backlog_share(total, others_limit);
+      if (vault < 6)
+        least = backlog_share(least, others_limit);
+      if (least < 1)
+        least = 1;
+      count          = 0;
+      others         = 0;
+      longest_others = 0;
+      previous       = from_cycle;
+      longest_gap    = 0;
+      foreach (link_response_log[2][position]) begin
+        if (link_response_log[2][position] < from_cycle || link_response_log[2][position] >= to_cycle)
+          continue;
+        if (link_response_source[2][position] != vault) begin
+          others++;
+          continue;
+        end
+        if (others > longest_others)
+          longest_others = others;
+        if (link_response_log[2][position] - previous > longest_gap)
+          longest_gap = link_response_log[2][position] - previous;
+        previous = link_response_log[2][position];
+        others   = 0;
+        count++;
+      end
+      if (others > longest_others)
+        longest_others = others;
+      if (to_cycle - previous > longest_gap)
+        longest_gap = to_cycle - previous;
+      $display("backlog: threshold %0d, vault %0d delivered %0d of %0d responses to link 2 in %0d cycles (at least %0d), longest gap %0d cycles, at most %0d others in a row, %0d left at the vault",
+               threshold, vault, count, total, to_cycle - from_cycle, least, longest_gap, longest_others,
+               vault_backlog[vault].size());
+      if (count < least)
+        report_error($sformatf("backlog at threshold %0d: vault %0d delivered %0d of %0d responses to link 2 in %0d cycles; section 6.3 gives at least %0d",
+                               threshold, vault, count, total, to_cycle - from_cycle, least));
+    end
+  endtask
+
+  // Responses to link 2 without a request, with their own serials so that
+  // the response scoreboard checks them from vault port to link port
+  function automatic void preload_responses(int vault, int count);
+    logic [127:0] request;
+    backlog_entry entry;
+    repeat (count) begin
+      request    = request_flit(2, response_serial[vault], {$urandom, $urandom}, 36'({$urandom, $urandom}), 2'd2);
+      entry.flit = response_flit(vault, response_serial[vault], request);
+      entry.due  = 0;
+      response_serial[vault]++;
+      vault_backlog[vault].push_back(entry);
+    end
+  endfunction
+
+  task automatic backlogged_responses(int threshold, logic [3:0] request_ready, logic [3:0] link_ready);
+    longint reset_end;
+    longint from_cycle;
+    bit     dry [8];
+    restart_allocators(reset_end);
+    open_ports();
+    clear_logs();
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'(threshold));
+
+    for (int vault = 4; vault < 8; vault++) begin
+      preload_responses(vault, BACKLOG_PRELOAD);
+      dry[vault] = 1'b0;
+    end
+    for (int link = 0; link < 2; link++) begin
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+      link_budget[link]         = -1;
+      link_targets[link]        = 16'h0300;
+    end
+    vault_ready_pattern[8] = request_ready;
+    vault_ready_pattern[9] = request_ready;
+    link_ready_pattern[2]  = link_ready;
+
+    from_cycle = cycle + BACKLOG_CYCLES - BACKLOG_WINDOW;
+    repeat (BACKLOG_CYCLES) begin
+      @(negedge clk);
+      for (int vault = 4; vault < 8; vault++)
+        if (vault_backlog[vault].size() == 0 && !dry[vault]) begin
+          report_error($sformatf("bench: vault %0d used up its %0d preloaded responses at threshold %0d",
+                                 vault, BACKLOG_PRELOAD, threshold));
+          dry[vault] = 1'b1;
+        end
+    end
+    backlog_shares(threshold, from_cycle, cycle);
+
+    write_register(ADDRESS_STARVE_THRESHOLD, RESET_STARVE_THRESHOLD);
+    link_targets[0] = 16'hFFFF;
+    link_targets[1] = 16'hFFFF;
+    open_ports();
+    drain($sformatf("backlog at threshold %0d", threshold), 4 * BACKLOG_PRELOAD);
   endtask
 
   task automatic test_starvation();
