@@ -3,25 +3,26 @@
 -- ============================================================================
 
 const
-  INPUTS          : 3;
-  ARRIVAL_SETS    : 8;
+  INPUTS          : 5;
+  ARRIVAL_SETS    : 32;     -- 2 ^ INPUTS
   INPUT_DEPTH     : 2;
   CHANNELS        : 2;
-  BUFFER_DEPTH    : 2;
-  THRESHOLD       : 1;
-  STARVE_LIMIT    : 3;      -- THRESHOLD + INPUTS - 1
-  PRIORITY_LIMIT  : 3;
+  BUFFER_DEPTH    : 1;
+  THRESHOLD       : 0;
+  STARVE_LIMIT    : 4;      -- THRESHOLD + INPUTS - 1
 
   -- Variant. True registers each input's eligibility one cycle ahead, as
   -- the lottery score is, instead of taking it from this cycle's counters.
   EARLY_ELIGIBLE  : false;
 
-  TIE             : INPUTS;
+  -- Variant. True serves starved inputs round-robin from the pointer alone,
+  -- without their order of entry into the starved set.
+  STARVED_ROUND_ROBIN : false;
 
 type
   input_t   : 0..INPUTS-1;
   channel_t : 0..CHANNELS-1;
-  draw_t    : 0..TIE;
+  draw_t    : 0..2*INPUTS-1;
   grant_t   : 0..INPUTS;
   flags_t   : array [input_t] of boolean;
 
@@ -29,39 +30,42 @@ type
     count    : 0..INPUT_DEPTH;
     fresh    : boolean;
     starve   : 0..STARVE_LIMIT;
-    priority : 0..PRIORITY_LIMIT;
     early    : boolean;
   end;
 
 var
   input    : array [input_t] of queue_t;
   pointer  : input_t;
+  ahead    : array [input_t] of array [input_t] of boolean;
   sending  : boolean;
   sent     : channel_t;
   counter  : array [channel_t] of 0..BUFFER_DEPTH;
   buffer   : array [channel_t] of 0..BUFFER_DEPTH;
   returned : array [channel_t] of boolean;
 
+  -- Rule 4 decides this cycle's grant. The flag follows from the variables
+  -- above and is kept only to make the draw's guard cheap.
+  lottery  : boolean;
+
 -- ============================================================================
 -- Allocator tables
 -- ============================================================================
 
--- Inputs 0 and 1 share output channel 0, input 2 uses channel 1
+-- Inputs 0 and 2 share output channel 0, inputs 1, 3 and 4 channel 1
 function Channel(i : input_t) : channel_t;
 begin
-  if i = 2 then
-    return 1;
-  end;
-  return 0;
-end;
-
--- Flow weights as the window measures them, two merged sources on input 0
-function Weight(i : input_t) : 1..2;
-begin
-  if i = 0 then
-    return 2;
+  if i = 0 | i = 2 then
+    return 0;
   end;
   return 1;
+end;
+
+function Eligible(i : input_t) : boolean;
+begin
+  if EARLY_ELIGIBLE then
+    return input[i].early;
+  end;
+  return input[i].count > 0 & counter[Channel(i)] > 0;
 end;
 
 function Eligibility() : flags_t;
@@ -69,11 +73,7 @@ var
   result : flags_t;
 begin
   for i : input_t do
-    if EARLY_ELIGIBLE then
-      result[i] := input[i].early;
-    else
-      result[i] := input[i].count > 0 & counter[Channel(i)] > 0;
-    end;
+    result[i] := Eligible(i);
   end;
   return result;
 end;
@@ -106,23 +106,6 @@ begin
   return 0;
 end;
 
-function Contenders(eligible : flags_t) : flags_t;
-var
-  top    : 0..PRIORITY_LIMIT;
-  result : flags_t;
-begin
-  top := 0;
-  for i : input_t do
-    if eligible[i] & input[i].priority > top then
-      top := input[i].priority;
-    end;
-  end;
-  for i : input_t do
-    result[i] := eligible[i] & input[i].priority = top;
-  end;
-  return result;
-end;
-
 function Starved(eligible : flags_t) : flags_t;
 var
   result : flags_t;
@@ -133,31 +116,86 @@ begin
   return result;
 end;
 
+function Above(i : input_t) : boolean;
+begin
+  return input[i].starve > THRESHOLD;
+end;
+
+-- Round-robin order of a pair from a pointer position
+function First(i : input_t; j : input_t; position : input_t) : boolean;
+begin
+  return (i + INPUTS - position) % INPUTS < (j + INPUTS - position) % INPUTS;
+end;
+
+-- Order of entry into the starved set, kept above the diagonal
+function Ahead(i : input_t; j : input_t) : boolean;
+begin
+  if i < j then
+    return ahead[i][j];
+  end;
+  return !ahead[j][i];
+end;
+
+function Oldest(starved : flags_t) : input_t;
+begin
+  for i : input_t do
+    if starved[i] & forall j : input_t do j = i | !starved[j] | Ahead(i, j) end then
+      return i;
+    end;
+  end;
+  error "no oldest starved input";
+  return 0;
+end;
+
 function AnyFresh(eligible : flags_t) : boolean;
 begin
   return exists i : input_t do eligible[i] & input[i].fresh end;
 end;
 
 function Bit(value : 0..ARRIVAL_SETS-1; index : input_t) : boolean;
-var
-  rest : 0..ARRIVAL_SETS-1;
 begin
-  rest := value;
-  for i : input_t do
-    if i < index then
-      rest := rest / 2;
-    end;
-  end;
-  return rest % 2 = 1;
+  return (value >> index) % 2 = 1;
 end;
 
--- The lottery decides only between two or more contenders of rule 4
-function Lottery() : boolean;
+-- Rule 4 may grant any eligible input, because some priority credits and
+-- scores make it the winner. Draw i grants input i on the highest score,
+-- draw INPUTS + i on a tie, which needs another eligible input after it in
+-- round-robin order. Every other cycle takes draw 0 alone.
+function LotteryCycle() : boolean;
 var
-  eligible : flags_t;
+  total : 0..INPUTS;
 begin
-  eligible := Eligibility();
-  return Count(eligible) > 1 & Count(Starved(eligible)) = 0 & !AnyFresh(eligible) & Count(Contenders(eligible)) > 1;
+  total := 0;
+  for i : input_t do
+    if Eligible(i) then
+      if Above(i) | input[i].fresh then
+        return false;
+      end;
+      total := total + 1;
+    end;
+  end;
+  return total > 1;
+end;
+
+function DrawFits(draw : draw_t) : boolean;
+var
+  winner : input_t;
+begin
+  if !lottery then
+    return draw = 0;
+  end;
+  winner := draw % INPUTS;
+  if !Eligible(winner) then
+    return false;
+  end;
+  return draw < INPUTS | exists j : input_t do j != winner & Eligible(j) & First(winner, j, pointer) end;
+end;
+
+-- Arrivals only into queues with room, so that no two arrival sets give the
+-- same cycle
+function ArrivalFits(arrivals : 0..ARRIVAL_SETS-1) : boolean;
+begin
+  return forall i : input_t do !Bit(arrivals, i) | input[i].count < INPUT_DEPTH end;
 end;
 
 -- ============================================================================
@@ -165,18 +203,17 @@ end;
 -- ============================================================================
 
 -- Arrival bit i brings a flit behind input i, free bit c lets the downstream
--- stop dequeue channel c. A draw below INPUTS gives the highest score to the
--- first contender at or after that input; TIE is a tie of scores.
+-- stop dequeue channel c, and the draw picks the rule 4 winner.
 ruleset arrivals : 0..ARRIVAL_SETS-1; frees : 0..3; draw : draw_t do
   rule "clock"
-    (frees % 2 = 0 | buffer[0] > 0) & (frees / 2 = 0 | buffer[1] > 0) & (draw = 0 | Lottery())
+    (frees % 2 = 0 | buffer[0] > 0) & (frees / 2 = 0 | buffer[1] > 0) & DrawFits(draw) & ArrivalFits(arrivals)
   ==>
   var
     eligible   : flags_t;
     starved    : flags_t;
-    contenders : flags_t;
     winner     : grant_t;
     moves      : boolean;
+    above      : flags_t;
     before     : array [input_t] of 0..INPUT_DEPTH;
     previous   : array [channel_t] of 0..BUFFER_DEPTH;
     taken      : array [channel_t] of 0..1;
@@ -187,23 +224,25 @@ ruleset arrivals : 0..ARRIVAL_SETS-1; frees : 0..3; draw : draw_t do
     for c : channel_t do
       previous[c] := counter[c];
     end;
+    for i : input_t do
+      above[i] := Above(i);
+    end;
 
     -- allocator, from registered state
     eligible := Eligibility();
     starved  := Starved(eligible);
     winner   := INPUTS;
     moves    := false;
+    assert lottery = (Count(eligible) > 1 & Count(starved) = 0 & !AnyFresh(eligible)) "rule 4 flag out of date";
     if Count(eligible) = 1 then
       winner := FirstFrom(eligible, 0);
-      for i : input_t do
-        if i != winner & input[i].priority + Weight(i) <= PRIORITY_LIMIT then
-          input[i].priority := input[i].priority + Weight(i);
-        elsif i != winner then
-          input[i].priority := PRIORITY_LIMIT;
-        end;
-      end;
     elsif Count(starved) > 0 then
-      winner := FirstFrom(starved, pointer);
+      if STARVED_ROUND_ROBIN then
+        winner := FirstFrom(starved, pointer);
+      else
+        winner := Oldest(starved);
+        cover "oldest starved input ahead of round-robin" winner != FirstFrom(starved, pointer);
+      end;
       moves  := true;
       assert eligible[winner] "forced grant to an ineligible input";
       cover "forced grant" true;
@@ -212,19 +251,9 @@ ruleset arrivals : 0..ARRIVAL_SETS-1; frees : 0..3; draw : draw_t do
       moves  := true;
       cover "round-robin over a fresh flit" true;
     elsif Count(eligible) > 1 then
-      contenders := Contenders(eligible);
-      if draw = TIE then
-        winner := FirstFrom(contenders, pointer);
-        moves  := true;
-        cover "lottery tie" true;
-      else
-        winner := FirstFrom(contenders, draw);
-      end;
-      if input[winner].priority > Weight(winner) then
-        input[winner].priority := input[winner].priority - Weight(winner);
-      else
-        input[winner].priority := 0;
-      end;
+      winner := draw % INPUTS;
+      moves  := draw >= INPUTS;
+      cover "lottery tie" moves;
     end;
     if moves then
       pointer := (winner + 1) % INPUTS;
@@ -242,6 +271,23 @@ ruleset arrivals : 0..ARRIVAL_SETS-1; frees : 0..3; draw : draw_t do
         assert input[i].starve < STARVE_LIMIT "eligible input passed over beyond the starvation bound";
         input[i].starve := input[i].starve + 1;
         cover "starvation counter at its bound" input[i].starve = STARVE_LIMIT;
+      end;
+    end;
+
+    -- Entry order of starved pairs. A pair that enters in the same cycle
+    -- takes the round-robin order of the first cycle that sees both above
+    -- the threshold, which is the pointer as this cycle leaves it.
+    for i : input_t do
+      for j : input_t do
+        if i < j & Above(i) & Above(j) & !STARVED_ROUND_ROBIN then
+          if above[i] != above[j] then
+            ahead[i][j] := above[i];
+          elsif !above[i] then
+            ahead[i][j] := First(i, j, pointer);
+          end;
+        else
+          undefine ahead[i][j];
+        end;
       end;
     end;
 
@@ -278,7 +324,8 @@ ruleset arrivals : 0..ARRIVAL_SETS-1; frees : 0..3; draw : draw_t do
       assert counter[c] >= taken[c] "credit counter below zero";
       if returned[c] then
         assert counter[c] - taken[c] < BUFFER_DEPTH "credit counter above buffer depth";
-        cover "credit pulse in the cycle of a grant" taken[c] = 1;
+        -- A pulse cannot meet a grant of its own channel at depth 1
+        cover "credit pulse in the cycle of a grant" taken[c] = 1 | BUFFER_DEPTH = 1;
         counter[c] := counter[c] - taken[c] + 1;
       else
         counter[c] := counter[c] - taken[c];
@@ -303,6 +350,8 @@ ruleset arrivals : 0..ARRIVAL_SETS-1; frees : 0..3; draw : draw_t do
         input[i].early := input[i].count > 0 & previous[Channel(i)] > 0;
       end;
     end;
+
+    lottery := LotteryCycle();
   end;
 end;
 
@@ -316,13 +365,13 @@ begin
     input[i].count    := 0;
     input[i].fresh    := false;
     input[i].starve   := 0;
-    input[i].priority := 0;
     input[i].early    := false;
     if !EARLY_ELIGIBLE then
       undefine input[i].early;
     end;
   end;
   pointer := 0;
+  undefine ahead;
   sending := false;
   undefine sent;
   for c : channel_t do
@@ -330,6 +379,7 @@ begin
     buffer[c]   := 0;
     returned[c] := false;
   end;
+  lottery := false;
 end;
 
 invariant "credits match free entries"

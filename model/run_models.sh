@@ -5,7 +5,7 @@
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/model
-threads=8
+threads=6
 limit=300
 capacity=2000000000
 
@@ -96,6 +96,10 @@ check ring_shared_classes     ring_messages      off        'invariant "a flit c
 
 # allocator and credit loop per cycle
 check allocator_pipeline      allocator_pipeline stuttering pass
+check allocator_four_inputs   allocator_pipeline stuttering pass \
+      INPUTS=4 ARRIVAL_SETS=16 BUFFER_DEPTH=2 THRESHOLD=1 STARVE_LIMIT=4
+check allocator_round_robin   allocator_pipeline stuttering 'eligible input passed over beyond the starvation bound' \
+      STARVED_ROUND_ROBIN=true
 check allocator_early         allocator_pipeline stuttering 'credit counter below zero' \
       EARLY_ELIGIBLE=true
 
