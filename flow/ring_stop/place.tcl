@@ -64,6 +64,57 @@ foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+# The vault ports' budget leaves the stop the least of any port for the wire
+# to the top's W1 ports (doc/plan.rst, section 8.2), and their own budget
+# does not hold their output registers near the pins. Each register that
+# drives a vault output, directly or through one inverter or buffer, goes to
+# its pin's height at the west edge of the core, with that cell; legal
+# placement then spreads them.
+proc port_register_to_pin {block bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set chain {}
+    for {set step 0} {$step < 2} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        lappend chain $driver
+        set master [$driver getMaster]
+        if {[$master isSequential]} {
+            break
+        }
+        if {![regexp {^(INV|BUF)} [$master getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![[[lindex $chain end] getMaster] isSequential]} {
+        return 0
+    }
+    set pin  [lindex [$bterm getBPins] 0]
+    set core [$block getCoreArea]
+    set y    [expr {max([$core yMin], min([[$pin getBBox] yMin], [$core yMax] - [ord::microns_to_dbu 0.27]))}]
+    foreach inst $chain {
+        $inst setLocation [$core xMin] $y
+    }
+    return [llength $chain]
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match vault* [$bterm getName]]} {
+        incr moved [port_register_to_pin $block $bterm]
+    }
+}
+puts "place: $moved cells of the vault output registers moved to their pins"
+
 # Scan chains by location, in bands of 20 rows
 stitch_scan_chains 4 5.4
 
