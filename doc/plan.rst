@@ -825,14 +825,19 @@ ECO       833 ps (1.2 GHz)     1,666 ps     the base databases after the ECO rou
 12.2 RTL freeze
 ---------------
 
-The RTL is frozen at commit 7260344, the last commit that changed ``rtl/``.
-That commit armed the assertions of the stop and of the allocator at the
-first reset and left both levels' synthesis netlists byte for byte as they
-were at commit 8fc5be1, from which the routed bases were built (runs
-ring_stop-08, ostracod_arb-05b and ostracod_arb-07).
-From the freeze on, a change of function goes into the routed databases as a
-netlist ECO and is proved equal to the changed RTL, and the outlines below
-stay as built.
+The RTL is frozen at commit 4807fab, the last commit that changed ``rtl/``.
+Both levels and both revisions are laid out from it (runs ring_stop-13 and
+ostracod_arb-11, with their ECO rounds). From the freeze on, a change of
+function goes into both revisions together, as an ECO on the routed databases
+or as a new layout run of both, and the final netlists are proved equal to
+the changed RTL.
+
+The outlines below are those of the freeze before commit 4807fab. The stop
+laid out from commit 4807fab takes the utilization rule's outline for its
+netlist, one placement step wider, 179.280 x 86.400 um (15,489.8 um2);
+signoff/pending lists it against the die-area goal of 15,452.5 um2, with the
+runs at the frozen width (runs/relayout_4807fab.rst). The top keeps its
+outline.
 
 The outline that the utilization rule of section 3.2 gives is below. It comes
 from the floorplans of runs ring_stop-08 and ostracod_arb-07, and the

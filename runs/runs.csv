@@ -51,3 +51,13 @@ ring_stop-12r,64a61d7,ring_stop,signoff,25.1,-,1.8,0,0,8073.5,45328,release run 
 ring_stop-eco1r,64a61d7,ring_stop,eco signoff,11.3,-,4.5,0,0,8076.6,45366,release run: whole sign-off of the rebuilt ECO round 1 with --release: SIGNOFF PASS with 30 checks passed; record 31 of 31 figures equal; ECO share 0.104%
 ostracod_arb-10r,64a61d7,ostracod_arb,signoff,0.0,-,2.5,0,0,6950.0,47026,release run: whole sign-off of the rebuilt run 10: SIGNOFF OPEN with 27 checks passed; open only ir (2.1601% one-point stop load) and mutants (25 of 30); tool rows listed; 821.6 mW; 5812 s
 ostracod_arb-eco2r,64a61d7,ostracod_arb,eco signoff,0.0,-,5.4,0,0,6955.4,47133,release run: whole sign-off of the rebuilt final ECO rounds: SIGNOFF OPEN with 28 checks passed; open only ir (2.222% one-point stop load) and mutants (25 of 30); tool rows listed; ECO share 0.740%; 845.6 mW; 5448 s
+ring_stop-13a,4807fab,ring_stop,route,-17.1,-288.1,-27.6,0,645,8034.7,44224,"allocator rule 2 mended (37,614 synthesized cells, +226); flow of commit 87a6b99, whose floorplan sizes the outline from the cells: 179.280 x 86.400 um here, as in 13b to 13e; 645 router markers at the SRAM row's southwest corner and over the first SRAM; stopped"
+ring_stop-13b,4807fab,ring_stop,route,-,-,-,0,1114,-,-,"SRAM edge band carried one band height west of the row (a placement change not committed); 1,114 router markers at the same corner; stopped"
+ring_stop-13c,4807fab,ring_stop,final,1.9,0.0,-6.6,0,0,8154.5,45539,"west band of 13b and a band up the row's west face (not committed); no router marker; sign-off slack at 869.5 ps: setup +24.2 ps and hold -7.0 ps at FF (ring_ccw_in_flit[46], one end); not kept"
+ring_stop-13d,bc3f4b4,ring_stop,final,-3.9,-12.8,5.0,0,0,8184.8,45775,"band up the row's west face only; no router marker; sign-off slack at 869.5 ps: setup +23.3 ps and hold +3.2 ps; vault output registers up to 57 um from their pins (vault1_req_flit 514.7 ps clock-to-output at SS against 350.9 ps before)"
+ostracod_arb-11a,bc3f4b4,ostracod_arb,final,-33.0,-,15.0,0,0,6649.7,43358,"on ring_stop-13d; 224 notch pin markers apart; flow -11.1 ps at 869.5 ps on u_stop1 to vault3_req_flit[86]; not kept"
+ring_stop-13e,b65a759,ring_stop,signoff,-5.6,-8.6,3.6,0,0,8197.6,46326,"run 13d with each vault output register and its inverter moved to its pin after global placement (518 cells); no router marker; vault1_req_flit 321.1 ps at SS; whole sign-off with --record: FAIL on goals only (die area 15,490 um2 against 15,452.5), since the floorplan sized the outline from the cell count (179.280 um wide, one step more than frozen); not kept"
+ostracod_arb-11b,b65a759,ostracod_arb,final,-21.7,-,15.0,0,0,-,42161,"on ring_stop-13e; 224 notch pin markers apart; flow 0.0 ps at 869.5 ps (lockup latches); not kept, its stop outline one step wide"
+ring_stop-13f,7e5226f,ring_stop,final,-48.2,-,4.6,0,0,-,-,"run 13e's placement at the frozen outline 178.848 x 86.400 um (61.9% at the floorplan); no router marker; ring_cw_out_flit[106] and [105], whose pins lie over the first SRAM, routed 116.7 and 80.3 um (4.0 and 13.3 um in the layout of the RTL before the allocator change); flow setup -48.2 ps at 833 ps; not kept"
+ring_stop-13g,7e5226f,ring_stop,route,-45.4,-,5.1,0,1,-,-,"13f with each port net routed more than three times its cells' distance and 10 um round routed again alone (a route change not committed): 4 such nets, 2 left round and 1 router marker; stopped"
+ring_stop-13,079600f,ring_stop,final,-5.6,-8.6,3.6,0,0,8197.6,46326,"the flow of run 13e built again: outline from the cells (179.280 x 86.400 um), band up the SRAM row's west face, vault output registers at their pins; kept"
