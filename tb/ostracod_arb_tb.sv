@@ -3808,6 +3808,76 @@ module ostracod_arb_tb;
     drain("gated turns");
   endtask
 
+  // Stop 7's counter-clockwise output carries responses of vault 0 to link
+  // 2 on channel 3 (input 3) and responses of vault 14 to link 2 from its
+  // own vault 0 response queue (input 5). Vault 14's response is accepted
+  // three cycles after vault 0's, so both heads are fresh in the same cycle
+  // and go round-robin. From the pointer at 0 and at 6 the response on
+  // channel 3 wins, from 4 the one of vault 14. The loser follows alone in
+  // the next cycle, and every later allocator on the way sees one of them
+  // at a time, so link 2 delivers the winner one cycle before the loser.
+  localparam int PAIR_ROUNDS = 4;
+  localparam int PAIR_GAP    = 40;
+
+  task automatic ring_pair_turns();
+    longint reset_end;
+    longint release_cycle;
+    longint accepted [2];
+    int     pair_vaults [2] = '{0, 14};
+    int     winner;
+    int     delivered;
+    restart_allocators(reset_end);
+    open_ports();
+    clear_logs();
+
+    // One held response of each vault per round
+    vault_hold[0]  = 1'b1;
+    vault_hold[14] = 1'b1;
+    repeat (PAIR_ROUNDS) begin
+      link_sequence[2].push_back(0);
+      link_sequence[2].push_back(14);
+    end
+    link_random_address[2] = 1'b0;
+    link_rate[2]           = 100;
+    wait_requests("ring pair turns preload", 400);
+    wait_cycles(vault_delay_limit + 4);
+
+    for (int round = 0; round < PAIR_ROUNDS; round++) begin
+      release_cycle = cycle + 4;
+      for (int step_cycle = 0; step_cycle < 10; step_cycle++) begin
+        vault_hold[0]  = cycle != release_cycle;
+        vault_hold[14] = cycle != release_cycle + 3;
+        @(negedge clk);
+      end
+      wait_cycles(PAIR_GAP);
+
+      for (int pair = 0; pair < 2; pair++)
+        accepted[pair] = vault_response_log[pair_vaults[pair]].size() == round + 1 ?
+                         vault_response_log[pair_vaults[pair]][round] : -1;
+      if (accepted[0] < 0 || accepted[1] - accepted[0] != 3) begin
+        report_error($sformatf("bench: ring pair turns round %0d, vaults 0 and 14 responses accepted in cycles %0d and %0d, not 3 apart",
+                               round, accepted[0], accepted[1]));
+        continue;
+      end
+      delivered = link_response_log[2].size();
+      if (delivered != 2 * (round + 1)) begin
+        report_error($sformatf("ring pair turns: round %0d, link 2 delivered %0d responses, expected %0d",
+                               round, delivered, 2 * (round + 1)));
+        continue;
+      end
+
+      winner = pair_vaults[round % 2];
+      $display("ring pair turns: round %0d, stop 7 counter-clockwise, link 2 took vault %0d in cycle %0d and vault %0d in cycle %0d",
+               round, link_response_source[2][2 * round], link_response_log[2][2 * round],
+               link_response_source[2][2 * round + 1], link_response_log[2][2 * round + 1]);
+      if (link_response_source[2][2 * round] != winner ||
+          link_response_log[2][2 * round + 1] - link_response_log[2][2 * round] != 1)
+        report_error($sformatf("ring pair turns: round %0d, fresh inputs 3 and 5 of stop 7's counter-clockwise output with the pointer at %0d; link 2 must take vault %0d's response one cycle before the other",
+                               round, round == 0 ? 0 : (round % 2 == 1 ? 4 : 6), winner));
+    end
+    drain("ring pair turns");
+  endtask
+
   task automatic allocator_rules();
     step("Lottery outcomes of both vaults of a stop at its host response output");
     host_lottery(0);
@@ -3844,6 +3914,7 @@ module ostracod_arb_tb;
     fresh_turns();
     fresh_responses();
     gated_turns();
+    ring_pair_turns();
     step("Turns at starvation threshold 0");
     allocator_turns();
     write_register(ADDRESS_WEIGHT_WINDOW, 32'd1024);
