@@ -61,3 +61,9 @@ ostracod_arb-11b,b65a759,ostracod_arb,final,-21.7,-,15.0,0,0,-,42161,"on ring_st
 ring_stop-13f,7e5226f,ring_stop,final,-48.2,-,4.6,0,0,-,-,"run 13e's placement at the frozen outline 178.848 x 86.400 um (61.9% at the floorplan); no router marker; ring_cw_out_flit[106] and [105], whose pins lie over the first SRAM, routed 116.7 and 80.3 um (4.0 and 13.3 um in the layout of the RTL before the allocator change); flow setup -48.2 ps at 833 ps; not kept"
 ring_stop-13g,7e5226f,ring_stop,route,-45.4,-,5.1,0,1,-,-,"13f with each port net routed more than three times its cells' distance and 10 um round routed again alone (a route change not committed): 4 such nets, 2 left round and 1 router marker; stopped"
 ring_stop-13,079600f,ring_stop,final,-5.6,-8.6,3.6,0,0,8197.6,46326,"the flow of run 13e built again: outline from the cells (179.280 x 86.400 um), band up the SRAM row's west face, vault output registers at their pins; kept"
+ostracod_arb-11,079600f,ostracod_arb,final,-21.7,-,15.0,0,0,6649.7,42161,"on ring_stop-13 (the same files as 11b); 224 notch pin markers apart; flow 0.0 ps at 869.5 ps (lockup latches) and -21.7 ps at 833 ps (vault2_rsp_valid into u_stop1)"
+ring_stop-eco13,079600f,ring_stop,eco round 1,-4.8,-7.1,1.7,-,0,-,46380,"timing ECO at 833 ps on ring_stop-13: 54 hold buffers (0.12% of 46326 against 4%); no start cell moved; 108 nets routed again; 0 router markers; flow timer on sign-off's extraction; sign-off slack +7.3 ps setup and +2.9 ps hold"
+ostracod_arb-eco11,079600f,ostracod_arb,eco round 2,-10.5,-,5.6,-,0,-,42162,"timing ECO at 833 ps on ostracod_arb-11 with the ECO'd stop's views, two rounds: 14 cells (0.03% of 42161); 32 nets routed again; 0 router markers (224 notch pin markers apart); from -27.3 ps to -10.5 ps at SS on sign-off's extraction at vault2_rsp_valid into u_stop1, which the top's cells alone cannot close; listed"
+ring_stop-13s,079600f,ring_stop,signoff,20.1,-,1.4,0,0,8197.6,46326,"whole sign-off of run 13 with --record: SIGNOFF OPEN with 27 checks passed; open only the die-area goal (15,490 um2 against 15,452.5, listed); IR 1.05%; 98.7 mW; mutants 26 of 30"
+ring_stop-eco13s,079600f,ring_stop,eco signoff,7.3,-,2.9,0,0,-,46380,"whole sign-off of ECO round 1 on ring_stop-13 at 833 ps with --record: SIGNOFF OPEN with 28 checks passed; open only the die-area goal (listed); frozen passed; ECO share 0.117%; IR 1.08%; 101.6 mW; mutants 26 of 30"
+ostracod_arb-11s,079600f,ostracod_arb,signoff,-5.2,-,-,0,0,6649.7,42161,"whole sign-off of run 11 with --record: SIGNOFF FAIL with 25 checks passed; failed slack (-5.2 ps at SS at vault2_rsp_valid into u_stop1, listed during the run); open mutants (24 of 30), ir (2.2233% at u_stop0's one-point load, tool row) and levels (the stop's run OPEN); 824.0 mW"
