@@ -46,8 +46,10 @@ set_load 5 [all_outputs]
 # Shares of the period outside the stop, from the mean clock arrival. A stop keeps 20% behind its output
 # registers. A hop is out register, top-level wire and the next stop's in buffer, which keeps 35%; the
 # notch hop (420 um) takes 252 ps at the slow corner with repeaters. Host ports run up to 250 um to the
-# top region (160 ps), and the top keeps 20% behind its registers. Vault ports add the specification's
-# 40% to the longest run to the die edge (225 um from W1, 135 ps).
+# top region (160 ps), and the top keeps 20% behind its registers. Vault outputs add the specification's
+# 40% to the longest run to the die edge (225 um from W1, 135 ps). Vault inputs take 60%: the top's port
+# buffer and repeaters to W1 read up to 145 ps at SS, and the top's registers, whose mean clock arrival
+# the specification's 40% counts from, are clocked 30 to 80 ps after the stop's vault-side registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -55,7 +57,8 @@ set ring_in_share   0.65
 set ring_out_share  0.80
 set host_in_share   0.40
 set host_out_share  0.70
-set vault_share     0.55
+set vault_in_share  0.60
+set vault_out_share 0.55
 set control_share   0.40
 set scan_share      0.40
 
@@ -78,9 +81,9 @@ set_output_delay {*}$outside -min 0                                         $hos
 # Vault ports
 set vault_inputs  [get_ports {vault*_req_ready vault*_rsp_valid vault*_rsp_flit[*]}]
 set vault_outputs [get_ports {vault*_req_valid vault*_req_flit[*] vault*_rsp_ready}]
-set_input_delay  {*}$outside -max [expr {$vault_share * $clock_period}]    $vault_inputs
+set_input_delay  {*}$outside -max [expr {$vault_in_share * $clock_period}] $vault_inputs
 set_input_delay  {*}$outside -min 0                                         $vault_inputs
-set_output_delay {*}$outside -max [expr {$vault_share * $clock_period}]    $vault_outputs
+set_output_delay {*}$outside -max [expr {$vault_out_share * $clock_period}] $vault_outputs
 set_output_delay {*}$outside -min 0                                         $vault_outputs
 
 # Reset, identity and settings

@@ -571,7 +571,9 @@ Stop ports                                                                     O
 ``ring_D_in_*``, ``ring_D_out_credit``                                         65%               35%              the previous stop's output (20%) and the top wire (45%)
 ``host_req_valid``, ``host_req_vault``, ``host_req_flit``, ``host_rsp_ready``  40%               60%              the top's register (20%) and up to 250 um of wire
 ``host_req_ready``, ``host_rsp_*``                                             70%               30%              up to 250 um of wire and the top's logic before its register
-``vaultP_*``                                                                   55%               45%              the specification's 40% and up to 225 um of wire from W1
+``vaultP_req_ready``, ``vaultP_rsp_valid``, ``vaultP_rsp_flit``                60%               40%              the specification's 40%, up to 145 ps of port buffer and
+                                                                                                                  repeaters from W1, and the top's registers' later clock
+``vaultP_req_valid``, ``vaultP_req_flit``, ``vaultP_rsp_ready``                55%               45%              the specification's 40% and up to 225 um of wire from W1
 ``ctl_*``, ``rst_n``, ``stop_id``                                              40%               60%              the top's register and wire
 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``                          40%               60%              the top's scan path
 =============================================================================  ================  ===============  ============================================================
@@ -1297,7 +1299,7 @@ The sign-off configuration of the stop bounds each minimum from above, and a
 named entry there may only tighten the ``*`` entry. ``signoff/ring_stop.toml``
 would change as follows in the functional mode: ``*`` to
 ``input_pct = [4, 40]``, ``ring_*`` to ``input_pct = [1, 65]``, ``host_*`` to
-``input_pct = [4, 40]``, and ``vault*`` keeps ``input_pct = [0, 55]``. Flat
+``input_pct = [4, 40]``, and ``vault*`` keeps ``input_pct = [0, 60]``. Flat
 timing of the top with its stops (``make flat-timing``) must then pass hold on
 every path from the top and from another stop into a stop, since it times the
 real hops.

@@ -68,7 +68,7 @@ load_ff    = 5
 [[timing.port]]
 name       = "vault*"
 modes      = ["func"]
-input_pct  = [0, 55]
+input_pct  = [0, 60]
 output_pct = [0, 55]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5
