@@ -34,8 +34,15 @@ set die_width   [expr {(2.8 * $channel + sqrt((2.8 * $channel) ** 2 - 1.6 * (4 *
 # Width on the site and M5 grid, height on the row and M4 grid
 set stop_width  [format %.3f [expr {round(($die_width / 2 - $channel) / 0.432) * 0.432}]]
 set stop_height [format %.3f [expr {round((0.8 * $die_width - 4 * $channel) / 3 / 2.16) * 2.16}]]
-puts [format "outline: die W %.1f um, stop %s x %s um, %.1f%% utilization" \
-    $die_width $stop_width $stop_height [expr {100 * $column_area / ($stop_width * $stop_height)}]]
+puts [format "outline rule: die W %.1f um, stop %s x %s um" $die_width $stop_width $stop_height]
+
+# The outline is fixed at the RTL freeze (doc/plan.rst, section 12.2): the rule
+# above gave it from the frozen netlist's cells, and the stop keeps it when the
+# cells change
+set stop_width  178.848
+set stop_height 86.400
+puts [format "outline: stop %.3f x %.3f um, %.1f%% utilization" \
+    $stop_width $stop_height [expr {100 * $column_area / ($stop_width * $stop_height)}]]
 
 # The rows stop one row short of the north and south edges, so that no rail, via
 # or cell of the stop reaches past its outline: a rail on the edge would lie half

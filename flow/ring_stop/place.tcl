@@ -115,6 +115,71 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved cells of the vault output registers moved to their pins"
 
+# An output whose pin lies over the SRAM row can only be reached by M5 over the
+# macros, which block M1 to M4. Legal placement would put its port buffer beside
+# the row's corner nearest the pin, from where the route must first go down the
+# row's side and then climb over the macros: run ring_stop-13f routed two such
+# nets 80 and 117 um. The output's register, with the inverter or buffer behind
+# it, goes under the pin at the row's south edge before the scan chains are
+# stitched, and its port buffer joins them once inserted, so that the route
+# runs straight up on M5.
+proc port_chain_under_row {block bterm sram_boxes row_low} {
+    set pin  [lindex [$bterm getBPins] 0]
+    set box  [$pin getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+    set over 0
+    foreach sram $sram_boxes {
+        lassign $sram west east
+        if {$x >= $west && $x <= $east} {
+            set over 1
+        }
+    }
+    if {!$over || [$box yMin] < $row_low} {
+        return 0
+    }
+    set net   [$bterm getNet]
+    set chain {}
+    for {set step 0} {$step < 3 && $net ne "NULL"} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [$driver getMaster]
+        if {![$master isSequential] && ![regexp {^(INV|BUF)} [$master getName]]} {
+            break
+        }
+        lappend chain $driver
+        if {[$master isSequential]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    set y [expr {$row_low - [ord::microns_to_dbu 1.35]}]
+    foreach inst $chain {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    }
+    return [llength $chain]
+}
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [expr {[$box xMin] - [ord::microns_to_dbu 1.0]}] [expr {[$box xMax] + [ord::microns_to_dbu 1.0]}]]
+    }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        incr moved [port_chain_under_row $block $bterm $sram_boxes $row_low]
+    }
+}
+puts "place: $moved cells of the outputs over the SRAM row moved under their pins"
+
 # Scan chains by location, in bands of 20 rows
 stitch_scan_chains 4 5.4
 
@@ -125,6 +190,15 @@ stitch_scan_chains 4 5.4
 # tree is built on request.
 estimate_parasitics -placement
 buffer_ports
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        incr moved [port_chain_under_row $block $bterm $sram_boxes $row_low]
+    }
+}
+puts "place: $moved cells of the outputs over the SRAM row, port buffers included, under their pins"
+
+estimate_parasitics -placement
 repair_design -case_ports
 
 detailed_placement
