@@ -21,6 +21,11 @@ fi
 out=$1
 shift
 root=$(pwd)
+# The scratch builds run in their own folders, so the output folder is made absolute
+case $out in
+    /*) ;;
+    *)  out=$root/$out ;;
+esac
 jobs=${MUTANTS_OWN_JOBS:-4}
 run_seconds=${MUTANTS_OWN_RUN_SECONDS:-150}
 kit_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -110,12 +115,12 @@ judge_case() {
     if ! (cd "$source" && verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
             --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
-            --Mdir "$root/$work/obj" --prefix Vbench -o bench --top-module "$bench_top" \
+            --Mdir "$work/obj" --prefix Vbench -o bench --top-module "$bench_top" \
             -Itb -Irtl/common -Irtl/stop -Irtl/top \
-            "$root/$cells" tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv \
+            "$cells" tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv \
             "${rtl_files[@]}" "${bench_files[@]}" \
-          && slow_down "$root/$work/obj" \
-          && make -s -C "$root/$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=) \
+          && slow_down "$work/obj" \
+          && make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=) \
           > "$work/logs/build.log" 2>&1; then
         echo "$name  error  the bench does not build (see $work/logs/build.log)"
         return
