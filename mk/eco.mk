@@ -9,12 +9,13 @@ ECO_PERIOD         := 833
 
 # Each level's ECO stands in eco/ beside its base. A round starts from the
 # last saved one, or from the base, and reads sign-off's own extraction of
-# that start. The defaults are the rounds of the recorded ECO (the stop one,
-# the top two; runs/ring_stop/12_eco.rst, runs/ostracod_arb/12_eco.rst); other
+# that start. The defaults are two rounds at each level: the stop's first
+# round at the frozen outline left setup -1.2 ps at 833 ps on sign-off's
+# extraction (run ring_stop-eco14), which the second reads and repairs. Other
 # rounds are named on the command line (ARB_ECO_ROUNDS="1 2 3").
 STOP_ECO_BASE      ?= $(STOP)
 STOP_ECO           := $(STOP_ECO_BASE)/eco
-STOP_ECO_ROUNDS    ?= 1
+STOP_ECO_ROUNDS    ?= 1 2
 ARB_ECO_BASE       ?= build/ostracod_arb
 ARB_ECO            := $(ARB_ECO_BASE)/eco
 ARB_ECO_ROUNDS     ?= 1 2
