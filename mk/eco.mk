@@ -27,7 +27,7 @@ ECO_SCRIPTS        := flow/eco/round.tcl flow/eco/timing.tcl
 # This file is read before the top's, so the top's settings are named here
 include tools/top.mk
 ARB_ECO_SETUP      := flow/ostracod_arb/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) \
-                      constraints/ostracod_arb_func.sdc $(ARB_LAYOUT_HOOKS)
+                      constraints/ostracod_arb_func.sdc $(ARB_LAYOUT_HOOKS) flow/ostracod_arb/padding.tcl
 
 # The top's ECO reads the ECO'd stop's timing views, and the base's copy of
 # the stop abstract, whose outline, pins and obstructions the ECO keeps

@@ -90,7 +90,7 @@ $(ARB)/groute.odb: $(ARB)/groute.sum
 	$(ARB_ENV) $(call layout,flow/ostracod_arb/global_route.tcl,$(ARB)/logs/global_route.log)
 
 # Detailed route
-$(ARB)/route.sum: $(ARB)/groute.odb $(ARB_SETUP) flow/ostracod_arb/route.tcl FORCE
+$(ARB)/route.sum: $(ARB)/groute.odb $(ARB_SETUP) flow/ostracod_arb/route.tcl flow/ostracod_arb/padding.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^) $(ARB_STOP_VIEWS),$(TOOL_VERSIONS) $(FLOW_PERIOD))
 
 $(ARB)/route.odb: $(ARB)/route.sum

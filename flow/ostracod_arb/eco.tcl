@@ -5,6 +5,7 @@
 set corners {SS FF}
 source flow/ostracod_arb/setup.tcl
 source flow/eco/round.tcl
+source flow/ostracod_arb/padding.tcl
 set started [clock seconds]
 
 set eco        $::env(ECO_DIR)
@@ -101,29 +102,10 @@ puts "eco: $held_swapped held buffers swapped to SLVT, setup [format %.1f $best_
 # routes, and put chains of hold buffers on the stops' vault inputs. Where a
 # path still misses setup within the margin and its end has at least 30 ps of
 # hold at FF, one base hold buffer (hold*) on it is taken out: its loads move
-# to its input net, which is routed again. 30 ps is the 5 ps kept below and
-# about twice the largest hold buffer's delay at FF, and the hold repair that
-# follows puts a buffer back on any end left short.
-proc take_out_buffer {inst} {
-    set in_net  [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
-        return ""
-    }
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            lappend loads $iterm
-        }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $in_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    return $in_net
-}
+# to its input net, which is routed again (take_out_buffer in
+# flow/ostracod_arb/padding.tcl). 30 ps is the 5 ps kept below and about twice the
+# largest hold buffer's delay at FF, and the hold repair that follows puts a
+# buffer back on any end left short.
 
 # The candidates are named first and taken out after, since the paths are
 # not read again once the netlist has changed

@@ -4,6 +4,7 @@
 
 set corners {SS FF}
 source flow/ostracod_arb/setup.tcl
+source flow/ostracod_arb/padding.tcl
 set started [clock seconds]
 
 read_db $build/groute.odb
@@ -19,6 +20,36 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the stops back and forth for half an hour.
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 24 -verbose 1
+
+# ============================================================================
+# Hold padding that the routes do not need
+# ============================================================================
+# The setup repair before the routes also repairs hold, on estimates that
+# read the stops' clock pins late (u_stop1's at 420.7 ps at SS and 316.5 ps
+# at FF at global route in run ostracod_arb-12, 257.7 and 167.0 ps on the
+# extracted routes). It put three to seven hold buffers on vault inputs into
+# u_stop1 whose extracted hold at FF is +90 ps without them, and those ends
+# missed setup by up to 30 ps at 833 ps. On the extracted routes, hold
+# buffers on paths with less than 10 ps of setup slack at SS are taken out
+# while their end keeps 25 ps of hold at FF (the 15 ps that the repair below keeps,
+# and 10 ps for the wires routed again), and their nets are routed again.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/logs/route_padding.spef
+read_spef -corner SS $build/logs/route_padding.spef
+read_spef -corner FF $build/logs/route_padding.spef
+global_route -start_incremental
+set padded_nets [take_out_padding 10 25]
+foreach net $padded_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {[llength $padded_nets]} {
+  detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 24 -verbose 1
+}
 
 # Timing is repaired on the extracted wires, hold at the fast corner above
 # all, and the changed nets are routed again. A few pairs of wires that the
