@@ -23,6 +23,9 @@ layout           = ROUTED_REPAIR=tools/routed_repair.tcl \
                    $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) >/dev/null 2>&1 \
                    || { tail -n 30 $(2); exit 1; }
 
+# Mending of the routes of an ECO round at the stop, sourced by its round script
+ECO_ROUTE_HOOKS := tools/eco_routes.tcl
+
 # Placement picture: $(call picture,SCRIPT,LOG)
 picture          = QT_QPA_PLATFORM=offscreen $(PICTURE) -threads $(THREADS) -no_splash -exit $(1) >$(2) 2>&1 \
                    || { tail -n 30 $(2); exit 1; }
