@@ -151,7 +151,8 @@ $(3)/eco_$(6).figures: $(3)/eco_$(6).round $(3)/signoff_eco_$(6)/parasitics/SS.s
 
 endef
 
-$(eval $(call eco_level,ring_stop,$(STOP_ECO_BASE),$(STOP_ECO),$(STOP_ECO_CONFIG),$(STOP_SETUP),,$(STOP_ECO_ROUNDS)))
+# The stop's rounds mend the markers that their detailed routing leaves
+$(eval $(call eco_level,ring_stop,$(STOP_ECO_BASE),$(STOP_ECO),$(STOP_ECO_CONFIG),$(STOP_SETUP) $(ECO_ROUTE_HOOKS),export ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS);,$(STOP_ECO_ROUNDS)))
 
 # ============================================================================
 # Stop hand-off views

@@ -84,13 +84,16 @@ load_ff    = 5
 # ============================================================================
 # Frozen against the base
 # ============================================================================
-# The ECO sizes, swaps and buffers cells of the routed base only, and every
-# start cell keeps its place. Fillers are laid again by each round, and the
-# check does not count them as start cells.
+# The ECO sizes, swaps and buffers cells of the routed base, and takes out
+# the port buffers named below; every other start cell keeps its place.
+# Fillers are laid again by each round, and the check does not count them as
+# start cells.
 
 [frozen]
 start  = "$base/final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["output5128", "output4938"]
+reason = "port buffers taken out by the ECO's first round: each drove ring_cw_out_flit[77] or ring_ccw_out_flit[35] alone from an inverter that drives nothing else, on a register-to-output path that missed setup at 833 ps by more than 1 ps; the inverter drives the port's net, which was routed again (take_out_port_buffers in flow/eco/round.tcl)"
 
 # ============================================================================
 # ECO goals

@@ -403,3 +403,73 @@ proc size_failing_paths {margin hold_margin passes boxes} {
     }
     return $sized
 }
+
+# ============================================================================
+# Port buffers taken out of failing output paths
+# ============================================================================
+# Where a path that misses setup by more than the margin at SS ends at an
+# output port through a buffer that drives the port alone, and the buffer's
+# input net has no other load, the buffer is taken out and the cell before
+# it drives the port's net. The change stays only if the worst slack at SS
+# rises and hold at FF keeps hold_margin or what it had; else the buffer is
+# put back. Returns the port nets changed, which are routed again.
+proc take_out_port_buffers {margin hold_margin prefix} {
+    set block [ord::get_db_block]
+    set nets  {}
+    foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port] || [get_property $end direction] ne "output"} {
+            continue
+        }
+        set bterm [$block findBTerm [get_full_name $end]]
+        set port_net [$bterm getNet]
+        set iterms [$port_net getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set buffer [[lindex $iterms 0] getInst]
+        set master [[$buffer getMaster] getName]
+        if {[$buffer isDoNotTouch] || ![string match BUF* $master]} {
+            continue
+        }
+        set in_net [[$buffer findITerm A] getNet]
+        set source ""
+        foreach iterm [$in_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source $iterm
+            }
+        }
+        if {$source eq "" || [llength [$in_net getITerms]] != 2 || [llength [$in_net getBTerms]]
+            || [[$source getInst] isDoNotTouch]} {
+            continue
+        }
+        lassign [slack_state] wns tns hold
+        set hold_floor [expr {min($hold, $hold_margin)}]
+        set location [$buffer getLocation]
+        set orient   [$buffer getOrient]
+        set name     [$buffer getName]
+        $source disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $in_net
+        $source connect $port_net
+        lassign [slack_state] new_wns new_tns new_hold
+        if {$new_wns > $wns + 1e-3 && $new_hold >= $hold_floor} {
+            lappend nets $port_net
+            puts "eco: port buffer $name taken out before [$bterm getName],\
+                  setup [format %.1f $wns] -> [format %.1f $new_wns] ps"
+        } else {
+            # The buffer goes back in its place
+            $source disconnect
+            set in_net [odb::dbNet_create $block ${prefix}_port_[$bterm getName]]
+            $source connect $in_net
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            $buffer setOrient $orient
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $in_net
+            [$buffer findITerm Y] connect $port_net
+        }
+    }
+    return $nets
+}

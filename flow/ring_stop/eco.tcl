@@ -35,9 +35,11 @@ report_worst_paths $eco/${round}_before.rpt
 # ============================================================================
 # Registers, clock gates and the tree keep their cells, so no clock wire is
 # routed again. Repair sizes, swaps Vt and buffers only: no pin swaps, copies
-# or rebuilt logic, no buffer taken out and no cell moved, so that every
-# start cell keeps its place and the netlist stays the base's but for buffers.
-# A size that does not fit where its cell stands is taken back.
+# or rebuilt logic and no cell moved, so that every start cell keeps its place
+# and the netlist stays the base's but for buffers. The only cells taken out
+# are port buffers on ring outputs that still miss (below), which the
+# sign-off configuration names. A size that does not fit where its cell
+# stands is taken back.
 # Area counts for little against the period here, so repair may spend it.
 remove_fillers
 set start_cells [block_cells]
@@ -54,6 +56,14 @@ repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buf
 set restored [restore_misfits $start_cells]
 set sized [size_failing_paths 3 5 4 [placed_boxes $start_cells]]
 puts "eco: $sized cells sized along the paths left"
+
+# Ring outputs leave by a register, an inverter and the port buffer. Where
+# such a path still misses setup by more than 1 ps, the inverter may drive
+# the port without the buffer. Taken out before every output that missed at
+# all (five in the first round on ring_stop-15), the buffers' nets left five
+# shorts over the SRAMs that the router could not clear.
+set port_nets [take_out_port_buffers -1 5 $round]
+puts "eco: [llength $port_nets] port buffers taken out of paths that miss setup"
 
 # Hold keeps 5 ps beyond the uncertainty, as in the base flow; ends that
 # already have it get no padding.
@@ -73,7 +83,7 @@ check_placement -verbose
 
 set changes [cell_changes $start_cells [block_cells]]
 set touched [lsort -unique [concat $changed [dict get $changes moved]]]
-set nets    [touched_nets $touched]
+set nets    [lsort -unique [concat [touched_nets $touched] $port_nets]]
 destroy_wires $nets
 global_route -end_incremental
 puts "eco: [llength $touched] cells changed or moved, [llength $nets] nets routed again"
@@ -143,7 +153,7 @@ set total_changed [expr {[llength [dict get $total resized]] + [llength [dict ge
                        + [llength [dict get $total added]]}]
 lappend figures total_changed $total_changed \
                 total_changed_pct [format %.2f [expr {100.0 * $total_changed / $base_count}]] \
-                sizes_taken_back [llength $restored] hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
+                sizes_taken_back [llength $restored] port_buffers_taken_out [llength $port_nets] hold_leftovers $leftovers nets_routed [llength $nets] router_violations $violations \
                 runtime_s [expr {[clock seconds] - $started}]
 write_figures $eco/$round.round $figures
 
