@@ -2782,6 +2782,64 @@ module ostracod_arb_tb;
     end
   endtask
 
+  // A vault on a ring channel against vault 1 of the link's first stop, at
+  // that stop's host response output. Vault 14 reaches stops 0 and 2 on
+  // clockwise channel 3, vaults 6 and 10 reach stops 4 and 6 on clockwise
+  // channel 2. Links 0 and 1 take separate passes, because both their flows
+  // cross the hop from stop 7 to stop 0.
+  int ring_host_vaults [4][2] = '{'{14, 1}, '{14, 5}, '{6, 9}, '{10, 13}};
+
+  task automatic ring_host_lottery(int links [2]);
+    int       link;
+    int       stop;
+    int       ring_vault;
+    int       own_vault;
+    int       ring_input;
+    longint   reset_end;
+    longint   arrivals   [$];
+    int       contenders [$];
+    flow_path path;
+    open_ports();
+    foreach (links[pass]) begin
+      link       = links[pass];
+      ring_vault = ring_host_vaults[link][0];
+      own_vault  = ring_host_vaults[link][1];
+      vault_hold[ring_vault] = 1'b1;
+      vault_hold[own_vault]  = 1'b1;
+      repeat (LOTTERY_FLITS) begin
+        link_sequence[link].push_back(ring_vault);
+        link_sequence[link].push_back(own_vault);
+      end
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    wait_requests("ring host lottery preload");
+    restart_allocators(reset_end);
+    clear_logs();
+    open_ports();
+    drain("ring host lottery");
+    foreach (links[pass]) begin
+      link       = links[pass];
+      ring_vault = ring_host_vaults[link][0];
+      own_vault  = ring_host_vaults[link][1];
+      stop       = entry_stop(link, own_vault);
+      path       = response_path(ring_vault, link);
+      ring_input = path.input_index[path.length - 2];
+      if (entry_stop(link, ring_vault) != stop || path.allocator[path.length - 2] != 5 * stop + 4)
+        report_error($sformatf("bench: vault %0d does not meet vault %0d at stop %0d", ring_vault, own_vault, stop));
+      arrivals.delete();
+      contenders.delete();
+      foreach (link_response_log[link][position])
+        if (link_response_source[link][position] == ring_vault || link_response_source[link][position] == own_vault) begin
+          arrivals.push_back(link_response_log[link][position]);
+          contenders.push_back(link_response_source[link][position] == own_vault ? 5 : ring_input);
+        end
+      lottery_trace($sformatf("stop %0d host response output, vault %0d on input %0d against vault %0d", stop,
+                              ring_vault, ring_input, own_vault), arrivals, contenders, ring_input, 5, 6,
+                    lfsr_start(registers.lfsr_seed, stop, 4), reset_end);
+    end
+  endtask
+
   // Vault 0 of both stops of each quadrant answer together
   task automatic egress_lottery();
     longint reset_end;
@@ -3882,6 +3940,9 @@ module ostracod_arb_tb;
     step("Lottery outcomes of both vaults of a stop at its host response output");
     host_lottery(0);
     host_lottery(1);
+    step("Lottery outcomes of a ring channel against vault 1 at the host response output");
+    ring_host_lottery('{0, 2});
+    ring_host_lottery('{1, 3});
     step("Lottery outcomes of the two stops of a quadrant at the link egress");
     egress_lottery();
     egress_weighted_lottery();
