@@ -2360,12 +2360,110 @@ module ostracod_arb_tb;
     drain($sformatf("backlog at threshold %0d", threshold), 4 * BACKLOG_PRELOAD);
   endtask
 
+  // ==========================================================================
+  // A starved injection behind a slow vault
+  // ==========================================================================
+
+  // Link L sends to the vault of stop 2L-1, one hop counter-clockwise of its
+  // first stop, whose queue is full and which takes one request in four.
+  // Both vaults of stop 2L stream responses to link L-1 out of the same
+  // counter-clockwise output. At threshold 0 the two response queues lose
+  // in turn and are starved again in every other cycle, while the host
+  // request FIFO waits starved for each credit of its request channel.
+  // Section 6.3 grants it ahead of the response queue that was starved
+  // later, and at the latest in its seventh eligible cycle, so the link
+  // port keeps pace with the vault port.
+  localparam int INJECTION_PRELOAD = 150;
+  localparam int INJECTION_WARMUP  = 40;
+  localparam int INJECTION_WINDOW  = 200;
+
+  int injection_vaults [4] = '{14, 2, 6, 10};
+
+  task automatic starved_injection();
+    int       vault;
+    int       streamer;
+    int       taken;
+    int       accepted;
+    int       delivered;
+    longint   from_cycle;
+    flow_path path;
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd0);
+    open_ports();
+
+    // Responses of the vaults of stop 2L held for link L-1
+    for (int link = 0; link < LINKS; link++) begin
+      streamer = (link + 3) % LINKS;
+      vault_hold[4 * link]     = 1'b1;
+      vault_hold[4 * link + 1] = 1'b1;
+      repeat (INJECTION_PRELOAD) begin
+        link_sequence[streamer].push_back(4 * link);
+        link_sequence[streamer].push_back(4 * link + 1);
+      end
+      link_random_address[streamer] = 1'b0;
+      link_rate[streamer]           = 100;
+    end
+    wait_requests("starved injection preload");
+
+    // Queues and channels toward the slow vaults filled
+    for (int link = 0; link < LINKS; link++) begin
+      vault = injection_vaults[link];
+      path  = request_path(link, vault);
+      if (entry_stop(link, vault) != 2 * link || path.allocator[0] != 10 * link + 1 || path.input_index[0] != 4)
+        report_error($sformatf("bench: link %0d does not reach vault %0d through the counter-clockwise output of stop %0d",
+                               link, vault, 2 * link));
+      vault_ready_percent[vault] = 0;
+      vault_hold[vault]          = 1'b1;
+      link_targets[link]         = 16'(1) << vault;
+      link_random_address[link]  = 1'b0;
+      link_budget[link]          = -1;
+      link_rate[link]            = 100;
+    end
+    wait_links_blocked(4'b1111, "starved injection fill");
+
+    for (int link = 0; link < LINKS; link++) begin
+      vault_ready_pattern[injection_vaults[link]] = 4'b0001;
+      vault_hold[4 * link]                        = 1'b0;
+      vault_hold[4 * link + 1]                    = 1'b0;
+    end
+    wait_cycles(INJECTION_WARMUP);
+    from_cycle = cycle;
+    wait_cycles(INJECTION_WINDOW);
+    for (int link = 0; link < LINKS; link++) begin
+      vault     = injection_vaults[link];
+      streamer  = (link + 3) % LINKS;
+      taken     = count_between(vault_request_log[vault], from_cycle, cycle);
+      accepted  = count_between(link_accept_log[link], from_cycle, cycle);
+      delivered = count_from_source(link_response_log[streamer], link_response_source[streamer], 4 * link,
+                                    from_cycle, cycle) +
+                  count_from_source(link_response_log[streamer], link_response_source[streamer], 4 * link + 1,
+                                    from_cycle, cycle);
+      $display("starvation: stop %0d counter-clockwise output at threshold 0, vault %0d took %0d requests and link %0d accepted %0d in %0d cycles, beside %0d responses of vaults %0d and %0d to link %0d",
+               2 * link, vault, taken, link, accepted, INJECTION_WINDOW, delivered, 4 * link, 4 * link + 1, streamer);
+      if (taken < INJECTION_WINDOW / 4 - 2 || responses.pending[4 * link][streamer].size() == 0 ||
+          responses.pending[4 * link + 1][streamer].size() == 0)
+        report_error($sformatf("bench: starved injection at stop %0d, vault %0d took %0d requests, vaults %0d and %0d have %0d and %0d responses left",
+                               2 * link, vault, taken, 4 * link, 4 * link + 1, responses.pending[4 * link][streamer].size(),
+                               responses.pending[4 * link + 1][streamer].size()));
+      if (2 * accepted < taken)
+        report_error($sformatf("stop %0d counter-clockwise output at threshold 0: link %0d accepted %0d requests while vault %0d took %0d; its host request FIFO is not granted ahead of the response queues starved after it",
+                               2 * link, link, accepted, vault, taken));
+    end
+
+    for (int link = 0; link < LINKS; link++)
+      link_budget[link] = 0;
+    open_ports();
+    drain("starved injection");
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
+  endtask
+
   task automatic test_starvation();
     allocator_rules();
     step("Starvation threshold 2 with vault 6 stopped");
     stopped_vault(2);
     step("Starvation threshold 1 with vault 6 stopped");
     stopped_vault(1);
+    step("Starved host request FIFOs beside starved response queues at threshold 0");
+    starved_injection();
     write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
   endtask
 
