@@ -144,6 +144,34 @@ cycles"). Case 29 delays each fresh request of link 0 on counter-clockwise
 channel 1 by a cycle ("link 0 counter-clockwise port 1 requests over 1 hops
 took 11 cycles, the first route of that length 10").
 
+The survivors of the later run ostracod_arb-11s (runs/relayout_4807fab.rst,
+row ``ostracod_arb:mutants`` of signoff/pending) became cases too, each named
+after that run's mutant number with the prefix s. Each is restricted as that
+run's mutant was, by the allocator's ``INDEX`` (clockwise output 0,
+counter-clockwise output 1, vault 0 allocator 2, host output 4) or, for the
+credit, by a parameter that selects counter-clockwise input 1, channel 1.
+Survivors 30 and 31 make the same changes as m26 and m29. Survivor 103 (the
+entry test of the host response allocator inverted for inputs 1 and 2) also
+survives with the change in every copy, so it has no case and stays listed.
+
+``make mutants-own`` with every case, on the bench of commit acba857, passed
+in 26 minutes 28 seconds with 4 jobs. It caught the new cases in these runs.
+
+==========================  ===============================================  ================================
+Case                        Change in every copy                             Caught by
+==========================  ===============================================  ================================
+s26_starve_entry_pair_4_6   ``starved_before[4]`` read as 0 for the pair     registers, starvation
+                            (4, 6) at the counter-clockwise output
+s29_host_lottery_pair_1_5   lottery order of the pair (1, 5) inverted at     workload, starvation, ordering,
+                            the host response output                         random seed 3
+s92_vault0_starve_clear3    starvation counter of input 3 cleared on the     starvation, fairness
+                            inverted grant at the vault 0 allocator
+s101_clockwise_starved3     ``starved[3]`` stuck at 0 at the clockwise       starvation
+                            output
+s107_credit1_stuck0         credit of counter-clockwise channel 1 never      every run but vault_streams
+                            returned
+==========================  ===============================================  ================================
+
 4 Tests added
 =============
 
