@@ -71,8 +71,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [frozen]
 start  = "$base/final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["hold69318", "hold69698"]
-reason = "base hold buffers taken out by the ECO: each stood on a stop vault input path that missed setup at 833 ps while its end had at least 30 ps of hold at FF (hold69318 in round 1: u_stop1/vault1_req_ready from vault3_req_ready, one of four in a chain, 73 ps of hold at FF; hold69698 in round 2, on a u_stop1 vault input path); the loads moved to the buffer's input net, which was routed again (runs/ostracod_arb/12_eco.rst)"
+except = ["hold71489"]
+reason = "base hold buffer taken out by the ECO's first round: the first of three in a chain from a bus repeater to a vault0_rsp_flit input of u_stop1, on a path with less than 3 ps of setup slack at 833 ps whose end had at least 30 ps of hold at FF (flow/ostracod_arb/eco.tcl); its load moved to its input net, which was routed again (runs/frozen_outline.rst)"
 
 # ============================================================================
 # ECO goals
