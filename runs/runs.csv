@@ -67,3 +67,12 @@ ostracod_arb-eco11,079600f,ostracod_arb,eco round 2,-10.5,-,5.6,-,0,-,42162,"tim
 ring_stop-13s,079600f,ring_stop,signoff,20.1,-,1.4,0,0,8197.6,46326,"whole sign-off of run 13 with --record: SIGNOFF OPEN with 27 checks passed; open only the die-area goal (15,490 um2 against 15,452.5, listed); IR 1.05%; 98.7 mW; mutants 26 of 30"
 ring_stop-eco13s,079600f,ring_stop,eco signoff,7.3,-,2.9,0,0,-,46380,"whole sign-off of ECO round 1 on ring_stop-13 at 833 ps with --record: SIGNOFF OPEN with 28 checks passed; open only the die-area goal (listed); frozen passed; ECO share 0.117%; IR 1.08%; 101.6 mW; mutants 26 of 30"
 ostracod_arb-11s,079600f,ostracod_arb,signoff,-5.2,-,-,0,0,6649.7,42161,"whole sign-off of run 11 with --record: SIGNOFF FAIL with 25 checks passed; failed slack (-5.2 ps at SS at vault2_rsp_valid into u_stop1, listed during the run); open mutants (24 of 30), ir (2.2233% at u_stop0's one-point load, tool row) and levels (the stop's run OPEN); 824.0 mW"
+ring_stop-14a,7004c55,ring_stop,final,-8.0,-59.6,5.1,0,0,-,45666,"the rule's outline (179.280 x 86.400 um) with the 60% vault input budget of commit 886d3f7; not kept"
+ring_stop-14,aff06b9,ring_stop,final,-3.6,-4.7,4.7,0,0,8185.5,45884,"frozen outline 178.848 x 86.400 um (61.9% at the floorplan); 117 cells of outputs over the SRAM row moved under their pins; ring_cw_out_flit[104..107] routes 34.9 to 35.7 um"
+ring_stop-15,210a7b9,ring_stop,final,-3.6,-4.7,4.7,0,0,8185.5,45884,"ring_stop-14 built again from an empty build folder on another machine: the same figures; kept"
+ring_stop-eco14,210a7b9,ring_stop,eco round 2,-1.7,-3.2,4.4,-,0,-,45921,"two timing ECO rounds at 833 ps on ring_stop-15: 71 cells (0.15%); -1.7 ps at ring_cw_out_flit[77] and ring_ccw_out_flit[35] on sign-off's extraction, register to output with each cell at its largest size that fits; not kept"
+ring_stop-eco15,7c0cf2c,ring_stop,eco round 2,1.9,-,4.7,-,0,-,45921,"ring_stop-eco14 with the port buffer taken out before ring outputs that still miss by more than 1 ps (2 taken out, named under [frozen] except): 39 resized, 39 added, 2 removed (0.17%); 0 router markers; flow timer on sign-off's extraction; kept"
+ostracod_arb-12a,7004c55,ostracod_arb,final,-30.2,-106.4,15.0,0,0,-,43364,"on ring_stop-14; every miss a vault input into u_stop1 carrying 3 to 7 hold buffers put there by the hold repair inside the setup repair at global route; -8.3 ps at 869.5 ps"
+ostracod_arb-12,7004c55,ostracod_arb,final,-30.2,-106.4,15.0,0,0,-,43364,"12a with the setup repair's option to repair missed hold ends only (a change not kept), which the tool accepts with no effect: the same figures"
+ostracod_arb-13,2ff6bbb,ostracod_arb,final,-0.0,0.0,15.0,0,0,6692.0,43256,"on ring_stop-15; 101 hold buffers on paths with under 10 ps of setup slack taken out after detailed routing on the extracted routes; -0.0 ps at 833 and 869.5 ps (lockup latches); 224 notch pin markers apart; kept"
+ostracod_arb-eco13,7c0cf2c,ostracod_arb,eco round 2,-0.0,-,5.3,-,0,-,43265,"two timing ECO rounds at 833 ps on ostracod_arb-13 with ring_stop-eco15's views: 2 swapped, 10 added, 1 base hold buffer taken out (0.03%); round 2 changed nothing; flow timer on sign-off's extraction; 224 notch pin markers apart"

@@ -15,18 +15,18 @@ ostracod_arb,bench_local_latency_cycles,7
 ostracod_arb,bench_vault6_share_link0_pct,50
 ostracod_arb,bench_vault6_share_link1_pct,50
 ostracod_arb,bench_vault_rate_pct,100
-ostracod_arb,cell_area_um2,6517.89
+ostracod_arb,cell_area_um2,6692.02
 ostracod_arb,core_area_um2,261156
 ostracod_arb,die_area_um2,261156
 ostracod_arb,excepted_endpoints,0
 ostracod_arb,exceptions,4
-ostracod_arb,hold_slack_ns,0.008475
+ostracod_arb,hold_slack_ns,0.00663
 ostracod_arb,period_ns,0.8695
-ostracod_arb,power_mw,824
-ostracod_arb,setup_slack_ns,-0.005204
-ostracod_arb,synth_cells,23234
+ostracod_arb,power_mw,825.37
+ostracod_arb,setup_slack_ns,0
+ostracod_arb,synth_cells,23277
 ostracod_arb,timed_endpoints,42940
-ostracod_arb,wire_length_um,1.5642e+06
+ostracod_arb,wire_length_um,1.55912e+06
 ostracod_arb_eco,bench_activity_from_ns,1923.2
 ostracod_arb_eco,bench_activity_to_ns,3174.2
 ostracod_arb_eco,bench_hop_latency_cycles,3
@@ -72,18 +72,18 @@ ring_stop,bench_local_latency_cycles,7
 ring_stop,bench_vault6_share_link0_pct,50
 ring_stop,bench_vault6_share_link1_pct,50
 ring_stop,bench_vault_rate_pct,100
-ring_stop,cell_area_um2,8197.59
-ring_stop,core_area_um2,15393
-ring_stop,die_area_um2,15489.8
+ring_stop,cell_area_um2,8185.46
+ring_stop,core_area_um2,15355.9
+ring_stop,die_area_um2,15452.5
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,4
-ring_stop,hold_slack_ns,0.001388
+ring_stop,hold_slack_ns,0.002595
 ring_stop,period_ns,0.8695
-ring_stop,power_mw,98.7254
-ring_stop,setup_slack_ns,0.020104
-ring_stop,synth_cells,37606
+ring_stop,power_mw,98.7786
+ring_stop,setup_slack_ns,0.018304
+ring_stop,synth_cells,37551
 ring_stop,timed_endpoints,53904
-ring_stop,wire_length_um,456477
+ring_stop,wire_length_um,458028
 ring_stop_eco,bench_activity_from_ns,1923.2
 ring_stop_eco,bench_activity_to_ns,3174.2
 ring_stop_eco,bench_hop_latency_cycles,3
@@ -100,16 +100,16 @@ ring_stop_eco,bench_local_latency_cycles,7
 ring_stop_eco,bench_vault6_share_link0_pct,50
 ring_stop_eco,bench_vault6_share_link1_pct,50
 ring_stop_eco,bench_vault_rate_pct,100
-ring_stop_eco,cell_area_um2,8201.53
-ring_stop_eco,core_area_um2,15393
-ring_stop_eco,die_area_um2,15489.8
-ring_stop_eco,eco_changed_share,0.00116565
+ring_stop_eco,cell_area_um2,8189.16
+ring_stop_eco,core_area_um2,15355.9
+ring_stop_eco,die_area_um2,15452.5
+ring_stop_eco,eco_changed_share,0.00169994
 ring_stop_eco,excepted_endpoints,0
 ring_stop_eco,exceptions,4
-ring_stop_eco,hold_slack_ns,0.002897
+ring_stop_eco,hold_slack_ns,0.004608
 ring_stop_eco,period_ns,0.833
-ring_stop_eco,power_mw,101.558
-ring_stop_eco,setup_slack_ns,0.007338
-ring_stop_eco,synth_cells,37606
+ring_stop_eco,power_mw,101.62
+ring_stop_eco,setup_slack_ns,0.005472
+ring_stop_eco,synth_cells,37551
 ring_stop_eco,timed_endpoints,53904
-ring_stop_eco,wire_length_um,456534
+ring_stop_eco,wire_length_um,458225
