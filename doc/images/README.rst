@@ -16,11 +16,11 @@ was drawn from. The pictures and their sources are listed below.
 ==================================  ==============================  ==========================================
 Picture                             Generator                       Drawn from
 ==================================  ==============================  ==========================================
-ostracod_arb_floorplan.png          scripts/layout_picture.py,      run ostracod_arb-11 (final.def) and run
-                                    picture ``floorplan``           ring_stop-13 (final.def, SRAM positions)
-ring_stop.png                       scripts/layout_picture.py,      run ring_stop-13 (final.def)
+ostracod_arb_floorplan.png          scripts/layout_picture.py,      run ostracod_arb-13 (final.def) and run
+                                    picture ``floorplan``           ring_stop-15 (final.def, SRAM positions)
+ring_stop.png                       scripts/layout_picture.py,      run ring_stop-15 (final.def)
                                     picture ``stop``
-ostracod_arb_notch_congestion.png   scripts/congestion_grid.tcl,    run ostracod_arb-11 (gcell grid of
+ostracod_arb_notch_congestion.png   scripts/congestion_grid.tcl,    run ostracod_arb-13 (gcell grid of
                                     scripts/layout_picture.py,      final.odb, outline and stops from
                                     picture ``congestion``          final.def)
 ==================================  ==============================  ==========================================
@@ -45,10 +45,12 @@ and tap cells are left out.
 inner corner of the notch, the used over the available tracks of the worse
 direction, as the global router stored them in the routed database. Over a
 stop only M7 counts. An inset shows the whole die with the window marked.
-In run ostracod_arb-11, 1,237 of the 40,865 gcells of the channels and W2 in
-the window are above 90% and none above 100% (worst 100% at 201.5, 292.7 um,
-horizontal); the fullest gcells lie where the strip under the notch meets the
-channel along the notch's west edge.
+In run ostracod_arb-13, 991 of the 40,865 gcells of the channels and W2 in
+the window are above 90% and 2 above 100% (worst 102.9% at 203.2, 305.2 um,
+horizontal; build/pictures/congestion.log of ``make pictures``); the fullest
+gcells lie where the strip under the notch meets the channel along the
+notch's west edge. The detailed router left no marker there beside the notch
+pin markers.
 
 3 Making them again
 ===================
@@ -56,8 +58,8 @@ channel along the notch's west edge.
 The rules read ``build/ostracod_arb`` and ``build/ring_stop``. A kept copy of
 a run's folder can stand in, and the run names are given for the captions:
 
-``make pictures PICTURE_TOP=DIR PICTURE_TOP_RUN=ostracod_arb-11
-PICTURE_STOP=DIR PICTURE_STOP_RUN=ring_stop-13``
+``make pictures PICTURE_TOP=DIR PICTURE_TOP_RUN=ostracod_arb-13
+PICTURE_STOP=DIR PICTURE_STOP_RUN=ring_stop-15``
 
 The pictures are painted in KLayout's Qt (``klayout -z``, without a display),
 and the gcell grid is read by the layout tool (tools/pictures.mk).
