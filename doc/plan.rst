@@ -828,18 +828,17 @@ ECO       833 ps (1.2 GHz)     1,666 ps     the base databases after the ECO rou
 ---------------
 
 The RTL is frozen at commit 4807fab, the last commit that changed ``rtl/``.
-Both levels and both revisions are laid out from it (runs ring_stop-13 and
-ostracod_arb-11, with their ECO rounds). From the freeze on, a change of
+Both levels and both revisions are laid out from it (runs ring_stop-15 and
+ostracod_arb-13, with their ECO rounds; runs/frozen_outline.rst). From the freeze on, a change of
 function goes into both revisions together, as an ECO on the routed databases
 or as a new layout run of both, and the final netlists are proved equal to
 the changed RTL.
 
-The outlines below are those of the freeze before commit 4807fab. The stop
-laid out from commit 4807fab takes the utilization rule's outline for its
-netlist, one placement step wider, 179.280 x 86.400 um (15,489.8 um2);
-signoff/pending lists it against the die-area goal of 15,452.5 um2, with the
-runs at the frozen width (runs/relayout_4807fab.rst). The top keeps its
-outline.
+The outlines below are those of the freeze, and both levels keep them. With
+the netlist of commit 4807fab the utilization rule would give the stop an
+outline one placement step wider (179.280 um); the floorplan keeps the frozen
+178.848 x 86.400 um, 61.9% at the floorplan, and places the outputs whose pins
+lie over the SRAM row under their pins (runs/frozen_outline.rst, section 1).
 
 The outline that the utilization rule of section 3.2 gives is below. It comes
 from the floorplans of runs ring_stop-08 and ostracod_arb-07, and the

@@ -76,3 +76,7 @@ ostracod_arb-12a,7004c55,ostracod_arb,final,-30.2,-106.4,15.0,0,0,-,43364,"on ri
 ostracod_arb-12,7004c55,ostracod_arb,final,-30.2,-106.4,15.0,0,0,-,43364,"12a with the setup repair's option to repair missed hold ends only (a change not kept), which the tool accepts with no effect: the same figures"
 ostracod_arb-13,2ff6bbb,ostracod_arb,final,-0.0,0.0,15.0,0,0,6692.0,43256,"on ring_stop-15; 101 hold buffers on paths with under 10 ps of setup slack taken out after detailed routing on the extracted routes; -0.0 ps at 833 and 869.5 ps (lockup latches); 224 notch pin markers apart; kept"
 ostracod_arb-eco13,7c0cf2c,ostracod_arb,eco round 2,-0.0,-,5.3,-,0,-,43265,"two timing ECO rounds at 833 ps on ostracod_arb-13 with ring_stop-eco15's views: 2 swapped, 10 added, 1 base hold buffer taken out (0.03%); round 2 changed nothing; flow timer on sign-off's extraction; 224 notch pin markers apart"
+ring_stop-15s,210a7b9,ring_stop,signoff,18.3,-,2.6,0,0,8185.5,45884,"whole sign-off of run ring_stop-15 with --record: SIGNOFF PASS, 28 checks passed; die area 15,452.47 um2; IR 1.07%; 98.8 mW; mutants 26 of 30"
+ostracod_arb-13s,2ff6bbb,ostracod_arb,signoff,0.0,-,6.6,0,0,6692.0,43256,"whole sign-off of run ostracod_arb-13 with --record: SIGNOFF FAIL, 25 passed; slack and levels failed only on pending rows that no miss matched (every item passed); open mutants (24 of 30) and ir (2.1704% at u_stop0's one-point load), tool rows; 825.4 mW"
+ring_stop-eco15s,7c0cf2c,ring_stop,eco signoff,5.5,-,4.6,0,0,8189.2,45921,"whole sign-off of ECO run ring_stop-eco15 at 833 ps with --record: SIGNOFF PASS, 29 checks passed; frozen passed with 2 port buffers excepted; ECO share 0.17%; IR 1.10%; 101.6 mW; mutants 26 of 30"
+ostracod_arb-eco13s,7c0cf2c,ostracod_arb,eco signoff,0.0,-,5.1,0,0,-,43265,"whole sign-off of ECO run ostracod_arb-eco13 at 833 ps with --record: SIGNOFF OPEN, 28 passed; open only mutants (24 of 30) and ir (2.2329% at u_stop0's one-point load), tool rows; frozen and levels passed; ECO share 0.03%; 849.6 mW"

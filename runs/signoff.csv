@@ -43,19 +43,19 @@ ostracod_arb_eco,bench_local_latency_cycles,7
 ostracod_arb_eco,bench_vault6_share_link0_pct,50
 ostracod_arb_eco,bench_vault6_share_link1_pct,50
 ostracod_arb_eco,bench_vault_rate_pct,100
-ostracod_arb_eco,cell_area_um2,6955.4
+ostracod_arb_eco,cell_area_um2,6692.64
 ostracod_arb_eco,core_area_um2,261156
 ostracod_arb_eco,die_area_um2,261156
-ostracod_arb_eco,eco_changed_share,0.00740016
+ostracod_arb_eco,eco_changed_share,0.000300536
 ostracod_arb_eco,excepted_endpoints,0
 ostracod_arb_eco,exceptions,4
-ostracod_arb_eco,hold_slack_ns,0.005383
+ostracod_arb_eco,hold_slack_ns,0.005064
 ostracod_arb_eco,period_ns,0.833
-ostracod_arb_eco,power_mw,845.623
+ostracod_arb_eco,power_mw,849.606
 ostracod_arb_eco,setup_slack_ns,0
-ostracod_arb_eco,synth_cells,23300
-ostracod_arb_eco,timed_endpoints,42892
-ostracod_arb_eco,wire_length_um,1.5844e+06
+ostracod_arb_eco,synth_cells,23277
+ostracod_arb_eco,timed_endpoints,42940
+ostracod_arb_eco,wire_length_um,1.55972e+06
 ring_stop,bench_activity_from_ns,2006.22
 ring_stop,bench_activity_to_ns,3311.22
 ring_stop,bench_hop_latency_cycles,3
