@@ -283,7 +283,9 @@ Port                              Dir    Width  Use
 ================================  =====  =====  ===============================================
 
 The stop registers each ``ctl_*`` input, so a change acts one cycle after it
-arrives.
+arrives. In reset these registers take the reset values of the configuration
+registers (section 8), so the window that follows the first one after a reset
+is 1024 cycles long.
 
 Clockwise runs from stop ``s`` to stop ``(s+1) mod 8``. At the top,
 ``ring_cw_out_*`` of stop ``s`` drives ``ring_cw_in_*`` of stop ``s+1``,
