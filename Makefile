@@ -28,9 +28,19 @@ all: ring_stop
 # ============================================================================
 # A stage's stamp holds the hash of its inputs and settings. It is rewritten
 # only when that hash changes, so a stage reruns on new content, not on dates.
+# A SPEF file is hashed without its *DATE line, which every extraction
+# rewrites, so that an extraction run again with the same result starts
+# nothing.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(strip $(3))'; sha256sum $(2); } > $(1).new
+	@{ echo '$(strip $(3))'; \
+	   for file in $(2); do \
+	     test -r $$file || { echo "stamp: $$file is missing" >&2; exit 1; }; \
+	     case $$file in \
+	       *.spef) echo "$$(grep -v '^\*DATE ' $$file | sha256sum | cut -c1-64)  $$file (without *DATE)" ;; \
+	       *)      sha256sum $$file || exit 1 ;; \
+	     esac; \
+	   done; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
