@@ -2464,6 +2464,11 @@ module ostracod_arb_tb;
     stopped_vault(1);
     step("Starved host request FIFOs beside starved response queues at threshold 0");
     starved_injection();
+    step("Three inputs of a host response output eligible together at threshold 0");
+    for (int filler = 1; filler <= 2; filler++) begin
+      starved_host_entry('{0, 2}, filler);
+      starved_host_entry('{1, 3}, filler);
+    end
     write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
   endtask
 
@@ -2936,6 +2941,112 @@ module ostracod_arb_tb;
                               ring_vault, ring_input, own_vault), arrivals, contenders, ring_input, 5, 6,
                     lfsr_start(registers.lfsr_seed, stop, 4), reset_end);
     end
+  endtask
+
+  // Three inputs of one host response output that become eligible in the
+  // same cycle, none of them starved: the ring channel of ring_host_vaults
+  // and both vault response queues of the link's first stop, at threshold 0.
+  // With the link not ready, the responses of one of the stop's vaults
+  // (filler 1 for vault 0, 2 for vault 1) fill the link's path and the
+  // stop's output stage; the other two heads then wait at the allocator, and no counter moves while no input is eligible. Once the
+  // link takes a response in every cycle, all three are eligible in every
+  // cycle. Each grant leaves the other two above the threshold, and rule 2
+  // of section 6.3 serves the one that has been above it longest, ordering
+  // two that passed it in the same cycle round-robin and keeping that
+  // order; so from the first grant on the three are served in turn, each
+  // once in every three grants.
+  localparam int ENTRY_FILL_CYCLES = 80;
+
+  task automatic starved_host_entry(int links [2], int filler);
+    int       link;
+    int       stop;
+    int       vaults [3];
+    int       inputs [3];
+    int       which  [$];
+    int       last_seen [3];
+    int       from_position;
+    int       to_position;
+    int       misses;
+    longint   reset_end;
+    flow_path path;
+    open_ports();
+    foreach (links[pass]) begin
+      link      = links[pass];
+      vaults[0] = ring_host_vaults[link][0];
+      vaults[1] = ring_host_vaults[link][1] - 1;
+      vaults[2] = ring_host_vaults[link][1];
+      foreach (vaults[k])
+        vault_hold[vaults[k]] = 1'b1;
+      repeat (LOTTERY_FLITS)
+        foreach (vaults[k])
+          link_sequence[link].push_back(vaults[k]);
+      link_random_address[link] = 1'b0;
+      link_rate[link]           = 100;
+    end
+    wait_requests("starved host entry preload");
+    restart_allocators(reset_end);
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd0);
+    clear_logs();
+    foreach (links[pass]) begin
+      link_ready_percent[links[pass]]                          = 0;
+      vault_hold[ring_host_vaults[links[pass]][1] - 2 + filler] = 1'b0;
+    end
+    wait_cycles(ENTRY_FILL_CYCLES);
+    foreach (links[pass]) begin
+      vault_hold[ring_host_vaults[links[pass]][0]]     = 1'b0;
+      vault_hold[ring_host_vaults[links[pass]][1] - 1] = 1'b0;
+      vault_hold[ring_host_vaults[links[pass]][1]]     = 1'b0;
+    end
+    wait_cycles(ENTRY_FILL_CYCLES);
+    open_ports();
+    drain("starved host entry");
+    foreach (links[pass]) begin
+      link      = links[pass];
+      vaults[0] = ring_host_vaults[link][0];
+      vaults[1] = ring_host_vaults[link][1] - 1;
+      vaults[2] = ring_host_vaults[link][1];
+      stop      = entry_stop(link, vaults[2]);
+      path      = response_path(vaults[0], link);
+      inputs    = '{path.input_index[path.length - 2], 4, 5};
+      if (entry_stop(link, vaults[0]) != stop || entry_stop(link, vaults[1]) != stop ||
+          path.allocator[path.length - 2] != 5 * stop + 4 || inputs[0] >= 4)
+        report_error($sformatf("bench: vaults %0d, %0d and %0d do not meet at the host response output of stop %0d",
+                               vaults[0], vaults[1], vaults[2], stop));
+      which.delete();
+      foreach (last_seen[k])
+        last_seen[k] = -1;
+      from_position = -1;
+      foreach (link_response_log[link][position]) begin
+        which.push_back(-1);
+        foreach (vaults[k])
+          if (link_response_source[link][position] == vaults[k]) begin
+            which[position] = k;
+            last_seen[k]    = position;
+          end
+        if (from_position < 0 && which[position] != filler)
+          from_position = position;
+      end
+      to_position = last_seen.min()[0] - 1;
+      if (from_position < 0 || to_position - from_position < TRACE_LEAST) begin
+        report_error($sformatf("bench: starved host entry at stop %0d saw only %0d grants to all three inputs",
+                               stop, to_position - from_position));
+        continue;
+      end
+      misses = 0;
+      for (int position = from_position + 1; position <= to_position; position++)
+        if (which[position] == which[position - 1] ||
+            (position > from_position + 1 && which[position] == which[position - 2])) begin
+          if (misses == 0)
+            report_error($sformatf("starved host entry at stop %0d, threshold 0: link %0d took a response of vault %0d in cycle %0d, after responses of vaults %0d and %0d; rule 2 of section 6.3 serves the three inputs in turn while all three hold flits",
+                                   stop, link, link_response_source[link][position], link_response_log[link][position],
+                                   link_response_source[link][position - 2], link_response_source[link][position - 1]));
+          misses++;
+        end
+      $display("starvation: stop %0d host response output at threshold 0, inputs %0d, 4 and 5 (vaults %0d, %0d and %0d) eligible together after vault %0d, first other vault %0d, %0d grants checked, %0d out of turn",
+               stop, inputs[0], vaults[0], vaults[1], vaults[2], vaults[filler], link_response_source[link][from_position],
+               to_position - from_position, misses);
+    end
+    write_register(ADDRESS_STARVE_THRESHOLD, 32'd32);
   endtask
 
   // Vault 0 of both stops of each quadrant answer together
