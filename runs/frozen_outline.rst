@@ -231,8 +231,83 @@ and own_checks_eco.log); both exited 0, with no FAIL line.
 =====================  ==============================================================
 Configuration          Verdict
 =====================  ==============================================================
-``ring_stop``          SIGNOFF PASS, 28 passed
-``ring_stop_eco``      SIGNOFF PASS, 29 passed
-``ostracod_arb``       SIGNOFF FAIL, 25 passed; failed: slack and levels on stale pending rows (their items passed); open: mutants, ir (tool rows)
+``ring_stop``          SIGNOFF PASS, 28 passed (ring_stop-15s, and again ring_stop-15rs)
+``ring_stop_eco``      SIGNOFF PASS, 29 passed (ring_stop-eco15s)
+``ostracod_arb``       SIGNOFF OPEN, 27 passed; open: mutants, ir (tool rows)
+                       (ostracod_arb-13rs, section 8); the first run,
+                       ostracod_arb-13s, failed on stale pending rows
 ``ostracod_arb_eco``   SIGNOFF OPEN, 28 passed; open: mutants, ir (tool rows)
+                       (ostracod_arb-eco13s)
 =====================  ==============================================================
+
+8 The base sign-offs again
+==========================
+
+The base top's whole sign-off was run again with the pending list of commit
+dd82a55 (the stale slack and levels rows gone), and the base stop's, whose
+bench is the top's bench, with the bench of commit acba857, so that all four
+configurations are judged with the same bench. Both ran with ``--record`` on
+the builds of section 1 to 4 in the same build folder, from a fresh checkout
+at commits 480313f (the top's run) and 4fba29b (the stop's run), whose
+layout inputs are those of commit 7c0cf2c; signoff 1.6d.
+
+On the fresh checkout ``make ring_stop`` and ``make ostracod_arb`` ran
+nothing but the top's two final timing reports. The ECO stages ran again,
+because sign-off's extraction of the base is a prerequisite by date and its
+SPEF carries the time of the extraction (commit 4fba29b now hashes a SPEF
+without that line); both levels' rounds ran twice more and gave the same
+databases and GDS, byte for byte (sha256 of the ECO'd stop's GDS 4853049b...,
+of the ECO'd top's GDS 933451b6..., as in the inputs of runs ring_stop-eco15s
+and ostracod_arb-eco13s), so those two sign-offs stand for these builds.
+
+The base top (run ostracod_arb-13rs, 15:38 to 17:22, 6 jobs, beside the ECO
+stages) ended::
+
+    OPEN  mutants      1 of 2 items passed, 2783 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+    PASS  slack        36 of 36 items passed, 2784 s
+    OPEN  ir           1 of 2 items passed, 5976 s
+            fail drop/VDD: 2.1704 % (at most 1), 15.2 mV at u_stop0 (100.656, 56.55)
+    PASS  routing      6 of 6 items passed, 6273 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN ostracod_arb (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with lock, size, structure, design, equiv, bench, rtl, coverage, placement,
+crossings, gatesim, lvs, grid, macros, parasitics, electrical, corners,
+power, drc, exceptions, clocks, constrained and sdc passed. Setup 0.0 ps at
+869.5 ps at SS (the lockup latches), hold +6.6 ps at FF, 825.4 mW, 42,940
+timed endpoints; the figures written to runs/signoff.csv equal those of run
+ostracod_arb-13s. The two tool rows were so tried again: the IR figure is
+unchanged. The mutant check drew other control mutants than in run
+ostracod_arb-13s (survivors 0, 2, 26, 29, 30, 31 and control 92, 102, 104,
+108; 24 of 30 and 16 of 20 again). Survivor 102 is the change of own case
+s101 at stop 2, and 108 that of own case s107 at stop 3; both are caught in
+every copy. Survivor 104, the condition of the starved-entry order inverted
+in stop 2's host response allocator, is reached there: as own case s104,
+applied to the host response allocator of every copy, it passed all twelve
+bench runs (``scripts/mutants_own.sh`` on that case alone, 2 min 25 s).
+Commit 669bc4a adds a starvation-run test in which three inputs of each
+link's first stop become eligible together at threshold 0 and must then be
+served in turn; it passes on the unchanged RTL and catches case s104 at
+stops 0, 4 and 6. At stop 2 its lottery grants the filling vault first, and
+the mutant's order is then one that rule 2 also gives, so the test does not
+catch survivor 104 in the copy that the check mutated; the whole sign-offs
+above ran with the bench before that commit.
+
+The ECO top's two tool rows were tried again alone (``signoff run
+signoff/ostracod_arb_eco.toml --only ir,mutants -j 6``, 17:23 to 17:52,
+beside the stop's run): SIGNOFF PARTIAL, open mutants (24 of 30; control
+survivors 92, 101, 103, 107, as in run ostracod_arb-eco13s) and ir (2.2329%,
+15.6 mV at u_stop0).
+
+The base stop (run ring_stop-15rs, 17:23 to 17:52, 8 jobs) ended::
+
+    PASS  ir           2 of 2 items passed, 1484 s
+    PASS  mutants      2 of 2 items passed, 1749 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ring_stop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +18.3 ps at 869.5 ps at SS, hold +2.6 ps at FF, 98.8 mW, IR drop
+1.07%, mutants 26 of 30; the recorded figures equal those of run
+ring_stop-15s.

@@ -80,3 +80,5 @@ ring_stop-15s,210a7b9,ring_stop,signoff,18.3,-,2.6,0,0,8185.5,45884,"whole sign-
 ostracod_arb-13s,2ff6bbb,ostracod_arb,signoff,0.0,-,6.6,0,0,6692.0,43256,"whole sign-off of run ostracod_arb-13 with --record: SIGNOFF FAIL, 25 passed; slack and levels failed only on pending rows that no miss matched (every item passed); open mutants (24 of 30) and ir (2.1704% at u_stop0's one-point load), tool rows; 825.4 mW"
 ring_stop-eco15s,7c0cf2c,ring_stop,eco signoff,5.5,-,4.6,0,0,8189.2,45921,"whole sign-off of ECO run ring_stop-eco15 at 833 ps with --record: SIGNOFF PASS, 29 checks passed; frozen passed with 2 port buffers excepted; ECO share 0.17%; IR 1.10%; 101.6 mW; mutants 26 of 30"
 ostracod_arb-eco13s,7c0cf2c,ostracod_arb,eco signoff,0.0,-,5.1,0,0,-,43265,"whole sign-off of ECO run ostracod_arb-eco13 at 833 ps with --record: SIGNOFF OPEN, 28 passed; open only mutants (24 of 30) and ir (2.2329% at u_stop0's one-point load), tool rows; frozen and levels passed; ECO share 0.03%; 849.6 mW"
+ostracod_arb-13rs,480313f,ostracod_arb,signoff,0.0,-,6.6,0,0,6692.0,43256,"whole sign-off of run ostracod_arb-13 again with --record, with the pending list of dd82a55 and the bench of acba857, on the same build: SIGNOFF OPEN, 27 passed; open only mutants (24 of 30, control survivors 92, 102, 104, 108) and ir (2.1704% at u_stop0's one-point load), tool rows; 825.4 mW"
+ring_stop-15rs,4fba29b,ring_stop,signoff,18.3,-,2.6,0,0,8185.5,45884,"whole sign-off of run ring_stop-15 again with --record and the bench of acba857, on the same build: SIGNOFF PASS, 28 checks passed; recorded figures equal ring_stop-15s's"
