@@ -311,3 +311,18 @@ The base stop (run ring_stop-15rs, 17:23 to 17:52, 8 jobs) ended::
 Setup +18.3 ps at 869.5 ps at SS, hold +2.6 ps at FF, 98.8 mW, IR drop
 1.07%, mutants 26 of 30; the recorded figures equal those of run
 ring_stop-15s.
+
+With the bench of commit 669bc4a, on the same build:
+
+* ``signoff run signoff/ostracod_arb.toml --only bench,gatesim -j 6``
+  (18:56 to 19:04): bench 15 of 15 and gatesim 24 of 24 items passed,
+  SIGNOFF PARTIAL.
+* ``scripts/mutants_own.sh`` with every case (``make mutants-own``'s list,
+  18:56 to 19:28): none survived on the unchanged RTL and all eleven
+  patches were caught, s104 among them (starvation run), PASS.
+* ``signoff run signoff/ostracod_arb.toml --only mutants -j 6`` (19:19 to
+  19:38): 24 of 30 (16 of 20 in control logic), open; the check drew the
+  control mutants of run ostracod_arb-eco13s again (survivors 0, 2, 26, 29,
+  30, 31 and control 92, 101, 103, 107), so survivor 104 was not among them.
+
+The whole sign-offs were not run again with this bench.
